@@ -1,0 +1,23 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000                  # twice the planned 17,000
+
+[limits]
+ir_drop_pct = 2.0              # the partition's share of 3%
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.215]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]

@@ -1,0 +1,62 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 20000                  # twice the planned 10,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 1.0              # the top's share of 3%
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal2"
+
+[timing]
+max_delay_ns = 7.142
+
+# CLOCKS
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.215]
+
+[[timing.clock]]
+name = "lane*_clk"
+modes = ["func"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# STREAM PORTS
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 3.2]
+output_ns = [0.0, 3.6]
+
+# LANES
+[[timing.port]]
+name = ["lane*_frame", "lane*_data*"]
+modes = ["func"]
+input_ns = [1.6, 4.65]         # valid 1.6 ns either side of each edge at 80 MHz
+against = "pin"
+both_edges = true
+
+# EVERY PORT
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# THROUGHPUT AND LATENCY
+[[goal]]
+figure = "bench_symbol_cycles"
+max = 560
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 1200
