@@ -1,0 +1,158 @@
+=============
+Design review
+=============
+
+Before design work the plan was checked by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Each of
+the first nine rows below is a case that broke the plan, with the fix now in
+*Palawan-PBL specification* and the run that covers it. The last four rows are
+cases that the plan as fixed already handles.
+
+Names in the last column such as ``workload`` are runs of the top-level
+testbench. The layout rows name the run records kept in runs/ and the sign-off
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **Sample memory port B booked twice.** In steady state a window's first
+       FFT reads its samples on port B while the previous window's IFFT output
+       is refilled, which also reads port B. About 50 cycles need two reads a
+       cycle and the next free engine slot is 128 cycles later, so the last
+       window of a burst took about 1,244 cycles and steady chains about 1,272,
+       against 1,200.
+     - high
+     - The refill moves to the engine input. The IFFT output goes to the slot
+       unrefilled, and raw samples and weights are read in natural order as
+       the time samples re-enter the engine, so port B serves one frame at a
+       time. A step grows from 156 to 160 cycles and the budget is 1,146.
+     - ``latency`` and ``workload``, every symbol against the model and the
+       latency figure. An assertion that port B never sees two requests in a
+       cycle.
+   * - **No wait between a window's frames.** The two-window interleave had no
+       slack (560 = 3 x 156 + 92, and 92 + 64 = 156), so a frame start one
+       cycle late cost a restart of about 127 cycles.
+     - medium
+     - The engine is granted frame by frame, oldest window first, and a window
+       may wait between any two of its frames.
+     - ``jitter`` (window spacing 79 to 81 samples, all four streams starting
+       windows in the same cycle), ``workload``
+   * - **Per-packet merge too slow for blanked samples.** A per-packet merge
+       holds the port about 554 cycles for an 80-sample packet, so four streams
+       need 2,216 cycles per 560. The port carries 0.14 words a cycle against
+       0.57, and three quarters of the samples would be lost because the lanes
+       cannot stop.
+     - high
+     - Both merges arbitrate beat by beat, with the stream in TID on every beat
+       and TLAST per stream packet. The ports are loaded 320/560 (blanked) and
+       256/560 (spectrum).
+     - ``workload`` with both outputs always ready: no sample or subcarrier
+       lost, drop counters at 0.
+   * - **Finished spectrum had nowhere to wait.** The sectors of a TDD hub
+       finish symbols together, and the merge holds partitions back by up to
+       192 cycles. A 64-bit stored spectrum needed two writes a cycle,
+       re-equalizing on release needed the busy channel memory, and a held
+       slot counted as a full buffer and dropped a finished symbol.
+     - medium
+     - The spectrum memory has four 64-word slots. A window keeps its slot for
+       its final spectrum in a 32-bit form, drained on port B in the cycles
+       the engine input leaves free. A window starts only when a slot is free,
+       so a busy slot delays a start and never drops a finished window.
+     - ``workload`` with aligned windows, ``backpressure`` (every cleaned
+       symbol arrives, in order per stream)
+   * - **One channel copy for two windows in flight.** A set arriving in
+       mid-burst was written at once, so the older window's last two
+       equalizations used the new channel unflagged. Holding the newer window
+       until the writes finished stalled it about 500 cycles, while its oldest
+       samples are overwritten after about 450.
+     - medium
+     - Every position names the set it needs. A set is written only while no
+       window is in flight, and one that arrives earlier is discarded and
+       counted. The modem sends a set only after the older windows' packets
+       have left. A window that waits too long is dropped with a drop packet.
+     - ``channel``: an update in a gap (every symbol matches the model with
+       the right channel) and an early set (``SET_DROPPED`` rises, nothing else
+       corrupted)
+   * - **Top scan chains crossing clock domains.** With four top chains over
+       ``core_clk`` and four lane domains, four chains must cross a domain. In
+       shift mode a lane-to-core link sees about 3 ns of skew and fails hold at
+       the fast corner without a lockup latch, and a link between two lanes
+       breaks the falling-edge-first order.
+     - medium
+     - 22 chains: four per partition, one per lane domain and two for the
+       top's ``core_clk`` logic.
+     - scan shift simulation through every chain, shift-mode hold at the fast
+       corner in sign-off
+   * - **Engine does not fit east of the memory stack.** The stacked sample and
+       spectrum memories with their channel are 703 x 354 um, leaving
+       292 x 354 um = 103,000 um² east of them. The engine's delay lines alone
+       are 1,764 scan flops, 121,500 um² at ``FFT_WIDTH`` 14.
+     - medium
+     - The engine takes the middle of the partition above the stack, by the
+       channel's east mouth. The front end sits in the north-west by the pins
+       and the reconstruction in the north-east by the channel memory.
+     - run record of the partition's first placement with its density and
+       congestion maps and layout picture, placed timing within 5% of the
+       period
+   * - **North-south wiring at the top not budgeted.** With the channels kept
+       for clock and power, each band's first-level streams (about 174 nets)
+       climb about 1.2 mm in a 60 um east strip, 65% of its 268 vertical
+       tracks. About 125 more nets need the west strip, which four lane
+       receivers of about 320 scan flops each already filled to 72%.
+     - medium
+     - The lane receivers move to the west ends of the bands beside their pins,
+       so the west strip carries only the north-south nets. The east strip
+       widens to 80 um with the last merge level at mid-height. The die becomes
+       about 2,200 x 3,300 um.
+     - run record of the top's global route, no overflow, with its congestion
+       map
+   * - **SRAM inputs fail hold from registers at the macro.** The macros ask
+       0.87 ns of address hold and 1.03 ns of data hold at the slow corner
+       (0.35 and 0.40 ns at fast), against a flop's clock-to-output of about
+       0.4 ns at slow and 0.14 ns at fast. About 245 inputs per partition each
+       need one or two delay cells.
+     - low
+     - Each SRAM clock pin is tapped about 0.5 ns ahead of its port registers,
+       which helps the 5.3 ns read path and the input hold. The remaining hold
+       is padded with delay cells in the 80 um channel, budgeted there.
+     - partition sign-off run: hold at both corners on every SRAM pin, read
+       path setup at the slow corner
+   * - **A waiting channel set blocks the common control stream.** If a
+       partition held a set's beats until its windows finished, the split's
+       buffer would fill and ``s_axis_tready`` would fall for every stream.
+     - high
+     - Every partition takes each control beat at once. The modem sends a set
+       only after the older windows' packets have left, and a set that arrives
+       early is discarded and counted in ``SET_DROPPED``.
+     - ``channel``
+   * - **A window cannot tell that its channel set has not arrived.** With sets
+       tied to arrival order only, a window whose set is still on its way would
+       start with the older one.
+     - medium
+     - Every position carries the number of the set it needs and waits for it.
+       Positions are sent in increasing order and sets only after the older
+       windows' packets have left.
+     - ``channel``
+   * - **The modem misassigns data after a drop.** A dropped window or blanked
+       sample that leaves no trace shifts every later packet or sample by one
+       place at the modem.
+     - high
+     - Each dropped window sends a one-beat drop packet in its place. Each
+       dropped blanked sample is replaced in order by a filler beat that keeps
+       its TLAST. No beat presented with TVALID is withdrawn.
+     - ``drops``, ``backpressure``
+   * - **A lane soft reset in mid-window leaves the window open.** The FIFO is
+       reset between a window start and its end, so the partition never closes
+       the window, sends no TLAST on the blanked stream, and its positions wait
+       for samples that never come.
+     - medium
+     - The FIFO's core side sends a window-end marker before any later sample.
+       The partition flushes, sends TLAST and drops the positions whose
+       samples never arrived.
+     - ``lane_reset``

@@ -1,0 +1,675 @@
+=========================
+Palawan-PBL specification
+=========================
+
+Palawan-PBL cleans the uplink of four 20 MHz sector carriers in a 5 GHz TDD
+point-to-multipoint backhaul hub, where weather radar and impulsive noise hit
+the received samples. Each carrier is 64-point OFDM at 20 Msample/s with
+80-sample symbols (16 samples of cyclic prefix) and up to 64-QAM. For every
+carrier the block finds pulses, soft-blanks the affected samples and rebuilds
+the symbol by three rounds of ICI reconstruction. It returns the cleaned
+spectrum, with a decision and a reliability for each subcarrier, and a copy of
+the blanked samples to the modem.
+
+The block is built in IHP SG13G2 at 140 MHz (``core_clk``, 7.142 ns). The top
+level ``pbl_top`` holds the four lane receivers, the register block, the control
+split and the output merge. Four identical hardened partitions ``pbl_stream``
+(``u_stream0`` to ``u_stream3``) each serve one carrier with three SRAM macros,
+so the block has 12 macros and about 78,000 placed cells.
+
+Ports, stream formats and registers are specified in *Palawan-PBL
+interfaces*.
+
+
+Data flow of one stream
+=======================
+
+A sample takes seven ``core_clk`` cycles (140 MHz over 20 Msample/s), so a
+symbol lasts 560 cycles. One stream passes through these steps:
+
+#. The lane receiver (``pbl_lane_rx``) captures the three data pins and the
+   frame pin of its lane on both edges of the 80 MHz lane clock. A 24-bit
+   sample (12-bit I and Q) takes four lane cycles. The receiver assembles
+   words, opens and closes the receive window and writes the samples to an
+   asynchronous FIFO that is read in ``core_clk``.
+#. The partition numbers the samples of each receive window from 0. The pulse
+   detector (``pbl_detect``) compares a short and a long sliding sum of sample
+   power against two thresholds with hysteresis.
+#. The blanker (``pbl_blank``) gives each sample a 4-bit weight from the
+   detector state seven samples either side of it, writes the raw sample and
+   its weight to the sample memory, and sends the weighted sample on the
+   blanked-sample stream.
+#. The modem sends window positions (the sample number of each symbol's first
+   useful sample) and channel sets on the control stream (``pbl_ctl``).
+#. For each window the reconstruction unit (``pbl_recon``) runs seven
+   transforms on the partition's engine (``pbl_fft``). The first is the FFT of
+   the blanked samples. Each of three rounds then equalizes, slices and
+   remodulates the spectrum, transforms it back, refills the blanked samples
+   with the reconstruction and transforms again.
+#. The final spectrum is equalized and stored in the window's slot of the
+   spectrum memory, and drained from there at the output's pace as one 64-bit
+   beat per subcarrier.
+
+At the top, ``pbl_ctl_split`` routes the control stream to the partitions by
+TDEST, and two ``pbl_out_merge`` instances merge the four spectrum streams and
+the four blanked-sample streams beat by beat, with the stream number in TID.
+
+
+Arithmetic
+==========
+
+The reference model and the RTL must produce identical bits. We use this
+notation:
+
+* ``rnd(v, s) = (v + 2^(s-1)) >>> s``, rounding half up with an arithmetic
+  shift on a signed intermediate wide enough to hold the sum.
+* ``sat_B(v)`` clamps ``v`` to the signed range ``[-2^(B-1), 2^(B-1) - 1]``.
+* ``W`` is the parameter ``FFT_WIDTH`` (default 14, legal 12 to 16).
+* ``bitrev6(p)`` reverses the six bits of ``p``.
+
+Sample number ``n = 0`` is the sample that carries the window start in a
+receive window. Every accepted sample increments ``n``, which is 16 bits wide
+and wraps. ``n_written`` is the number of samples of the current receive window
+that have been written to the sample memory.
+
+Detector
+--------
+
+Power, sums and pulse state for every sample ``n`` of a receive window:
+
+* ``pw[n] = (I*I + Q*Q) >> 8``, unsigned, 16 bits.
+* ``S[n]`` is the sum of ``pw[n-7] .. pw[n]`` and ``L[n]`` the sum of
+  ``pw[n-63] .. pw[n]``, with ``pw[m] = 0`` for ``m < 0``. Both sums clear at the
+  window start.
+* ``h[n] = 0`` for the first 63 samples of the window (``n < 63``). After that,
+  if ``h[n-1] = 0`` then
+  ``h[n] = (128*S[n] > thr_on*L[n])``, and if ``h[n-1] = 1`` then
+  ``h[n] = (128*S[n] > thr_off*L[n])``.
+
+The thresholds ``thr_on`` and ``thr_off`` are 8-bit register fields in units of
+1/16 of the ratio of short-window to long-window mean power, because
+``(S/8) / (L/64) > thr/16`` is the same test as ``128*S > thr*L``. The pulse
+counter counts every rising edge of ``h``.
+
+The long sum drops ``pw[n-64]`` as it adds ``pw[n]``. We recompute that
+trailing term from the raw sample read back on the sample memory's port A
+rather than keep 64 powers in flops.
+
+Blanker
+-------
+
+For each sample, ``d[n]`` is the smallest ``|m - n|`` over the samples ``m`` in
+``n-7 .. n+7`` of the same receive window with ``h[m] = 1``. The weight is
+``w[n] = 2*d[n]`` (0, 2, .., 14) if such an ``m`` exists and 15 otherwise. A
+sample with ``w = 0`` is an erasure. With ``CTRL.bypass`` set the weight is
+always 15, while ``h`` is still formed and pulses are still counted.
+
+The gain is ``g = 16`` for ``w = 15`` and ``g = w`` otherwise. Each component of
+the blanked sample is ``b = rnd(x*g, 4)``, a 12-bit result that cannot
+saturate.
+
+Sample ``n`` is written to the sample memory (raw I and Q, weight, erasure)
+once ``h[n+7]`` is known. At the end of a receive window the blanker flushes
+its remaining samples, and samples past the end do not count as neighbours.
+
+Transform engine
+----------------
+
+``pbl_fft`` is a 64-point radix-2^2 single-path delay-feedback engine,
+decimation in frequency, forward only, taking one complex W-bit sample a cycle
+in natural order and giving results in bit-reversed order. The inverse
+transform is formed in ``pbl_recon`` by conjugation. This flow graph defines
+the bits::
+
+    v[0..63] = input frame, W-bit re and im
+
+    stage 1, span 32, scaled:
+        for i in 0..31: a = v[i], b = v[i+32]; v[i] = S1(a+b); v[i+32] = S1(a-b)
+
+    stage 2, span 16, unscaled:
+        for base in {0, 32}, i in 0..15: a = v[base+i], b = v[base+i+16]
+            base 0:  v[base+i] = S0(a+b);  v[base+i+16] = S0(a-b)
+            base 32: v[base+i] = S0(a.re+b.im, a.im-b.re)
+                     v[base+i+16] = S0(a.re-b.im, a.im+b.re)
+
+    twiddle A: for p in 0..63:
+        e = (p & 15) * (((p>>5) & 1) + 2*((p>>4) & 1));  v[p] = TW(v[p], e)
+
+    stage 3, span 8, scaled:   blocks of 16, pairs v[b+i], v[b+i+8], i in 0..7, S1
+    stage 4, span 4, unscaled: blocks of 8, pairs v[b+i], v[b+i+4], i in 0..3, S0,
+                               -j form when ((b>>3) & 1) = 1
+
+    twiddle B: for p in 0..63:
+        e = 4 * (p & 3) * (((p>>3) & 1) + 2*((p>>2) & 1));  v[p] = TW(v[p], e)
+
+    stage 5, span 2, scaled:   blocks of 4, pairs v[b+i], v[b+i+2], i in 0..1, S1
+    stage 6, span 1, unscaled: blocks of 2, pair v[b], v[b+1], S0,
+                               -j form when ((b>>1) & 1) = 1
+
+    output position p carries bin k = bitrev6(p)
+
+The -j form is the butterfly of stage 2 for base 32 (``a + (-j)b`` on top,
+``a - (-j)b`` below). Butterfly sums are formed at W+1 bits. ``S1(v) = sat_W(rnd(v, 1))`` and
+``S0(v) = sat_W(v)``. The clamp in ``S1`` acts only on the largest difference
+(``2^W - 1`` rounds up to ``2^(W-1)``).
+
+The twiddle ``TW(v, e)`` multiplies by ``exp(-j*2*pi*e/64)`` with integer
+coefficients ``C = round(4096*cos(2*pi*e/64))`` and
+``S = round(4096*sin(2*pi*e/64))``, 14-bit signed (no coefficient falls on a
+rounding tie):
+
+* ``re' = sat_W(rnd(v.re*C + v.im*S, 12))``
+* ``im' = sat_W(rnd(v.im*C - v.re*S, 12))``
+
+For ``e = 0`` the result is ``v`` exactly. Stages 1, 3 and 5 halve, so the
+transform carries a unitary scale of 1/8.
+
+A frame is 64 consecutive input cycles with a constant tag. A new frame may
+start in any cycle at least 64 cycles after the previous start, with or without
+a gap. The first result leaves ``FFT_LATENCY`` cycles after the first input, at
+most 78 and the same for every frame. Each stage keys its butterfly and twiddle
+counters to the start mark travelling with the data, so the engine needs no
+frame-level control and tolerates its clock stopping whenever it holds no valid
+sample. Every multiplier and the twiddle table are pipelined for the slow
+corner (registered table output, registered products, then add, round and
+saturate).
+
+Reconstruction
+--------------
+
+A window at position ``p`` uses the 64 samples at sample memory addresses
+``(p + n) mod 256``, ``n = 0 .. 63``. It runs seven engine frames in this order:
+
+#. ``F1`` is the FFT of ``y0[n] = refill(r[n], w[n], 0)``.
+#. For rounds ``i = 1, 2, 3``: equalize, slice and remodulate ``F_i`` into the
+   slot as ``S[k]``, take ``I_i`` as the IFFT of ``S``, and take ``F_(i+1)`` as
+   the FFT of ``y_i[n] = refill(r[n], w[n], xhat_i[n])``.
+#. Equalize ``F4``, form the reliabilities and store the final words in the
+   slot for the drain.
+
+Each step works on one bin or one sample at a time:
+
+Refill
+    ``g = 16`` for ``w = 15`` and ``g = w`` otherwise. ``y = rnd(g*r + (16-g)*x, 4)``
+    with ``r`` the 12-bit raw component sign-extended to W bits and ``x`` the
+    W-bit reconstruction. ``y`` fits W bits. The refill is done on the way into
+    the engine, with ``r`` and ``w`` read on sample memory port B and ``xhat``
+    read from the slot, both in natural order of ``n``.
+
+Equalize
+    ``Z = X*G``, with ``G`` the channel word's inverse (raw value over 4096):
+    ``Z.re = sat_12(rnd(X.re*G.re - X.im*G.im, 12))`` and
+    ``Z.im = sat_12(rnd(X.re*G.im + X.im*G.re, 12))``.
+
+Slice
+    Each axis has ``M`` levels, taken from ``CTRL.modulation`` when the window
+    starts: BPSK 2 and 1 (real, imaginary), QPSK 2 and 2, 16-QAM 4 and 4,
+    64-QAM 8 and 8. For ``M = 1``, ``idx = 0`` and ``D = 0``. Otherwise
+    ``idx = clamp((Z + 128*M) >>> 8, 0, M-1)`` and ``D = (2*idx - M + 1) * 128``,
+    so the levels are 256 apart.
+
+Reliability
+    ``err = |Z.re - D.re| + |Z.im - D.im|`` and
+    ``rel = 255 - min(255, err >> 1)``.
+
+Remodulate
+    ``S = D*H``: ``S.re = sat_W(rnd(D.re*H.re - D.im*H.im, 12))`` and
+    ``S.im = sat_W(rnd(D.re*H.im + D.im*H.re, 12))``, written to the slot at
+    address ``k``.
+
+Inverse transform
+    The engine input is ``conj(S[k])`` read in natural order of ``k``, where
+    ``conj`` replaces ``im`` by ``sat_W(-im)``. Output position ``q`` is time
+    index ``n = bitrev6(q)``, and ``xhat[n]`` is the conjugate of the engine
+    output, written to the slot at address ``n``.
+
+The final frame stores ``Z`` and ``rel`` at address ``k``. The drain recomputes
+``idx`` from the stored ``Z`` with the window's modulation when it forms the
+output beat.
+
+A window's frame starts only after every write of its previous frame has
+landed in the slot, because the next frame reads that slot in natural order.
+
+
+Memories
+========
+
+Each partition holds three macros, each behind a wrapper with port registers in
+front of the macro and a register on every output bit. A request presented in
+cycle ``c`` returns its read data in cycle ``c+3``. A write in cycle ``c`` is
+visible to a read presented in cycle ``c+1`` or later on either port. A read and
+a write to the same address in one cycle on different ports is never issued,
+and the wrapper asserts that it is not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Memory
+     - Macro
+     - Use
+   * - sample memory
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 256 samples (3.2 symbols) at address ``n mod 256``. Port A takes the
+       blanker's writes and the detector's trailing reads, port B the engine
+       input only (the first FFT and every refill).
+   * - spectrum memory
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - four slots of 64 words (slot ``s`` at ``64*s .. 64*s+63``), one per
+       window in flight or waiting to drain. Port A takes the reconstruction's
+       writes, port B the engine input and the drain, with the engine input
+       first.
+   * - channel memory
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - the loaded channel set, ``H`` and ``G`` for each bin. Written by
+       ``pbl_ctl`` only while no window is in flight and read by
+       ``pbl_recon``, so the two never meet.
+
+Word layouts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Word
+     - Bits
+   * - sample memory
+     - ``[11:0]`` raw I, ``[23:12]`` raw Q, ``[27:24]`` weight ``w``,
+       ``[28]`` erasure, ``[31:29]`` 0
+   * - slot, working
+     - ``[15:0]`` re, ``[31:16]`` im, each a W-bit value sign-extended to 16
+   * - slot, final
+     - ``[11:0]`` ``Z.re``, ``[23:12]`` ``Z.im``, ``[31:24]`` ``rel``
+   * - channel memory
+     - ``[15:0]`` ``H.re``, ``[31:16]`` ``H.im``, ``[47:32]`` ``G.re``,
+       ``[63:48]`` ``G.im``, signed, value = raw / 4096, at address ``k``
+
+The slot's address low six bits are the natural index (bin ``k`` or time ``n``).
+A window rewrites its slot in place on every pass, which is safe because a
+frame's reads end before its results are written. With the refill at the engine
+input the sample memory holds at most about 219 live samples of its 256.
+
+The read data of the two-port macro arrives about 5.3 ns after the clock at the
+slow corner, so every output bit goes straight into a register placed at the
+macro. The channel memory's 64-bit word holds ``H`` and ``G`` together and is
+read on 256 of every 560 cycles (four equalizations, the first three sharing
+their read with the remodulation).
+
+
+Schedule and latency
+====================
+
+A transform takes 64 engine cycles and a symbol needs seven, so the engine is
+busy for 448 of the 560 cycles of a symbol and idles for 112. A symbol's
+transforms depend on each other, so one symbol spans about 1,050 cycles and two
+symbols are in flight in each partition with their frames interleaved on the
+engine.
+
+The scheduler follows these rules:
+
+* At most one frame enters the engine at a time. Among the windows whose next
+  frame is ready, the oldest goes first.
+* A window may wait between any two of its frames, so a collision costs one
+  frame and never restarts a chain.
+* A window starts when it is at the head of the position queue, its samples
+  ``p .. p+63`` are in the sample memory, its channel set is loaded and a slot
+  is free. Windows start in queue order.
+* Windows drain in start order, and the one-beat packets of dropped windows
+  keep their place in that order.
+* Bin ``k`` is the ``bitrev6(k)``-th final result, and it may be drained as soon
+  as it is written. Bin 0 is the first result, so the first beat leaves right
+  after the first final write.
+* The drain uses spectrum memory port B in cycles the engine input leaves free.
+  The engine input reads that port for six frames of every seven, which leaves
+  the drain at least 176 cycles in 560 against the 64 it needs.
+* A slot is freed when its last beat has been read.
+
+Latency budget
+--------------
+
+The latency requirement is at most 1,200 ``core_clk`` cycles from the lane clock
+edge that launches the last beat of sample ``p+63`` to the first
+``m_axis_spec_tvalid`` of that window, with one stream active and the output
+always ready. One step of the chain is a frame of 64 cycles, 4 cycles of memory
+read and refill, at most 78 cycles of engine latency, at most 10 cycles of
+reconstruction pipeline and at most 4 cycles of turnaround, 160 in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step, uncontended
+     - Core cycles
+   * - capture, word assembly, FIFO, synchronizer, transport to the partition
+     - 16
+   * - detector look-ahead (8 samples) and blanker
+     - 64
+   * - scheduler start
+     - 4
+   * - six dependent steps of 160
+     - 960
+   * - last FFT to its first result, equalize, slot write, drain and format
+     - 94
+   * - merge and port registers
+     - 8
+   * - total
+     - 1,146
+
+This leaves 54 cycles. A further reserve exists if it is needed: a bit-reversed
+frame can be read back in natural order from 50 cycles after its first write,
+which would save about 13 cycles a step.
+
+The testbench reports two figures. ``FIGURE latency_cycles N`` is the worst
+latency, as defined above, over the latency run (limit 1,200).
+``FIGURE symbol_cycles N`` comes from the sustained workload run with all four
+streams active and is the largest over the streams of the mean number of core
+cycles between the first beats of consecutive cleaned symbols, rounded to the
+nearest cycle (limit 560).
+
+Output load
+-----------
+
+The merges arbitrate beat by beat, so the blanked-sample port carries 320 beats
+and the spectrum port 256 beats of every 560 cycles at full load.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 24 48
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 7.142 ns
+     - chip divider, north edge
+     - partitions, FIFO read sides, registers, split and merge
+   * - ``lane<k>_clk``
+     - 12.5 ns
+     - AFE, west edge, with lane ``k``
+     - capture, word assembly and FIFO write side of lane ``k``
+   * - ``scan_clk``
+     - 40 ns
+     - north edge
+     - every domain in shift mode
+
+The lane clocks are asynchronous to ``core_clk`` and to each other, and the AFE
+never stops them. A lane crosses into ``core_clk`` only through its FIFO (Gray
+pointers, eight words) and synchronized status. The register port carries no
+clock. ``reg_req`` passes a two-flop synchronizer, and the protocol keeps the
+address, data and direction stable while it is high.
+
+Resets
+------
+
+``rst_n`` is active low. It is asserted asynchronously in every domain and
+released through a ``pbl_rst_sync`` per domain (``core_clk`` and each lane
+clock), two flops of that domain's clock. Every flop that holds control state
+has the asynchronous reset. Wide datapath registers whose contents are
+qualified by a reset valid bit, and the port registers of the SRAM wrappers,
+have none.
+
+``rst_n`` must be held low for at least 64 ns with every clock running. This
+covers 8 ``core_clk`` periods (57.1 ns) and 4 lane clock periods (50 ns). The
+clocks must run because the registers without reset, among them the SRAM
+request registers, are cleared by clocking in the idle values that the reset
+state drives, and the lane FIFO's synchronizers must settle on the cleared
+pointers. Each domain leaves reset two edges of its own clock after ``rst_n``
+rises, so the domains come out at different times. No port accepts a
+transfer while the logic behind it is still in reset.
+
+Each lane also has a soft reset, started by writing 1 to its bit of
+``LANE_RESET``. It resets that lane's receiver and both sides of its FIFO
+through a request and acknowledge handshake between ``core_clk`` and the lane
+clock, and the bit reads 1 until the handshake completes. Software asks for no
+length, since the handshake sets it, but the lane clock must run for it to
+finish. A soft reset leaves the other lanes, the partitions and every register
+value untouched. If the FIFO's core side had sent a window start without an end,
+it sends a window-end marker before any later sample.
+
+``rst_n`` asserted during a soft reset clears the handshake with everything
+else, and the soft reset is over when ``rst_n`` is released. Soft resets of
+different lanes are independent and may overlap.
+
+Modes and scan
+--------------
+
+The block has two modes. In ``func`` every domain runs on its own clock. In
+``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``scan_clk`` at 25 MHz drives
+every domain through a ``pbl_clk_mux`` at each clock root, the reset
+synchronizers are bypassed and every clock gate is open (the gates' test enable
+is ``scan_en``). The partition's ``core_clk`` port carries ``scan_clk`` in shift
+mode and is constrained under that name.
+
+There are 22 scan chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Logic
+     - Chains
+     - Scan inputs
+   * - partition ``u_stream<k>``
+     - 4 each
+     - ``scan_in[4k+3:4k]``
+   * - lane ``k`` domain
+     - 1 each
+     - ``scan_in[16+k]``
+   * - top ``core_clk`` logic
+     - 2
+     - ``scan_in[21:20]``
+
+Every chain stays inside one clock domain with its falling-edge flops first,
+so no lockup latch is needed. A chain that crossed from a lane domain to
+``core_clk`` would see about 3 ns of skew in shift mode and fail hold at the
+fast corner, and a chain linking two lanes would break the falling-edge-first
+order. ``scan_out`` is tied to 0 in the RTL, and the chains are stitched in the
+flow.
+
+
+Clock gating and idle power
+===========================
+
+Every gate is a ``pbl_clk_gate`` with test enable.
+
+* Each lane's word assembly and FIFO write side are gated while its receive
+  window is closed. The capture flops and the frame detector run always,
+  because the lane clocks never stop.
+* Each partition's datapath clock is gated at its root, enabled while a sample,
+  a control beat, a window, an output beat or a register access is pending.
+  The partition's register block stays on the free clock.
+* The engine's clock is gated with ``in_valid | busy``.
+* The reconstruction unit has its own gate, closed while it is idle.
+
+The target is an idle standard-cell power, with every receive window closed, of
+at most 15% of the power at full load, both taken from the sustained workload's
+activity. We estimate about 11 mW of ungated top flops and clock trunk against
+about 120 mW at full load, near 9%. This is an estimate until the power run on
+the routed design.
+
+
+Floorplan
+=========
+
+The figures in this section are the first plan. The first synthesis and
+placement replace them, and the measured figures are kept in the README.
+
+Partition
+---------
+
+A partition holds about 375,000 um² of standard cells (17,000 cells, a fifth of
+them scan flops of 69 um²) and 243,024 um² of macros:
+
+* two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` of 702.83 x 136.97 um
+* one ``RM_IHPSG13_1P_64x64_c2_bm_bist`` of 784.48 x 64.36 um
+
+At 52% starting utilization the core is (375,000 + 243,024) / 0.52 = 1.189 mm².
+At 1.2:1, taller than wide, that gives about 995 x 1,194 um.
+
+Every SRAM keeps its pin edge (the bottom edge, Metal2) towards the logic, and
+no SRAM is turned by 90 degrees, because its supply pins run upright on Metal4
+and the Metal5 straps must cross them. The three macros cannot all stand on the
+partition's edges at this width, so they are placed as follows:
+
+* The channel memory is placed at the north-east corner (R0, pins south).
+* The sample memory is placed at the south-west corner (MX, pins north).
+* The spectrum memory is placed above the sample memory (R0, pins south),
+  across an 80 um channel that holds the port registers of both. The channel's
+  56,000 um² take the 300 or so port registers (about 20,700 um²) and the hold
+  padding.
+* The stack is 703 x 354 um. East of it remain only 292 x 354 um = 103,000 um²,
+  less than the engine's delay lines alone (63 complex words, 1,764 scan flops
+  or about 121,500 um² at ``FFT_WIDTH`` 14). The engine therefore takes the
+  middle of the partition above the stack, next to the channel's east mouth.
+* The front end (detector, blanker, control) sits in the north-west by the
+  pins, and the reconstruction in the north-east by the channel memory.
+
+All 284 partition pins are on the north edge, in its west part. At the
+0.48 um pitch of Metal2 and Metal4 they need about 136 um, and about 205 um of
+the edge is free beside the channel memory.
+
+Top
+---
+
+The die is a rectangle of about 2,200 x 3,300 um (1.5:1), its long side on the
+west towards the AFE. The pins are placed by interface:
+
+* lanes on the west in AFE order, lane 0 northmost, each lane beside its
+  receiver
+* the modem's streams on the east
+* the register port, ``core_clk``, ``rst_n`` and scan on the north
+
+The four partitions form a 2 x 2 cluster with 30 um channels, ``u_stream0``
+north-west, ``u_stream1`` north-east, ``u_stream2`` south-west and
+``u_stream3`` south-east. The north row is placed R0 and the south row MX, so
+every partition's pin edge faces an outer band. The cluster is
+2 x 995 + 30 = 2,020 um wide and 2 x 1,194 + 30 = 2,418 um tall. With a 60 um
+strip on the west, an 80 um strip on the east and 20 um margins, the die is
+2,200 um wide, and a 3,300 um height leaves a band of about 420 um above and
+below the cluster.
+
+* The north band holds the register block, the clock and reset entry, lane
+  receivers 0 and 1 at its west end beside their pins, and the first merge and
+  split level for streams 0 and 1 at its east end.
+* The south band holds lane receivers 2 and 3 at its west end and the first
+  merge and split level for streams 2 and 3.
+* The west strip carries only the north-south nets for the south row, about
+  125 (register bus, resets and scan).
+* The east strip holds the last merge and split level at mid-height, with the
+  stream port registers at their pins. Each band's first-level streams, about
+  175 nets, climb about 1.2 mm to it. The strip's vertical tracks (Metal2 and
+  Metal4 at 0.48 um, TopMetal1 at 3.28 um) number about 357, so these nets take
+  about half of them.
+* The channels carry only the ``core_clk`` trunk and power, and are at most
+  30 um wide.
+
+Lanes 1 and 3 reach their partitions along the bands as registered
+``core_clk`` buses. These sums take a partition's outline as its core, so a core
+margin inside the partition comes out of the bands.
+
+Layers and power
+----------------
+
+The partitions route signals on Metal1 to Metal5, with their power grid on
+Metal5 and TopMetal1 and their supply pins on TopMetal1. The top routes signals
+up to TopMetal1. TopMetal2 carries the chip power and joins the partitions
+through a macro grid.
+
+On TopMetal2, two lines of which one is wider than 5 um and which run side by
+side for more than 50 um must be at least 5 um apart. This holds for straps and
+rings too, and we measure it on the final layout ourselves.
+
+The static IR drop budget is 3% per rail in all, 2% inside a partition
+(24 mV at 1.2 V) and 1% at the top (12 mV), because the two levels' drops add.
+The first estimates are a few millivolts at each level.
+
+
+Timing budgets
+==============
+
+Setup is checked at the slow corner (1.08 V, 125 °C) and hold at the slow and
+fast corners, with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Budget
+   * - setup uncertainty, 3% of the period
+     - 0.215 ns ``core_clk``, 0.375 ns lanes, 1.2 ns ``scan_clk``
+   * - hold uncertainty
+     - 50 ps
+   * - stream ports, against the mean ``core_clk`` arrival
+     - 3.2 ns input delay, 3.6 ns output delay
+   * - lane data and frame, both edges, against the lane clock pin
+     - 1.6 ns minimum, 4.65 ns maximum input delay
+   * - ``core_clk`` insertion, flat over both levels
+     - at most 5.1 ns
+   * - ``core_clk`` skew, flat over both levels
+     - at most 0.7 ns
+   * - clock-minus-data spread over one lane's capture flops
+     - at most 0.3 ns, both corners
+   * - paths from the register port and between asynchronous domains
+     - at most 7.142 ns
+
+The 5.1 ns insertion matches the modem's clock. We estimate about 3.7 ns at the
+slow corner. The stream port delays leave 7.142 - 3.2 - 0.215 = 3.73 ns from an
+input pin to its register and 7.142 - 3.6 - 0.215 = 3.33 ns from an output
+register to its pin, about 3.2 ns and 2.8 ns after setup, clock-to-output and
+skew, so every stream port register is placed at its pin. The delay limit on
+asynchronous paths keeps the bits of a Gray pointer, and the held fields of the
+register port, within one ``core_clk`` period of their synchronizer.
+
+Lane capture
+------------
+
+The lane data is valid from 1.6 ns before to 1.6 ns after each edge at the
+pins. With a half period of 6.25 ns that is an input delay of 1.6 ns minimum
+and 6.25 - 1.6 = 4.65 ns maximum. The capture flop of a data or frame pin sees a
+setup margin of ``1.225 + (t_clk - t_data) - t_setup`` and a hold margin of
+``1.55 - (t_clk - t_data) - t_hold``, where ``t_clk - t_data`` is the clock
+arrival minus the data arrival at the flop, after the 0.375 ns and 50 ps
+uncertainties.
+
+The lane clock's insertion nearly doubles from the fast to the slow corner, so
+the capture structure keeps ``t_clk - t_data`` small at both corners:
+
+* Each lane's eight capture flops (four pins, two edges) sit beside its pins on
+  a short dedicated branch of a clock mux and one buffer.
+* The data pins reach them through matched buffering.
+* The falling-edge flops take an inverted clock, which spreads the eight flops
+  by about 0.1 ns against the 0.3 ns allowed.
+
+We estimate about 0.9 ns of setup slack at the slow corner and 1.5 ns of hold
+slack at the fast corner. The lane capture report lists each flop's
+clock-minus-data at both corners.
+
+SRAM paths
+----------
+
+The read path is about 5.33 ns x 1.05 for OCV, plus 0.3 ns of wire and setup
+and 0.215 ns of uncertainty, 6.11 ns of the 7.142 ns period. The macros also
+ask for about 0.87 ns of address hold and 1.03 ns of data hold at the slow
+corner (0.35 and 0.40 ns at the fast corner), more than a flop's
+clock-to-output of about 0.4 ns at slow and 0.14 ns at fast. Each SRAM clock pin
+is therefore tapped about 0.5 ns ahead of its port registers, which adds 0.5 ns
+to the read path's slack and to the input hold margin. The remaining hold is
+padded with delay cells in the 80 um channel.
+
+
+Size and ``FFT_WIDTH``
+======================
+
+We plan 17,000 cells per partition and 10,000 cells of the top's own logic.
+``FFT_WIDTH`` sets the word width inside the engine and the reconstruction. It
+moves the size most, because the engine's delay lines hold 63 complex words of
+W-bit components, while the engine time stays 448 cycles a symbol. It is
+planned at 14 and may be set from 12 to 16 at the first synthesis to come
+nearest the planned size. The sign-off limits allow at most 34,000 cells per
+partition and 20,000 at the top, twice the plan.
