@@ -1,0 +1,12 @@
+// Clock inverter for the falling-edge lane capture flops.
+module pbl_clk_inv (
+  input  logic clk,
+  output logic clk_n
+);
+
+  sg13g2_inv_2 u_cell (
+    .A (clk),
+    .Y (clk_n)
+  );
+
+endmodule
