@@ -1,0 +1,206 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+DESIGN := pbl_stream
+BUILD  := build/$(DESIGN)
+FLOW   := flow/$(DESIGN)
+
+include tools/tools.mk
+
+# KIT
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export TECH_LEF        := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF          := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export MACRO_LEFS      := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+export SLOW_LIB        := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_SLOW_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+export RC_FILE         := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+export TYP_LIB         := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export FAST_LIB        := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export MACRO_TYP_LIBS  := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+export MACRO_FAST_LIBS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+export RCX_RULES       := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+CELL_GDS               := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+LAYER_MAP              := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+# DESIGN
+export DESIGN
+export BUILD_DIR      := $(BUILD)
+export FLOW_COMMON    := flow/common
+export RTL_FILES      := $(sort $(wildcard rtl/*.sv))
+export SDC_FILE       := constraints/$(DESIGN).sdc
+export DONT_USE_CELLS := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+# SYNTHESIS
+export NETLIST            := $(BUILD)/1_synth.v
+export SYNTH_STAGES       := $(BUILD)/synth_stages
+export SYNTH_THREADS
+export SYNTH_KEEP_MODULES := pbl_detect* pbl_blank* pbl_ctl* pbl_fft* pbl_recon* pbl_sram_*
+
+# FLOORPLAN
+export CORE_UTILIZATION  := 0.52
+export CORE_ASPECT_RATIO := 1.2
+export MACRO_HALO        := 10
+export SIGNAL_LAYERS     := Metal2-Metal5
+
+# PLACEMENT
+export PLACE_DENSITY := 0.65
+export SCAN_CHAINS   := 4
+
+# CLOCK TREE
+# The kit's fanout limit of 8 holds on clock nets too. Each SRAM clock pin
+# is tapped MEMORY_CLOCK_LEAD ahead of its port registers at the slow corner.
+export CTS_BUF_LIST       := sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE   := 8
+export CTS_MAX_SKEW       := 0.15
+export MEMORY_CLOCK_LEAD  := 0.5
+export MEMORY_TAP_BUFFER  := sg13g2_buf_8
+export SETUP_SLACK_MARGIN := 0.1
+export HOLD_SLACK_MARGIN  := 0.1
+
+# ROUTING
+# With Metal2 cut by 65%, the 10 um strip west of the memory stack overflowed.
+export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export ANTENNA_DIODE             := sg13g2_antennanp
+export ANTENNA_MARGIN            := 10
+export FILL_CELLS                := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# VIEWS
+VIEW_CORNERS := slow typ fast
+KLAYOUT      := klayout
+
+# CONTENT SUMS
+# A stage reruns only when the sum of its inputs and settings changes, not
+# when a file is merely touched.
+define content_sum
+@mkdir -p $(@D)
+@{ sha1sum $(1); printf '%s\n' $(2); } > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# Each stage keeps its log, and its run time goes to logs/times.txt.
+define run_logged
+@mkdir -p $(BUILD)/logs
+@echo "$(2): running, log in $(BUILD)/logs/$(2).log"
+@start=$$(date +%s); $(1) > $(BUILD)/logs/$(2).log 2>&1 || { tail -20 $(BUILD)/logs/$(2).log; exit 1; }; \
+echo "$(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/times.txt
+endef
+
+COMMON_TCL := $(FLOW_COMMON)/stage.tcl $(SDC_FILE)
+
+.PHONY: FORCE synth floorplan pdn place netlist abstract reports image flow equivalence ci-flow check-floorplan clean-$(DESIGN)
+FORCE:
+
+# STAGES
+synth: $(NETLIST)
+$(BUILD)/1_synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+$(NETLIST): $(BUILD)/1_synth.sum
+	$(call run_logged,$(SYNTH) $(SYNTH_SCRIPT),1_synth)
+
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.sum: $(NETLIST) FORCE
+	$(call content_sum,$(NETLIST) $(COMMON_TCL) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(MACRO_HALO) $(SIGNAL_LAYERS))
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/floorplan.tcl,2_floorplan)
+
+pdn: $(BUILD)/3_pdn.odb
+$(BUILD)/3_pdn.sum: $(BUILD)/2_floorplan.odb FORCE
+	$(call content_sum,$(BUILD)/2_floorplan.def $(COMMON_TCL) $(FLOW)/pdn.tcl,)
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/pdn.tcl,3_pdn)
+
+place: $(BUILD)/5_place.odb
+$(BUILD)/5_place.sum: $(BUILD)/3_pdn.odb FORCE
+	$(call content_sum,$(BUILD)/3_pdn.def $(COMMON_TCL) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS))
+$(BUILD)/5_place.odb: $(BUILD)/5_place.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/place.tcl,5_place)
+
+netlist: $(BUILD)/5_place.v
+$(BUILD)/5_place.v: $(BUILD)/5_place.odb $(FLOW)/netlist.tcl $(COMMON_TCL)
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/netlist.tcl,5_netlist)
+
+abstract: $(BUILD)/$(DESIGN).lef
+$(BUILD)/$(DESIGN).lef: $(BUILD)/6_final.odb $(FLOW)/abstract.tcl $(COMMON_TCL)
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/abstract.tcl,6_abstract)
+
+reports: $(BUILD)/reports/setup_ends.txt
+$(BUILD)/reports/setup_ends.txt: $(BUILD)/5_place.odb $(FLOW)/reports.tcl $(COMMON_TCL)
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/reports.tcl,6_reports)
+
+image: $(BUILD)/reports/$(DESIGN)_place.png
+$(BUILD)/reports/$(DESIGN)_place.png: $(BUILD)/5_place.odb $(FLOW)/image.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/5_place.def IMAGE_FILE=$@ $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_image)
+
+flow: reports image
+
+# ROUTED STAGES
+# Each stage saves its database and DEF, and reports timing at both corners
+# into reports/summary.txt.
+ROUTE_TCL := $(COMMON_TCL) $(FLOW)/corners.tcl $(FLOW)/memory_clock.tcl $(FLOW)/stage_reports.tcl
+
+.PHONY: cts global-route route final gds views handoff route-image
+
+cts: $(BUILD)/6_1_cts.odb
+$(BUILD)/6_1_cts.sum: $(BUILD)/5_place.odb FORCE
+	$(call content_sum,$(BUILD)/5_place.def $(ROUTE_TCL) $(FLOW)/cts.tcl,$(FAST_LIB) $(MACRO_FAST_LIBS) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+$(BUILD)/6_1_cts.odb: $(BUILD)/6_1_cts.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/cts.tcl,6_1_cts)
+
+global-route: $(BUILD)/6_2_grt.odb
+$(BUILD)/6_2_grt.sum: $(BUILD)/6_1_cts.odb FORCE
+	$(call content_sum,$(BUILD)/6_1_cts.def $(ROUTE_TCL) $(FLOW)/global_route.tcl,$(SIGNAL_LAYERS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN))
+$(BUILD)/6_2_grt.odb: $(BUILD)/6_2_grt.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/global_route.tcl,6_2_grt)
+
+route: $(BUILD)/6_3_route.odb
+$(BUILD)/6_3_route.sum: $(BUILD)/6_2_grt.odb FORCE
+	$(call content_sum,$(BUILD)/6_2_grt.def $(ROUTE_TCL) $(FLOW)/route.tcl,$(SIGNAL_LAYERS) $(RCX_RULES))
+$(BUILD)/6_3_route.odb: $(BUILD)/6_3_route.sum
+	$(call run_logged,$(PNR) $(PNR_ROUTE_FLAGS) $(FLOW)/route.tcl,6_3_route)
+
+final: $(BUILD)/6_final.odb
+$(BUILD)/6_final.sum: $(BUILD)/6_3_route.odb FORCE
+	$(call content_sum,$(BUILD)/6_3_route.def $(ROUTE_TCL) $(FLOW)/finish.tcl,$(FILL_CELLS) $(RCX_RULES))
+$(BUILD)/6_final.odb: $(BUILD)/6_final.sum
+	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/finish.tcl,6_final)
+
+gds: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(FLOW)/gds.py
+	$(call run_logged,$(KLAYOUT) -zz -r $(FLOW)/gds.py -rd def_file=$(BUILD)/6_final.def -rd gds_file=$@ -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" -rd "cell_gds_files=$(CELL_GDS)" -rd layer_map=$(LAYER_MAP),6_gds)
+
+# Each corner's view comes from a session of its own.
+VIEW_LIBS := $(foreach c,$(VIEW_CORNERS),$(BUILD)/$(DESIGN)_$(c).lib)
+views: $(VIEW_LIBS)
+$(BUILD)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(FLOW)/views.tcl $(FLOW)/corners.tcl $(COMMON_TCL)
+	$(call run_logged,VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) $(FLOW)/views.tcl,6_view_$*)
+
+route-image: $(BUILD)/reports/$(DESIGN)_route.png
+$(BUILD)/reports/$(DESIGN)_route.png: $(BUILD)/6_final.odb $(FLOW)/image.tcl
+	@mkdir -p $(@D)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
+
+handoff: gds abstract views route-image
+
+# CHECKS
+equivalence: $(BUILD)/5_place.v
+	$(call run_logged,EQUIV_DIR=$(BUILD)/equivalence EQUIV_NETLIST=$(BUILD)/5_place_equiv.v $(EQUIV),8_equivalence)
+
+# Either design may be a DEF, such as a case kept in tests/cases.
+CHECK_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
+CHECK_PLACED    ?= $(BUILD)/5_place.odb
+check-floorplan: $(CHECK_FLOORPLAN) $(CHECK_PLACED)
+	CHECK_STAGE=floorplan CHECK_DESIGN=$(CHECK_FLOORPLAN) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DESIGN=$(CHECK_PLACED) $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
+ci-flow: place check-floorplan equivalence
+
+clean-$(DESIGN):
+	rm -rf $(BUILD)
+
+include flow/pbl_top/pbl_top.mk
