@@ -1,0 +1,674 @@
+// WORKLOAD
+task automatic run_workload();
+  automatic int frames = 3;
+  automatic int symbols = 6;
+  automatic real load_start = 0.0;
+  automatic real load_end = 0.0;
+  automatic real idle_start = 0.0;
+  automatic real idle_end = 0.0;
+  automatic int lengths[$];
+
+  start_up(12.450, 12.480);
+  for (int k = 1; k < STREAMS; k++) set_ctrl(k, 3 - k);
+  symbol_lengths(lengths, symbols, 0);
+
+  for (int frame = 0; frame < frames; frame++) begin
+    automatic LaneBurst bursts[STREAMS];
+    automatic RxWindow windows[STREAMS];
+    automatic real frame_start;
+    automatic real half_ns;
+
+    // Channel sets for this frame, sent in the idle half
+    for (int k = 0; k < STREAMS; k++) begin
+      automatic ChannelSet channel = Stimulus::make_channel(frame * STREAMS + k + 1, ctrl_value[k] & 3);
+      load_channel(k, channel);
+      bursts[k] = make_burst(lengths, '{channel}, ctrl_value[k] & 3, 2, 1);
+    end
+    while (!ctl_idle()) wait_cycles(1);
+
+    // Receive half, all sectors together
+    frame_start = $realtime;
+    half_ns = bursts[0].size() * 4.0 * 12.5;
+    for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+    for (int k = 0; k < STREAMS; k++) start_feed(k, windows[k], 0, symbols - 1, loaded[k]);
+    if (frame == frames - 1) begin
+      wait_launched(bursts[0], bursts[0].windows[1]);
+      load_start = $realtime;
+    end
+    wait_feeds();
+    for (int k = 0; k < STREAMS; k++) wait_launched(bursts[k], bursts[k].size());
+    if (frame == frames - 1) load_end = $realtime;
+
+    // Idle half with the lane clocks running
+    wait_done(20000.0);
+    if (frame == frames - 1) begin
+      idle_start = $realtime + 1000.0;
+      idle_end = frame_start + 2.0 * half_ns;
+      if (idle_end - idle_start < 2000.0) fail("idle half too short for the power window");
+    end
+    while ($realtime < frame_start + 2.0 * half_ns) wait_cycles(10);
+  end
+
+  check_counters();
+  check_no_overflow();
+  $display("FIGURE symbol_cycles %0d", symbol_cycles());
+  $display("FIGURE load_start_ns %0d", int'(load_start));
+  $display("FIGURE load_end_ns %0d", int'(load_end));
+  $display("FIGURE idle_start_ns %0d", int'(idle_start));
+  $display("FIGURE idle_end_ns %0d", int'(idle_end));
+endtask
+
+// LATENCY
+task automatic run_latency();
+  automatic int stream = 0;
+  automatic int lengths[$];
+  automatic ChannelSet channel;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
+
+  start_up();
+  channel = Stimulus::make_channel(1, 3);
+  load_channel(stream, channel);
+
+  // Back-to-back windows
+  symbol_lengths(lengths, 6, 0);
+  burst = make_burst(lengths, '{channel}, 3, 2, 1);
+  window = launch(stream, burst);
+  feed_positions(stream, window, 0, 5, channel);
+  wait_done(20000.0);
+
+  // Isolated windows, one at the start of a burst
+  symbol_lengths(lengths, 4, 0);
+  burst = make_burst(lengths, '{channel}, 3, 1, 0);
+  window = launch(stream, burst);
+  feed_positions(stream, window, 0, 0, channel);
+  feed_positions(stream, window, 2, 2, channel);
+  wait_done(20000.0);
+
+  // A window whose position arrives early
+  symbol_lengths(lengths, 2, 0);
+  burst = make_burst(lengths, '{channel}, 3, 1, 0);
+  window = launch(stream, burst);
+  feed_positions(stream, window, 1, 1, channel, -60);
+  wait_done(20000.0);
+
+  $display("FIGURE latency_cycles %0d", worst_latency());
+  check_counters();
+  check_no_overflow();
+endtask
+
+// JITTER
+task automatic run_jitter();
+  automatic int lengths[$];
+  automatic ChannelSet channels[STREAMS];
+  automatic LaneBurst bursts[STREAMS];
+  automatic RxWindow windows[STREAMS];
+
+  // Equal lane clocks in phase, so that the four streams start their windows in the same cycle
+  start_up(12.5, 12.5, 0.0);
+  for (int k = 0; k < STREAMS; k++) begin
+    if (k != 3) set_ctrl(k, k);
+    channels[k] = Stimulus::make_channel(k + 1, k);
+    load_channel(k, channels[k]);
+  end
+  while (!ctl_idle()) wait_cycles(1);
+
+  symbol_lengths(lengths, 7, 1);
+  for (int k = 0; k < STREAMS; k++) bursts[k] = make_burst(lengths, '{channels[k]}, k, 1, 1);
+  for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 6, channels[k]);
+  end
+  wait_feeds();
+  wait_done(20000.0);
+
+  // Independent spacing and lane phases
+  for (int k = 0; k < STREAMS; k++) begin
+    lane_shift[k] = random_real(0.0, 6.0);
+    symbol_lengths(lengths, 7, 1);
+    bursts[k] = make_burst(lengths, '{channels[k]}, k, 1, 1);
+  end
+  for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 6, channels[k]);
+  end
+  wait_feeds();
+  wait_done(20000.0);
+
+  check_counters();
+  check_no_overflow();
+endtask
+
+// BACKPRESSURE
+task automatic run_backpressure();
+  automatic int lengths[$];
+  automatic ChannelSet channels[STREAMS];
+  automatic LaneBurst bursts[STREAMS];
+  automatic RxWindow windows[STREAMS];
+  automatic bit [31:0] status;
+
+  start_up();
+  for (int k = 0; k < STREAMS; k++) begin
+    if (k != 0) set_ctrl(k, k - 1);
+    channels[k] = Stimulus::make_channel(k + 1, ctrl_value[k] & 3);
+    load_channel(k, channels[k]);
+  end
+  spec_ready_percent = 70;
+  blank_ready_percent = 75;
+
+  for (int k = 0; k < STREAMS; k++) begin
+    symbol_lengths(lengths, 8, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, ctrl_value[k] & 3, 2, 1);
+  end
+  for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 7, channels[k]);
+  end
+
+  // Spectrum held off in mid-burst
+  wait_launched(bursts[0], bursts[0].windows[3]);
+  spec_hold_until = $realtime + 300 * period_ns;
+
+  // Blanked output held off across the end of the receive window, so that TLAST falls on a filler
+  wait_launched(bursts[0], bursts[0].size() - 40);
+  blank_hold_until = $realtime + 60 * 4.0 * 12.5;
+  wait_feeds();
+  wait_done(30000.0);
+
+  for (int k = 0; k < STREAMS; k++)
+    if (fillers[k] == 0) fail($sformatf("stream %0d: no filler beat although the blanked output was held off", k));
+  if (filler_lasts[0] + filler_lasts[1] + filler_lasts[2] + filler_lasts[3] == 0)
+    fail("no filler beat carried TLAST");
+  for (int k = 0; k < STREAMS; k++) begin
+    reg_read_word(stream_reg(k, STATUS), status);
+    if (status[8]) fail($sformatf("stream %0d: LOST set after a hold-off of 60 samples", k));
+  end
+  spec_ready_percent = 100;
+  blank_ready_percent = 100;
+  check_counters();
+  check_no_overflow();
+endtask
+
+// CHANNEL SETS
+task automatic run_channel();
+  automatic int lengths[$];
+  automatic ChannelSet sets[6];
+  automatic ChannelSet background;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
+  automatic LaneBurst other_burst;
+  automatic RxWindow other_window;
+  automatic Position early;
+  automatic int ready;
+
+  start_up();
+  for (int i = 1; i <= 5; i++) sets[i] = Stimulus::make_channel(i, 3);
+  set_ctrl(2, 1);
+  background = Stimulus::make_channel(40, 1);
+  load_channel(2, background);
+
+  // Unrelated traffic on stream 2 throughout
+  symbol_lengths(lengths, 24, 0);
+  other_burst = make_burst(lengths, '{background}, 1, 4, 2);
+  other_window = launch(2, other_burst);
+  start_feed(2, other_window, 0, 23, background, 32, 0);
+
+  // First set
+  load_channel(0, sets[1]);
+  symbol_lengths(lengths, 3, 0);
+  burst = make_burst(lengths, '{sets[1]}, 3, 1, 0);
+  window = launch(0, burst);
+  feed_positions(0, window, 0, 2, sets[1]);
+  wait_stream_done(0, 20000.0);
+
+  // New set across a gap, then a set sent while a window is in flight
+  load_channel(0, sets[2]);
+  symbol_lengths(lengths, 4, 0);
+  burst = make_burst(lengths, '{sets[2]}, 3, 1, 1);
+  window = launch(0, burst);
+  start_feed(0, window, 0, 3, sets[2]);
+  wait_launched(burst, burst.windows[1] + 64);
+  wait_cycles(450);
+  send_channel(0, sets[3]);
+  set_dropped_expected[0]++;
+  wait_feeds();
+  wait_stream_done(0, 20000.0);
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  reg_expect(stream_reg(0, LOADED_SET), 32'h100 | 2, "LOADED_SET[0] after a discarded set");
+
+  // Position sent before its set: the window waits for the set, then runs
+  symbol_lengths(lengths, 3, 0);
+  burst = make_burst(lengths, '{sets[4]}, 3, 1, 0);
+  window = launch(0, burst);
+  wait_launched(burst, burst.windows[0] + 8);
+  early = send_position(0, burst.windows[0], window, sets[4], 4, RUN);
+  wait_launched(burst, burst.windows[0] + 64 + 24);
+  load_channel(0, sets[4]);
+  feed_positions(0, window, 1, 2, sets[4]);
+  wait_stream_done(0, 20000.0);
+
+  // Set sent ahead of an older position: the older window waits for its lost set until it is stale
+  symbol_lengths(lengths, 3, 0);
+  burst = make_burst(lengths, '{sets[4], sets[5]}, 3, 1, 0);
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  window = launch(0, burst);
+  wait_launched(burst, burst.windows[0] + 8);
+  void'(send_position(0, burst.windows[0], window, sets[4], 4, DROP));
+  win_dropped_expected[0]++;
+  load_channel(0, sets[5]);
+  feed_positions(0, window, 1, 2, sets[5]);
+  wait_stream_done(0, 20000.0);
+
+  wait_done(60000.0);
+  reg_expect(stream_reg(0, LOADED_SET), 32'h100 | 5, "LOADED_SET[0]");
+  reg_expect(stream_reg(2, LOADED_SET), 32'h100 | 40, "LOADED_SET[2]");
+  check_counters();
+endtask
+
+// DROPS
+task automatic run_drops();
+  automatic int lengths[$];
+  automatic ChannelSet channel;
+  automatic ChannelSet background;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
+  automatic LaneBurst other_burst;
+  automatic RxWindow other_window;
+  automatic ChannelSet broken;
+
+  start_up();
+  channel = Stimulus::make_channel(3, 3);
+  background = Stimulus::make_channel(9, 3);
+  load_channel(1, channel);
+  load_channel(3, background);
+
+  symbol_lengths(lengths, 20, 0);
+  other_burst = make_burst(lengths, '{background}, 3, 3, 1);
+  other_window = launch(3, other_burst);
+  start_feed(3, other_window, 0, 19, background, 32, 0);
+
+  // Stale, two good windows, then one whose samples end with the receive window
+  symbol_lengths(lengths, 7, 0);
+  burst = make_burst(lengths, '{channel}, 3, 2, 1);
+  window = launch(1, burst);
+  wait_launched(burst, burst.windows[0] + 150);
+  void'(send_position(1, burst.windows[0], window, channel, channel.number, DROP));
+  win_dropped_expected[1]++;
+  feed_positions(1, window, 2, 5, channel);
+  wait_launched(burst, burst.size() - 30);
+  void'(send_position(1, burst.size() - 40, window, channel, channel.number, DROP));
+  win_dropped_expected[1]++;
+  wait_stream_done(1, 20000.0);
+
+  // Nine positions sent while no receive window is open: the ninth is lost
+  while (blank_expect[1].size() > 0) wait_cycles(10);
+  #(2000.0);
+  symbol_lengths(lengths, 9, 0);
+  burst = make_burst(lengths, '{channel}, 3, 2, 0);
+  window = expect_window(1, burst);
+  for (int s = 0; s < 9; s++)
+    void'(send_position(1, burst.windows[s], window, channel, channel.number, RUN, s == 8));
+  ctl_errors_expected[1]++;
+  while (ctl_queue[1].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  for (int n = 0; n < burst.size(); n++) begin
+    automatic LaneWord word = new;
+    word.burst = burst;
+    word.data = {12'(burst.sample_q[n]), 12'(burst.sample_i[n])};
+    lane_feed[1].push_back(word);
+  end
+  wait_stream_done(1, 60000.0);
+
+  // Reserved beat type and a set with a misplaced TLAST
+  ctl_push(1, 64'h0123_4567_89ab_cdef, 2'd3, 1'b1);
+  ctl_errors_expected[1]++;
+  broken = Stimulus::make_channel(11, 3);
+  send_channel(1, broken, 63);
+  ctl_errors_expected[1]++;
+  while (ctl_queue[1].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  reg_expect(stream_reg(1, LOADED_SET), 32'(11), "LOADED_SET[1] after a short set");
+  channel = Stimulus::make_channel(12, 3);
+  load_channel(1, channel);
+  while (ctl_queue[1].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  reg_expect(stream_reg(1, LOADED_SET), 32'h100 | 12, "LOADED_SET[1] after a good set");
+
+  // Recovery
+  while (blank_expect[1].size() > 0) wait_cycles(10);
+  symbol_lengths(lengths, 2, 0);
+  burst = make_burst(lengths, '{channel}, 3, 1, 0);
+  window = launch(1, burst);
+  feed_positions(1, window, 0, 1, channel);
+  wait_done(60000.0);
+  check_counters();
+  check_no_overflow();
+endtask
+
+// LANE SOFT RESET
+task automatic run_lane_reset();
+  automatic int lengths[$];
+  automatic ChannelSet channels[STREAMS];
+  automatic LaneBurst bursts[STREAMS];
+  automatic RxWindow windows[STREAMS];
+  automatic RxWindow after;
+  automatic bit [31:0] value;
+  automatic int polls = 0;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
+
+  start_up();
+  for (int k = 0; k < STREAMS; k++) begin
+    channels[k] = Stimulus::make_channel(k + 1, 3);
+    load_channel(k, channels[k]);
+    symbol_lengths(lengths, 8, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, 3, 2, 1);
+  end
+  for (int k = 0; k < STREAMS; k++)
+    windows[k] = (k == 3) ? launch(k, bursts[k], '{100, 230, 420}) : launch(k, bursts[k]);
+  align_expected[3] = 3;
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 7, channels[k]);
+  end
+
+  // Soft reset of lane 2 in mid-window while the lane keeps sending, so a new window opens mid-burst
+  wait_launched(bursts[2], bursts[2].windows[2] + 40);
+  feed_epoch[2]++;
+  windows[2].truncatable = 1;
+  for (int i = 0; i < spec_expect[2].size(); i++) spec_expect[2][i].outcome = EITHER;
+  after = expect_window(2, bursts[2]);
+  after.base_known = 0;
+  after.base_low = bursts[2].launched() - 2;
+  reg_write_word(REG_LANE_RESET, 32'h4);
+  after.base_high = bursts[2].launched() + 40;
+  do begin
+    reg_read_word(REG_LANE_RESET, value);
+    polls++;
+  end while (value[2] && polls < 50);
+  reg_expect(REG_ID, ID_VALUE, "ID right after a lane soft reset");
+  if (value[2]) fail("LANE_RESET bit 2 still set after 50 reads");
+  while (!after.base_known && $realtime < windows[2].burst.launch_ns[0] + 100000.0) wait_cycles(4);
+  if (!after.base_known) fail("stream 2: no receive window after the lane soft reset");
+  start_feed(2, after, 0, 7, channels[2]);
+  wait_feeds();
+  wait_done(30000.0);
+  if (windows[2].length >= bursts[2].size()) fail("stream 2: the lane soft reset did not close the receive window");
+  win_dropped_expected[2] = drops_seen[2];
+  check_counters();
+  check_no_overflow();
+
+  // Lane FIFO overflow with the core clock stopped while lane 0 sends
+  symbol_lengths(lengths, 2, 0);
+  burst = make_burst(lengths, '{channels[0]}, 3, 0, 0);
+  window = launch(0, burst);
+  window.unchecked = 1;
+  window.length_known = 0;
+  pulses_known[0] = 0;
+  wait_launched(burst, 60);
+  core_hold = 1;
+  #(1200.0);
+  core_hold = 0;
+  wait_done(20000.0);
+  reg_read_word(REG_LANE_OVERFLOW, value);
+  if (value == 0) fail("LANE_OVERFLOW[0] did not count while the core clock was stopped");
+  else if (window.length != burst.size() - value)
+    fail($sformatf("lane 0 lost %0d words but LANE_OVERFLOW[0] reads %0d", burst.size() - window.length, value));
+  reg_write_word(REG_LANE_OVERFLOW, 32'hffff_ffff);
+  reg_expect(REG_LANE_OVERFLOW, 0, "LANE_OVERFLOW[0] after a write");
+  reg_write_word(REG_LANE_ALIGN_ERR + 3, 32'h0);
+  reg_expect(REG_LANE_ALIGN_ERR + 3, 0, "LANE_ALIGN_ERR[3] after a write");
+endtask
+
+// RESETS
+task automatic reset_then_access(real length_ns, bit [7:0] addr, bit [31:0] expected, string what);
+  automatic bit [31:0] value;
+  reset_pulse(length_ns);
+  @(posedge core_clk);
+  #(0.2);
+  reg_access(1'b0, addr, '0, value, 1);
+  if (value !== expected)
+    fail($sformatf("%s: register 0x%02h reads 0x%08h in the first access after reset, expected 0x%08h", what, addr,
+                   value, expected));
+endtask
+
+task automatic restart_windows(ChannelSet channels[STREAMS]);
+  for (int k = 0; k < STREAMS; k++) begin
+    automatic int stream = k;
+    automatic LaneBurst burst = active_burst[k];
+    automatic RxWindow window;
+    if (burst == null || burst.launched() >= burst.size() - 8) continue;
+    window = expect_window(stream, burst);
+    window.base_known = 0;
+    window.base_low = burst.launched() - 1;
+    window.base_high = burst.launched() + 4;
+    start_feed(stream, window, 0, burst.windows.size() - 1, channels[stream]);
+  end
+endtask
+
+task automatic run_resets();
+  automatic int lengths[$];
+  automatic ChannelSet channels[STREAMS];
+  automatic LaneBurst bursts[STREAMS];
+  automatic RxWindow windows[STREAMS];
+  automatic real shortest = minimum_reset();
+
+  // Shortest reset from whatever state the simulator starts in
+  clear_expectations();
+  start_lanes(12.49, 12.51, 12.5);
+  for (int k = 0; k < STREAMS; k++) channels[k] = Stimulus::make_channel(k + 1, 3);
+  port_checks = 1;
+  outputs_checked = 1;
+  #(lane_phase.max()[0] + shortest);
+  rst_n = 1'b1;
+  @(posedge core_clk);
+  #(0.2);
+  begin
+    automatic bit [31:0] value;
+    reg_access(1'b0, REG_ID, '0, value, 1);
+    if (value !== ID_VALUE) fail($sformatf("ID reads 0x%08h in the first access after the first reset", value));
+  end
+  reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after the first reset");
+
+  // Mid-traffic, with control beats held during the reset and taken after it
+  for (int k = 0; k < STREAMS; k++) begin
+    load_channel(k, channels[k]);
+    symbol_lengths(lengths, 7, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, 3, 2, 1);
+  end
+  for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 6, channels[k]);
+  end
+  wait_launched(bursts[0], bursts[0].windows[3] + 20);
+  #(random_real(0.0, period_ns));
+  assert_reset();
+  for (int k = 0; k < STREAMS; k++) load_channel(k, channels[k]);
+  #(shortest);
+  rst_n = 1'b1;
+  restart_windows(channels);
+  @(posedge core_clk);
+  #(0.2);
+  begin
+    automatic bit [31:0] value;
+    reg_access(1'b0, stream_reg(1, CTRL), '0, value, 1);
+    if (value !== 3) fail($sformatf("CTRL[1] reads 0x%08h in the first access after reset", value));
+  end
+  wait_feeds();
+  wait_done(40000.0);
+  check_counters();
+
+  // Reset at its shortest length in each cycle of a lane soft reset handshake
+  for (int delay = 0; delay < 12; delay++) begin
+    reg_write_word(REG_LANE_RESET, 32'hf);
+    wait_cycles(delay);
+    #(random_real(0.0, period_ns));
+    reset_then_access(shortest, REG_LANE_RESET, 0, $sformatf("reset %0d cycles after a lane soft reset", delay));
+    reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after reset");
+  end
+
+  // Traffic after all of it
+  for (int k = 0; k < STREAMS; k++) begin
+    load_channel(k, channels[k]);
+    symbol_lengths(lengths, 3, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, 3, 1, 1);
+  end
+  for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
+  for (int k = 0; k < STREAMS; k++) begin
+    start_feed(k, windows[k], 0, 2, channels[k]);
+  end
+  wait_feeds();
+  wait_done(30000.0);
+  check_counters();
+  check_no_overflow();
+endtask
+
+// REGISTERS
+function automatic bit [31:0] reset_value(bit [7:0] addr);
+  if (addr == REG_ID) return ID_VALUE;
+  if (addr >= 8'h80 && addr[4:0] == CTRL) return 32'h3;
+  if (addr >= 8'h80 && addr[4:0] == DETECT) return 32'h1830;
+  return 32'h0;
+endfunction
+
+function automatic bit [31:0] writable(bit [7:0] addr);
+  if (addr >= 8'h80 && addr[4:0] == CTRL) return 32'h7;
+  if (addr >= 8'h80 && addr[4:0] == DETECT) return 32'hffff;
+  return 32'h0;
+endfunction
+
+task automatic clear_sweep();
+  automatic int values[$];
+  automatic bit [31:0] value;
+  automatic int train = 8;
+  automatic bit ok = 1;
+
+  // A train of reserved beats increments CTL_ERRORS once a cycle while a clear lands at each offset.
+  for (int offset = -12; offset <= 20; offset++) begin
+    repeat (5) ctl_push(0, 64'h0, 2'd3, 1'b1);
+    while (!ctl_idle()) wait_cycles(1);
+    wait_cycles(20);
+    reg_sync_host = 1;
+    @(posedge core_clk);
+    #(0.2);
+    if (offset < 0) begin
+      fork
+        begin
+          automatic bit [31:0] unused;
+          reg_access(1'b1, stream_reg(0, CTL_ERRORS), 32'h0, unused, 1);
+        end
+      join_none
+      wait_cycles(-offset);
+      #(0.2);
+      repeat (train) ctl_push(0, 64'h0, 2'd3, 1'b1);
+      while (reg_busy) wait_cycles(1);
+    end else begin
+      repeat (train) ctl_push(0, 64'h0, 2'd3, 1'b1);
+      wait_cycles(offset);
+      #(0.2);
+      reg_access(1'b1, stream_reg(0, CTL_ERRORS), 32'h0, value, 1);
+    end
+    reg_sync_host = 0;
+    while (!ctl_idle()) wait_cycles(1);
+    wait_cycles(30);
+    reg_read_word(stream_reg(0, CTL_ERRORS), value);
+    values.push_back(value);
+  end
+  ctl_errors_expected[0] = values[values.size() - 1];
+
+  if (values[0] != train || values[values.size() - 1] != 0) ok = 0;
+  for (int i = 1; i < values.size(); i++)
+    if (values[i] > values[i - 1] || values[i - 1] - values[i] > 1) ok = 0;
+  if (!ok) begin
+    foreach (values[i]) $display("clear at offset %0d: CTL_ERRORS[0] = %0d", i - 12, values[i]);
+    fail("CTL_ERRORS does not follow a write-clear that meets an increment");
+  end
+endtask
+
+task automatic run_registers();
+  automatic bit [31:0] value;
+  automatic int lengths[$];
+  automatic ChannelSet channel;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
+  automatic int polls;
+
+  start_up();
+
+  // Reset values at every address
+  for (int a = 0; a < 256; a++)
+    reg_expect(8'(a), reset_value(8'(a)), "reset value");
+
+  // Ones everywhere but LANE_RESET, then random values in the writable fields
+  for (int a = 0; a < 256; a++)
+    if (a != REG_LANE_RESET) reg_write_word(8'(a), 32'hffff_ffff);
+  for (int a = 0; a < 256; a++)
+    reg_expect(8'(a), (a == REG_ID) ? ID_VALUE : writable(8'(a)), "after writing ones");
+  for (int k = 0; k < STREAMS; k++) begin
+    automatic bit [31:0] random = $urandom();
+    reg_write_word(stream_reg(k, CTRL), random);
+    reg_expect(stream_reg(k, CTRL), random & 7, "CTRL");
+    random = $urandom();
+    reg_write_word(stream_reg(k, DETECT), random);
+    reg_expect(stream_reg(k, DETECT), random & 'hffff, "DETECT");
+    reg_write_word(stream_reg(k, CTRL), 3);
+    reg_write_word(stream_reg(k, DETECT), 'h1830);
+  end
+
+  // Lane soft reset set by a one and cleared by the handshake
+  reg_write_word(REG_LANE_RESET, 32'h0);
+  reg_expect(REG_LANE_RESET, 0, "LANE_RESET after writing zero");
+  reg_write_word(REG_LANE_RESET, 32'hffff_fff5);
+  polls = 0;
+  do begin
+    reg_read_word(REG_LANE_RESET, value);
+    polls++;
+  end while (value != 0 && polls < 50);
+  if (value != 0) fail($sformatf("LANE_RESET reads 0x%08h after 50 reads", value));
+  reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after lane soft resets");
+
+  // Counters made to count
+  for (int k = 0; k < STREAMS; k++) begin
+    repeat (k + 1) ctl_push(k, 64'h0, 2'd3, 1'b1);
+    ctl_errors_expected[k] = k + 1;
+  end
+  channel = Stimulus::make_channel('h5a, 3);
+  load_channel(1, channel);
+  symbol_lengths(lengths, 4, 0);
+  burst = make_burst(lengths, '{channel}, 3, 3, 1);
+  window = launch(1, burst, '{50, 150, 250});
+  align_expected[1] = 3;
+  wait_launched(burst, burst.windows[0] + 150);
+  void'(send_position(1, burst.windows[0], window, channel, channel.number, DROP));
+  win_dropped_expected[1]++;
+  feed_positions(1, window, 2, 2, channel);
+  reg_read_word(stream_reg(1, STATUS), value);
+  if (value[0] !== 1'b1 || value[8] !== 1'b0)
+    fail($sformatf("STATUS[1] reads 0x%08h in a receive window, expected bit 0 set and LOST clear", value));
+  reg_expect(REG_LANE_STATUS, 32'h2, "LANE_STATUS in a receive window");
+  wait_launched(burst, burst.windows[2] + 64);
+  wait_cycles(400);
+  send_channel(1, Stimulus::make_channel(7, 3));
+  set_dropped_expected[1]++;
+  wait_launched(burst, burst.windows[3]);
+  blank_hold_until = $realtime + 1500.0;
+  wait_done(20000.0);
+  if (fillers[1] == 0) fail("stream 1: no filler beat although the blanked output was held off");
+  reg_expect(stream_reg(1, LOADED_SET), 32'h15a, "LOADED_SET[1]");
+  check_counters();
+
+  // Every counter clears on a write
+  for (int k = 0; k < STREAMS; k++)
+    for (int offset = WIN_DROPPED; offset <= CTL_ERRORS; offset++) begin
+      reg_write_word(stream_reg(k, offset), $urandom());
+      reg_expect(stream_reg(k, offset), 0, "counter after a write");
+    end
+  for (int k = 0; k < STREAMS; k++) begin
+    reg_write_word(REG_LANE_ALIGN_ERR + k, $urandom());
+    reg_expect(REG_LANE_ALIGN_ERR + k, 0, "LANE_ALIGN_ERR after a write");
+  end
+  clear_expectations();
+
+  // Write-clear against an increment in the same cycle
+  clear_sweep();
+  check_counters();
+endtask
