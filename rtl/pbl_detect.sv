@@ -29,10 +29,12 @@ module pbl_detect (
   localparam int STAGES = 14;
 
   // INPUT BUFFER
+  // Eight entries hold a whole lane FIFO backlog arriving one word a cycle,
+  // because the partition never drops smp_tready and steps take two cycles.
   logic [25:0] head;
   logic        empty, full, take;
 
-  pbl_reg_fifo #(.WIDTH(26), .DEPTH(4)) u_input (
+  pbl_reg_fifo #(.WIDTH(26), .DEPTH(8)) u_input (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (smp_valid),

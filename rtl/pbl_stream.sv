@@ -1,6 +1,6 @@
 // One stream partition: front end, transform engine and reconstruction.
 module pbl_stream #(
-  parameter int FFT_WIDTH = 14
+  parameter int FFT_WIDTH = 12
 ) (
   input  logic        core_clk,
   input  logic        rst_n,
