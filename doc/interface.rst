@@ -362,7 +362,7 @@ its place in the output order and counts in ``WIN_DROPPED``. A window is
 dropped in these cases:
 
 * It is stale, when ``n_written - p``, taken modulo 2^16 and read as signed, is
-  120 or more while the window has not started. A position more than 32,767
+  100 or more while the window has not started. A position more than 32,767
   samples ahead therefore reads as stale.
 * It is incomplete, when its receive window ended before sample ``p+63``
   arrived.

@@ -1,0 +1,42 @@
+include = "signoff/pbl_stream.limits.toml"
+design = "designs/pbl_stream.json"
+
+[files]
+synth = "build/pbl_stream/1_synth.v"
+def = "build/pbl_stream/6_final.def"
+gds = "build/pbl_stream/6_final.gds"
+
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pbl_stream.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pbl_stream.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+# PARTITION PORTS
+# The top spends 40% of the period on each side of a partition pin.
+[[timing.port]]
+name = "*"
+input_pct = [1.4, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_4"
+load_ff = 20
+against = "mean"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after placement"
