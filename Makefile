@@ -144,7 +144,7 @@ flow: reports image
 # into reports/summary.txt.
 ROUTE_TCL := $(COMMON_TCL) $(FLOW)/corners.tcl $(FLOW)/memory_clock.tcl $(FLOW)/stage_reports.tcl
 
-.PHONY: cts global-route route final gds views handoff route-image
+.PHONY: cts global-route route final gds views handoff route-image equivalence-final
 
 cts: $(BUILD)/6_1_cts.odb
 $(BUILD)/6_1_cts.sum: $(BUILD)/5_place.odb FORCE
@@ -186,6 +186,9 @@ $(BUILD)/reports/$(DESIGN)_route.png: $(BUILD)/6_final.odb $(FLOW)/image.tcl
 	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
 
 handoff: gds abstract views route-image
+
+equivalence-final: $(BUILD)/6_final.odb
+	$(call run_logged,EQUIV_DIR=$(BUILD)/equivalence_final EQUIV_NETLIST=$(BUILD)/6_final_equiv.v $(EQUIV),8_equivalence_final)
 
 # CHECKS
 equivalence: $(BUILD)/5_place.v

@@ -127,29 +127,28 @@ proc attach_memory_clocks {detached lead} {
     set clock_pin [lindex [memory_clock_iterms $macro] 0]
     set clock_pin_name "$macro_name/[[$clock_pin getMTerm] getName]"
 
-    # Candidates are ranked by the arrival at the tap, and the best few are
-    # built and timed.
+    # Candidates are ranked by the arrival at the tap against a first guess
+    # of the buffer and its wire, and the best few are built and timed.
+    set tap_delay 0.2
     set ranked {}
     foreach candidate [clock_tree_nets $root_name] {
       lassign $candidate net driver
-      set arrival [clock_arrival [get_pins $driver] slow]
-      set early [expr {$target - $arrival}]
+      set early [expr {$target - [clock_arrival [get_pins $driver] slow]}]
       if {$early > 0.0} {
-        lappend ranked [list [expr {abs($early - 0.2)}] $net $driver]
+        lappend ranked [list [expr {abs($early - $tap_delay)}] $net $driver]
       }
     }
-    set ranked [lrange [lsort -real -index 0 $ranked] 0 7]
 
     set best ""
-    foreach candidate $ranked {
+    foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
       lassign $candidate -> net driver
-      set driver_iterm [[ord::get_db_block] findITerm $driver]
-      lassign [iterm_location $driver_iterm] x y
-      set buffer [try_memory_tap $macro $net [list [expr {$x + 2.0}] $y]]
+      lassign [iterm_location [[ord::get_db_block] findITerm $driver]] x y
+      set location [list [expr {$x + 2.0}] $y]
+      set buffer [try_memory_tap $macro $net $location]
       set error [expr {abs([clock_arrival [get_pins $clock_pin_name] slow] - $target)}]
       undo_memory_tap $macro $buffer
       if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $net $driver [list [expr {$x + 2.0}] $y]]
+        set best [list $error $net $driver $location]
       }
     }
     if {$best eq ""} {

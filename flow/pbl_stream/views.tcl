@@ -3,8 +3,8 @@ source [file dirname [info script]]/corners.tcl
 
 # ONE CORNER
 # Each timing view is written in a session with its own corner alone. With
-# several corners loaded, the fast view took the slow clock-to-output, which
-# hides hold misses at the top.
+# several corners loaded the fast view would get the slow clock-to-output and
+# hide hold misses at the top.
 set corner $::env(VIEW_CORNER)
 set ::env(TIMING_VIEW) 1
 open_corner_stage 6_final [list $corner]
