@@ -399,9 +399,12 @@ Clocks, resets and modes
 
 The lane clocks are asynchronous to ``core_clk`` and to each other, and the AFE
 never stops them. A lane crosses into ``core_clk`` only through its FIFO (Gray
-pointers, eight words) and synchronized status. The register port carries no
-clock. ``reg_req`` passes a two-flop synchronizer, and the protocol keeps the
-address, data and direction stable while it is high.
+pointers, eight words) and synchronized status. Overflows and alignment errors
+cross as 8-bit Gray-coded event counts, so up to 255 events of each kind between
+two ``core_clk`` edges are counted, which covers a stop of ``core_clk`` of 3.2
+us at one event every lane cycle. The register port carries no clock.
+``reg_req`` passes a two-flop synchronizer, and the protocol keeps the address,
+data and direction stable while it is high.
 
 Resets
 ------
@@ -475,7 +478,8 @@ flow.
 Clock gating and idle power
 ===========================
 
-Every gate is a ``pbl_clk_gate`` with test enable.
+Every gate is a ``pbl_clk_gate`` with test enable and is held open during
+reset.
 
 * Each lane's word assembly and FIFO write side are gated while its receive
   window is closed. The capture flops and the frame detector run always,

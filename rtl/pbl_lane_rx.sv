@@ -1,24 +1,26 @@
 // Lane receiver: DDR capture, word alignment, receive window and lane FIFO.
-module pbl_lane_rx (
-  input  logic        lane_clk,
-  input  logic        lane_rst_n,
-  input  logic        lane_frame,
-  input  logic [2:0]  lane_data,
+module pbl_lane_rx #(
+  parameter int EVENT_WIDTH = 8
+) (
+  input  logic                   lane_clk,
+  input  logic                   lane_rst_n,
+  input  logic                   lane_frame,
+  input  logic [2:0]             lane_data,
 
-  input  logic        core_clk,
-  input  logic        core_rst_n,
-  input  logic        scan_en,
+  input  logic                   core_clk,
+  input  logic                   core_rst_n,
+  input  logic                   scan_en,
 
-  input  logic        soft_reset_request,   // one-cycle pulse
-  output logic        soft_reset_busy,
-  output logic        window_open,
-  output logic        overflow_event,
-  output logic        align_error_event,
+  input  logic                   soft_reset_request,   // one-cycle pulse
+  output logic                   soft_reset_busy,
+  output logic                   window_open,
+  output logic [EVENT_WIDTH-1:0] overflow_events,      // events since the last cycle
+  output logic [EVENT_WIDTH-1:0] align_error_events,
 
-  input  logic        smp_ready,
-  output logic        smp_valid,
-  output logic [23:0] smp_data,
-  output logic [1:0]  smp_user             // {window end, window start}
+  input  logic                   smp_ready,
+  output logic                   smp_valid,
+  output logic [23:0]            smp_data,
+  output logic [1:0]             smp_user              // {window end, window start}
 );
 
   // LANE CLOCKS
@@ -127,8 +129,11 @@ module pbl_lane_rx (
   assign word_restart = in_word & frame_mark;
 
   // The gate opens on the frame mark itself so that the first pair of a
-  // window is not lost while the window flag is still low.
-  assign assembly_enable = frame_mark | lane_window_open | end_pending | lane_request;
+  // window is not lost while the window flag is still low. It is also held
+  // open during reset, so the flops behind it see clock edges with the reset
+  // low and are cleared even where the reset is low from power-up and makes no
+  // edge of its own.
+  assign assembly_enable = frame_mark | lane_window_open | end_pending | lane_request | ~lane_rst_n;
 
   always_ff @(posedge assembly_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
@@ -162,7 +167,6 @@ module pbl_lane_rx (
   logic        fifo_full;
   logic [25:0] fifo_write_data;
   logic        overflow_now;
-  logic        overflow_toggle;
 
   assign write_word      = word_done & ~end_pending;
   assign fifo_write      = end_pending | write_word;
@@ -199,24 +203,39 @@ module pbl_lane_rx (
     end
   end
 
-  // EVENT TOGGLES
-  // The toggles survive a soft reset because the core side compares them
-  // with its own last copy.
-  logic align_toggle;
+  // EVENT COUNTERS
+  // The counts are Gray-coded, so the core side can take them at any time and
+  // still see every event after a stop of its clock. They survive a soft reset
+  // because the core side keeps its own copy of the last count it took.
+  logic [EVENT_WIDTH-1:0] overflow_gray;   // assembly_clk
+  logic [EVENT_WIDTH-1:0] align_gray;
+
+  function automatic logic [EVENT_WIDTH-1:0] gray_to_binary(logic [EVENT_WIDTH-1:0] gray);
+    for (int i = EVENT_WIDTH - 2; i >= 0; i--) begin
+      gray[i] = gray[i] ^ gray[i + 1];
+    end
+    return gray;
+  endfunction
+
+  function automatic logic [EVENT_WIDTH-1:0] gray_increment(logic [EVENT_WIDTH-1:0] gray);
+    logic [EVENT_WIDTH-1:0] binary;
+    binary = gray_to_binary(gray) + 1'b1;
+    return binary ^ (binary >> 1);
+  endfunction
 
   always_ff @(posedge assembly_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      overflow_toggle <= 1'b0;
+      overflow_gray <= '0;
     end else if (overflow_now && !lane_request) begin
-      overflow_toggle <= ~overflow_toggle;
+      overflow_gray <= gray_increment(overflow_gray);
     end
   end
 
   always_ff @(posedge lane_clk or negedge lane_rst_n) begin
     if (!lane_rst_n) begin
-      align_toggle <= 1'b0;
+      align_gray <= '0;
     end else if (!lane_request && (word_restart || fall_frame)) begin
-      align_toggle <= ~align_toggle;
+      align_gray <= gray_increment(align_gray);
     end
   end
 
@@ -244,31 +263,47 @@ module pbl_lane_rx (
   );
 
   // STATUS INTO CORE
-  logic align_toggle_sync;
-  logic align_toggle_seen;
-  logic overflow_toggle_sync;
-  logic overflow_toggle_seen;
+  logic [EVENT_WIDTH-1:0] overflow_gray_sync;
+  logic [EVENT_WIDTH-1:0] overflow_seen;
+  logic [EVENT_WIDTH-1:0] align_gray_sync;
+  logic [EVENT_WIDTH-1:0] align_seen;
 
-  pbl_sync #(
-    .WIDTH (3)
-  ) u_status_sync (
+  pbl_sync u_window_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     ({lane_window_open, align_toggle, overflow_toggle}),
-    .q     ({window_open, align_toggle_sync, overflow_toggle_sync})
+    .d     (lane_window_open),
+    .q     (window_open)
+  );
+
+  pbl_sync #(
+    .WIDTH (EVENT_WIDTH)
+  ) u_overflow_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (overflow_gray),
+    .q     (overflow_gray_sync)
+  );
+
+  pbl_sync #(
+    .WIDTH (EVENT_WIDTH)
+  ) u_align_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (align_gray),
+    .q     (align_gray_sync)
   );
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      align_toggle_seen    <= 1'b0;
-      overflow_toggle_seen <= 1'b0;
-      align_error_event    <= 1'b0;
-      overflow_event       <= 1'b0;
+      overflow_seen      <= '0;
+      align_seen         <= '0;
+      overflow_events    <= '0;
+      align_error_events <= '0;
     end else begin
-      align_toggle_seen    <= align_toggle_sync;
-      overflow_toggle_seen <= overflow_toggle_sync;
-      align_error_event    <= align_toggle_sync ^ align_toggle_seen;
-      overflow_event       <= overflow_toggle_sync ^ overflow_toggle_seen;
+      overflow_seen      <= gray_to_binary(overflow_gray_sync);
+      align_seen         <= gray_to_binary(align_gray_sync);
+      overflow_events    <= gray_to_binary(overflow_gray_sync) - overflow_seen;
+      align_error_events <= gray_to_binary(align_gray_sync) - align_seen;
     end
   end
 

@@ -1,27 +1,29 @@
 // Register port, global registers and the partition register bus.
-module pbl_regs (
-  input  logic             clk,
-  input  logic             rst_n,
+module pbl_regs #(
+  parameter int EVENT_WIDTH = 8
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
 
-  input  logic             reg_req,
-  input  logic             reg_write,
-  input  logic [7:0]       reg_addr,
-  input  logic [31:0]      reg_wdata,
-  output logic             reg_ack,
-  output logic [31:0]      reg_rdata,
+  input  logic                        reg_req,
+  input  logic                        reg_write,
+  input  logic [7:0]                  reg_addr,
+  input  logic [31:0]                 reg_wdata,
+  output logic                        reg_ack,
+  output logic [31:0]                 reg_rdata,
 
-  output logic [3:0]       lane_reset_request,   // one-cycle pulses
-  input  logic [3:0]       lane_reset_busy,
-  input  logic [3:0]       lane_window_open,
-  input  logic [3:0]       lane_overflow_event,
-  input  logic [3:0]       lane_align_error_event,
+  output logic [3:0]                  lane_reset_request,   // one-cycle pulses
+  input  logic [3:0]                  lane_reset_busy,
+  input  logic [3:0]                  lane_window_open,
+  input  logic [3:0][EVENT_WIDTH-1:0] lane_overflow_events,
+  input  logic [3:0][EVENT_WIDTH-1:0] lane_align_error_events,
 
-  output logic [3:0]       cfg_req,
-  output logic             cfg_write,
-  output logic [5:0]       cfg_addr,
-  output logic [31:0]      cfg_wdata,
-  input  logic [3:0]       cfg_ack,
-  input  logic [3:0][31:0] cfg_rdata
+  output logic [3:0]                  cfg_req,
+  output logic                        cfg_write,
+  output logic [5:0]                  cfg_addr,
+  output logic [31:0]                 cfg_wdata,
+  input  logic [3:0]                  cfg_ack,
+  input  logic [3:0][31:0]            cfg_rdata
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5042_4C31;
@@ -78,6 +80,12 @@ module pbl_regs (
   logic [3:0][15:0] overflow_count;
   logic [3:0][15:0] align_error_count;
 
+  function automatic logic [15:0] saturating_add(logic [15:0] count, logic [EVENT_WIDTH-1:0] events);
+    logic [16:0] sum;
+    sum = {1'b0, count} + 17'(events);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
+
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_counter
     logic overflow_clear;
     logic align_error_clear;
@@ -85,14 +93,14 @@ module pbl_regs (
     assign overflow_clear    = global_write & (access_addr == 8'(4 + lane));
     assign align_error_clear = global_write & (access_addr == 8'(8 + lane));
 
-    // A clear and an event in the same cycle leave a count of one.
+    // A clear keeps the events of its own cycle.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         overflow_count[lane] <= '0;
       end else if (overflow_clear) begin
-        overflow_count[lane] <= {15'd0, lane_overflow_event[lane]};
-      end else if (lane_overflow_event[lane] && overflow_count[lane] != 16'hFFFF) begin
-        overflow_count[lane] <= overflow_count[lane] + 1'b1;
+        overflow_count[lane] <= 16'(lane_overflow_events[lane]);
+      end else begin
+        overflow_count[lane] <= saturating_add(overflow_count[lane], lane_overflow_events[lane]);
       end
     end
 
@@ -100,9 +108,9 @@ module pbl_regs (
       if (!rst_n) begin
         align_error_count[lane] <= '0;
       end else if (align_error_clear) begin
-        align_error_count[lane] <= {15'd0, lane_align_error_event[lane]};
-      end else if (lane_align_error_event[lane] && align_error_count[lane] != 16'hFFFF) begin
-        align_error_count[lane] <= align_error_count[lane] + 1'b1;
+        align_error_count[lane] <= 16'(lane_align_error_events[lane]);
+      end else begin
+        align_error_count[lane] <= saturating_add(align_error_count[lane], lane_align_error_events[lane]);
       end
     end
   end

@@ -83,10 +83,12 @@ module pbl_sram_2p_256x32 (
   end
 
   // ASSERTIONS
-  // Only a definite collision fails, so unknown requests before the first
-  // reset edge pass.
+  // Checking starts at the second edge. The requests in front of the first
+  // edge come from flops that the reset has not yet reached, and the wrapper
+  // has no reset of its own to say when the port registers hold valid ones.
+  // Only a definite collision fails, so unknown requests pass.
   port_collision: assert property (@(posedge clk)
-    !(a_en === 1'b1 && b_en === 1'b1 && a_addr === b_addr && (a_we === 1'b1 || b_we === 1'b1)))
+    1'b1 |=> !(a_en === 1'b1 && b_en === 1'b1 && a_addr === b_addr && (a_we === 1'b1 || b_we === 1'b1)))
     else $error("pbl_sram_2p_256x32: both ports on address %0d with a write", a_addr);
 
 endmodule

@@ -81,7 +81,10 @@ module pbl_stream #(
 
   // CLOCK GATES
   // All three gates hang off the free clock. The datapath enable covers the
-  // other two, so the engine and reconstruction never tick without it.
+  // other two, so the engine and reconstruction never tick without it. Every
+  // gate is held open during reset, so the flops behind it see clock edges
+  // with the reset low and the memory port registers load idle requests, even
+  // where the reset is low from power-up and makes no edge of its own.
   logic datapath_clk, recon_clk, fft_clk;
   logic datapath_enable, recon_enable, fft_enable;
   logic datapath_on, recon_on;
@@ -90,8 +93,8 @@ module pbl_stream #(
   logic head_valid;
   logic recon_fft_valid;
 
-  assign recon_enable    = recon_busy || fft_busy || head_valid || read_pending;
-  assign fft_enable      = (recon_fft_valid && recon_on) || fft_busy;
+  assign recon_enable    = recon_busy || fft_busy || head_valid || read_pending || !rst_n;
+  assign fft_enable      = (recon_fft_valid && recon_on) || fft_busy || !rst_n;
   assign datapath_enable = smp_valid || ctl_valid || cfg_valid || detect_busy || blank_busy
                         || ctl_busy || recon_enable || fft_enable;
 

@@ -87,17 +87,22 @@ module pbl_top (
   );
 
   // LANE RECEIVERS
-  logic [3:0]       lane_clk_root;
-  logic [3:0]       lane_rst_n;
-  logic [3:0]       lane_reset_request;
-  logic [3:0]       lane_reset_busy;
-  logic [3:0]       lane_window_open;
-  logic [3:0]       lane_overflow_event;
-  logic [3:0]       lane_align_error_event;
-  logic [3:0]       rx_ready;
-  logic [3:0]       rx_valid;
-  logic [3:0][23:0] rx_data;
-  logic [3:0][1:0]  rx_user;
+  // The event counts crossing from each lane hold 255 events between two
+  // samples of core_clk, which covers a stop of that clock of 3.2 us at one
+  // event every lane cycle.
+  localparam int EVENT_WIDTH = 8;
+
+  logic [3:0]                  lane_clk_root;
+  logic [3:0]                  lane_rst_n;
+  logic [3:0]                  lane_reset_request;
+  logic [3:0]                  lane_reset_busy;
+  logic [3:0]                  lane_window_open;
+  logic [3:0][EVENT_WIDTH-1:0] lane_overflow_events;
+  logic [3:0][EVENT_WIDTH-1:0] lane_align_error_events;
+  logic [3:0]                  rx_ready;
+  logic [3:0]                  rx_valid;
+  logic [3:0][23:0]            rx_data;
+  logic [3:0][1:0]             rx_user;
 
   pbl_clk_mux u_lane0_clk_mux (
     .clk0   (lane0_clk),
@@ -113,7 +118,9 @@ module pbl_top (
     .rst_n_out (lane_rst_n[0])
   );
 
-  pbl_lane_rx u_lane0_rx (
+  pbl_lane_rx #(
+    .EVENT_WIDTH (EVENT_WIDTH)
+  ) u_lane0_rx (
     .lane_clk           (lane_clk_root[0]),
     .lane_rst_n         (lane_rst_n[0]),
     .lane_frame         (lane0_frame),
@@ -124,8 +131,8 @@ module pbl_top (
     .soft_reset_request (lane_reset_request[0]),
     .soft_reset_busy    (lane_reset_busy[0]),
     .window_open        (lane_window_open[0]),
-    .overflow_event     (lane_overflow_event[0]),
-    .align_error_event  (lane_align_error_event[0]),
+    .overflow_events    (lane_overflow_events[0]),
+    .align_error_events (lane_align_error_events[0]),
     .smp_ready          (rx_ready[0]),
     .smp_valid          (rx_valid[0]),
     .smp_data           (rx_data[0]),
@@ -146,7 +153,9 @@ module pbl_top (
     .rst_n_out (lane_rst_n[1])
   );
 
-  pbl_lane_rx u_lane1_rx (
+  pbl_lane_rx #(
+    .EVENT_WIDTH (EVENT_WIDTH)
+  ) u_lane1_rx (
     .lane_clk           (lane_clk_root[1]),
     .lane_rst_n         (lane_rst_n[1]),
     .lane_frame         (lane1_frame),
@@ -157,8 +166,8 @@ module pbl_top (
     .soft_reset_request (lane_reset_request[1]),
     .soft_reset_busy    (lane_reset_busy[1]),
     .window_open        (lane_window_open[1]),
-    .overflow_event     (lane_overflow_event[1]),
-    .align_error_event  (lane_align_error_event[1]),
+    .overflow_events    (lane_overflow_events[1]),
+    .align_error_events (lane_align_error_events[1]),
     .smp_ready          (rx_ready[1]),
     .smp_valid          (rx_valid[1]),
     .smp_data           (rx_data[1]),
@@ -179,7 +188,9 @@ module pbl_top (
     .rst_n_out (lane_rst_n[2])
   );
 
-  pbl_lane_rx u_lane2_rx (
+  pbl_lane_rx #(
+    .EVENT_WIDTH (EVENT_WIDTH)
+  ) u_lane2_rx (
     .lane_clk           (lane_clk_root[2]),
     .lane_rst_n         (lane_rst_n[2]),
     .lane_frame         (lane2_frame),
@@ -190,8 +201,8 @@ module pbl_top (
     .soft_reset_request (lane_reset_request[2]),
     .soft_reset_busy    (lane_reset_busy[2]),
     .window_open        (lane_window_open[2]),
-    .overflow_event     (lane_overflow_event[2]),
-    .align_error_event  (lane_align_error_event[2]),
+    .overflow_events    (lane_overflow_events[2]),
+    .align_error_events (lane_align_error_events[2]),
     .smp_ready          (rx_ready[2]),
     .smp_valid          (rx_valid[2]),
     .smp_data           (rx_data[2]),
@@ -212,7 +223,9 @@ module pbl_top (
     .rst_n_out (lane_rst_n[3])
   );
 
-  pbl_lane_rx u_lane3_rx (
+  pbl_lane_rx #(
+    .EVENT_WIDTH (EVENT_WIDTH)
+  ) u_lane3_rx (
     .lane_clk           (lane_clk_root[3]),
     .lane_rst_n         (lane_rst_n[3]),
     .lane_frame         (lane3_frame),
@@ -223,8 +236,8 @@ module pbl_top (
     .soft_reset_request (lane_reset_request[3]),
     .soft_reset_busy    (lane_reset_busy[3]),
     .window_open        (lane_window_open[3]),
-    .overflow_event     (lane_overflow_event[3]),
-    .align_error_event  (lane_align_error_event[3]),
+    .overflow_events    (lane_overflow_events[3]),
+    .align_error_events (lane_align_error_events[3]),
     .smp_ready          (rx_ready[3]),
     .smp_valid          (rx_valid[3]),
     .smp_data           (rx_data[3]),
@@ -239,7 +252,9 @@ module pbl_top (
   logic [3:0]       bus_ack;
   logic [3:0][31:0] bus_rdata;
 
-  pbl_regs u_regs (
+  pbl_regs #(
+    .EVENT_WIDTH (EVENT_WIDTH)
+  ) u_regs (
     .clk                    (core_clk_root),
     .rst_n                  (core_rst_n),
     .reg_req                (reg_req),
@@ -251,8 +266,8 @@ module pbl_top (
     .lane_reset_request     (lane_reset_request),
     .lane_reset_busy        (lane_reset_busy),
     .lane_window_open       (lane_window_open),
-    .lane_overflow_event    (lane_overflow_event),
-    .lane_align_error_event (lane_align_error_event),
+    .lane_overflow_events    (lane_overflow_events),
+    .lane_align_error_events (lane_align_error_events),
     .cfg_req                (bus_req),
     .cfg_write              (bus_write),
     .cfg_addr               (bus_addr),

@@ -1,5 +1,6 @@
 // Run from the repository root:
 // mkdir -p build/top_unit && verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal --top-module tb_top -Mdir build/top_unit -f tb/unit/top/files.f && build/top_unit/Vtb_top
+// From a random start state: build/top_unit/Vtb_top +verilator+rand+reset+2 +verilator+seed+6
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 -v ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 rtl/pbl_clk_gate.sv

@@ -63,7 +63,9 @@ module tb_top;
   logic [21:0] scan_in = '0;
   logic [21:0] scan_out;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  bit core_hold = 1'b0;   // stops core_clk low
+
+  always #(CORE_PERIOD / 2) core_clk = core_hold ? 1'b0 : ~core_clk;
   always #20 scan_clk = ~scan_clk;
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_lane_clock
@@ -651,6 +653,46 @@ module tb_top;
     expect_read(8'h06, 32'h0);
     check_mode[2] = STRICT;
     generator_on[2] = 1'b1;
+
+    // lane counts across a stop of the core clock
+    for (int lane = 0; lane < 4; lane++) generator_on[lane] = 1'b0;
+    for (int lane = 0; lane < 4; lane++) wait_queue_below(lane, 1);
+    #1500;
+    register_write(8'h04, 32'h0);
+    register_write(8'h0B, 32'h0);
+    align_expected[3] = 0;
+    push_window(0, 100, 1'b0);
+    push_idle(0, 20);
+    repeat (100) push_partial(3, 1);
+    repeat (100) push_fall_frame(3);
+    push_idle(3, 20);
+    wait_queue_below(0, 360);
+    check_mode[0] = LOOSE;
+    check_mode[3] = LOOSE;
+    words_skipped[0] = 0;
+    core_hold = 1'b1;
+    #2500;
+    core_hold = 1'b0;
+    wait_queue_below(0, 1);
+    wait_queue_below(3, 1);
+    #1500;
+    begin
+      logic [31:0] overflow_read;
+      logic [31:0] align_read;
+      register_read(8'h04, overflow_read);
+      register_read(8'h0B, align_read);
+      lost_words = words_skipped[0];
+      $display("core clock stop: lane 0 lost %0d words, LANE_OVERFLOW %0d; lane 3 had %0d align errors, LANE_ALIGN_ERR %0d",
+               lost_words, overflow_read, align_expected[3], align_read);
+      check(overflow_read == 32'(lost_words) && lost_words > 30,
+            $sformatf("lane 0: LANE_OVERFLOW %0d after a core clock stop, words lost %0d", overflow_read, lost_words));
+      check(align_read == 32'(align_expected[3]) && align_expected[3] > 150,
+            $sformatf("lane 3: LANE_ALIGN_ERR %0d after a core clock stop, errors %0d", align_read, align_expected[3]));
+    end
+    register_write(8'h04, 32'h0);
+    check_mode[0] = STRICT;
+    check_mode[3] = STRICT;
+    for (int lane = 0; lane < 4; lane++) generator_on[lane] = 1'b1;
 
     // soft reset of lane 0 while its window is closed sends no marker
     generator_on[0] = 1'b0;
