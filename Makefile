@@ -207,3 +207,31 @@ clean-$(DESIGN):
 	rm -rf $(BUILD)
 
 include flow/pbl_top/pbl_top.mk
+
+# CONTINUOUS INTEGRATION
+# The repository's test command: the function checks of both levels, the
+# partition's flow through placement with its floorplan check and
+# equivalence, the early constraint checks of both levels, and the own
+# checks on their bad cases.
+SIGNOFF      := signoff
+SIGNOFF_JOBS := 8
+CI_FUNCTION  := lock,design,bench,mutants
+
+.PHONY: ci ci-function ci-early ci-bad-cases
+ci: ci-function ci-flow ci-early ci-bad-cases
+
+ci-function:
+	$(SIGNOFF) run signoff/pbl_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+	$(SIGNOFF) run signoff/pbl_stream.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream
+
+ci-early: place views top-synth
+	$(SIGNOFF) run signoff/pbl_stream.toml --early $(BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_early
+	$(SIGNOFF) run signoff/pbl_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+
+# Each own check must reject its bad case with its own finding, not a crash.
+ci-bad-cases:
+	@mkdir -p build/ci
+	! CHECK_STAGE=floorplan CHECK_DESIGN=tests/cases/bad_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > build/ci/bad_floorplan.log 2>&1
+	grep -q "failures in tests/cases/bad_floorplan.def" build/ci/bad_floorplan.log
+	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def > build/ci/bad_tm2_spacing.log 2>&1
+	grep -q "closer than 5 um" build/ci/bad_tm2_spacing.log
