@@ -196,9 +196,11 @@ module pbl_blank #(
     .full      (fifo_full)
   );
 
+  // The buffer's words have no reset, so TLAST is held low while no beat is
+  // offered to keep the port known from reset on.
   assign blk_valid = !fifo_empty;
   assign blk_data  = {2'd0, fifo_head[29:0]};
-  assign blk_last  = fifo_head[30];
+  assign blk_last  = !fifo_empty && fifo_head[30];
 
   assign busy = present != '0 || write_en || beat_valid || rx_open || rx_start || end_pending || rx_end
              || !fifo_empty || owed != '0 || dropped || lost;
