@@ -207,6 +207,7 @@ clean-$(DESIGN):
 	rm -rf $(BUILD)
 
 include flow/pbl_top/pbl_top.mk
+include scripts/checks.mk
 
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels, the
@@ -214,14 +215,20 @@ include flow/pbl_top/pbl_top.mk
 # equivalence, the early constraint checks of both levels, and the own
 # checks on their bad cases.
 SIGNOFF      := signoff
-SIGNOFF_JOBS := 8
+SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,mutants
 
-.PHONY: ci ci-function ci-early ci-bad-cases
+.PHONY: ci ci-function ci-function-top ci-function-stream ci-early ci-bad-cases
 ci: ci-function ci-flow ci-early ci-bad-cases
 
+# The two levels' function checks run side by side, each on half the cores.
 ci-function:
+	$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-stream
+
+ci-function-top:
 	$(SIGNOFF) run signoff/pbl_top.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+
+ci-function-stream:
 	$(SIGNOFF) run signoff/pbl_stream.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream
 
 ci-early: place views top-synth

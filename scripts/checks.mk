@@ -1,0 +1,199 @@
+include tools/checks.mk
+
+# The cell and SRAM model lists name their files under PDK_ROOT.
+export PDK_ROOT
+
+# SIGN-OFF RUNS
+# Each check reads the final netlist, DEF and parasitics that sign-off wrote
+# for each level, so make signoff points these at the runs it has just made.
+CHECK_STREAM_OUT      ?= build/signoff/pbl_stream
+CHECK_TOP_OUT         ?= build/signoff/pbl_top
+CHECK_STREAM_NETLIST  ?= $(CHECK_STREAM_OUT)/layout/final.v
+CHECK_STREAM_DEF      ?= $(CHECK_STREAM_OUT)/layout/final.def
+CHECK_STREAM_SPEF_DIR ?= $(CHECK_STREAM_OUT)/parasitics
+CHECK_TOP_NETLIST     ?= $(CHECK_TOP_OUT)/layout/final.v
+CHECK_TOP_DEF         ?= $(CHECK_TOP_OUT)/layout/final.def
+CHECK_TOP_SPEF_DIR    ?= $(CHECK_TOP_OUT)/parasitics
+CHECK_STREAM_LEFS     ?= $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+CHECK_TOP_LEFS        ?= $(CHECK_STREAM_LEFS) $(TOP_PARTITION_LEF)
+CHECK_DIR             := build/checks
+
+# Every tool run of these checks is stopped after half an hour, which then
+# fails its check.
+CHECK_TIMEOUT := timeout 1800
+
+# LIMITS
+CHECK_MAX_INSERTION_NS := 5.1
+CHECK_MAX_SKEW_NS      := 0.7
+CHECK_MAX_IDLE_PCT     := 15
+
+# CORNERS
+# Sign-off's parasitics of the slow corner carry the maximum RC, those of the
+# fast corner the minimum. Sign-off times the cells with the flow platform's
+# Liberty, an older revision than the kit's that gave the partition 0.24 ns
+# more setup slack, so these checks read the same files.
+CHECK_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHECK_CELL_LIBS := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
+  $(if $(findstring slow,$(1)),$(MACRO_SLOW_LIBS),$(if $(findstring fast,$(1)),$(MACRO_FAST_LIBS),$(MACRO_TYP_LIBS)))
+
+.PHONY: checks check-cases check-flat-timing check-flat-timing-case check-idle-power check-idle-power-case \
+  check-scan check-scan-stream check-scan-top check-scan-case check-four-state check-four-state-case
+
+checks: check-flat-timing check-idle-power check-scan check-four-state
+check-cases: check-flat-timing-case check-idle-power-case check-scan-case check-four-state-case
+
+# FLAT TIMING
+# One session for each mode and corner, with both levels' netlists and
+# parasitics and the top's constraints. core_clk insertion and skew are judged
+# in func at the slow and fast corners. With FLAT_TOP_SPEF_DIR empty, a top
+# that is not routed yet is timed without its wires and marked as an estimate.
+FLAT_DIR          ?= $(CHECK_DIR)/flat_timing
+FLAT_MODES        ?= func shift
+FLAT_CORNERS      ?= $(CHECK_CORNERS)
+FLAT_SDC          ?= $(TOP_SDC)
+FLAT_TOP_NETLIST  ?= $(CHECK_TOP_NETLIST)
+FLAT_TOP_SPEF_DIR ?= $(CHECK_TOP_SPEF_DIR)
+
+flat_session = LEVEL_LIBS="$(call corner_libs,$(2))" \
+  LEVEL_NETLISTS="$(CHECK_STREAM_NETLIST) $(FLAT_TOP_NETLIST)" LEVEL_TOP=pbl_top \
+  LEVEL_TOP_SPEF=$(if $(FLAT_TOP_SPEF_DIR),$(FLAT_TOP_SPEF_DIR)/$(2).spef) \
+  LEVEL_BLOCK=pbl_stream LEVEL_BLOCK_SPEF=$(CHECK_STREAM_SPEF_DIR)/$(2).spef \
+  FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC="$(FLAT_SDC)" FLAT_REPORT=$(FLAT_DIR)/$(1)_$(2).rpt \
+  FLAT_CLOCK=$(if $(and $(filter func,$(1)),$(filter-out typ%,$(2))),core_clk) \
+  FLAT_MAX_INSERTION=$(CHECK_MAX_INSERTION_NS) FLAT_MAX_SKEW=$(CHECK_MAX_SKEW_NS) \
+  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/flat_timing.tcl > $(FLAT_DIR)/$(1)_$(2).log 2>&1
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@status=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
+	$(call flat_session,$(mode),$(corner)) || status=1; \
+	grep -E '^(flat|core_clk|FAIL|FLAT|Error)' $(FLAT_DIR)/$(mode)_$(corner).log || tail -5 $(FLAT_DIR)/$(mode)_$(corner).log;)) \
+	exit $$status
+
+# The stand-in top clocks one partition through six extra buffers and asks
+# for a 4 ns period, so both skew and setup must fail.
+check-flat-timing-case:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-flat-timing FLAT_DIR=$(CHECK_DIR)/flat_timing_case FLAT_MODES=func \
+	  FLAT_CORNERS=slow_1p08V_125C FLAT_TOP_NETLIST=tests/cases/flat_timing_bad.v FLAT_TOP_SPEF_DIR= \
+	  FLAT_SDC=tests/cases/flat_timing_bad.sdc > $(CHECK_DIR)/flat_timing_case.log 2>&1; then \
+	  echo "flat timing passed its bad case"; exit 1; fi
+	@grep -q '^FAIL .*setup slack' $(CHECK_DIR)/flat_timing_case.log
+	@grep -q '^FAIL core_clk .*skew' $(CHECK_DIR)/flat_timing_case.log
+	@echo "flat timing fails its bad case on setup and skew, as it must"
+
+# IDLE POWER
+# The workload runs on the final netlists of both levels, first whole, to pass
+# the testbench and print its windows, then once for each window with its
+# switching recorded. Standard-cell power at the typical corner is weighed in
+# each window. POWER_FIGURES may name another log with the window figures.
+POWER_DIR         ?= $(CHECK_DIR)/idle_power
+POWER_FIGURES     ?= $(POWER_DIR)/workload.log
+POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
+POWER_TOP_SPEF    ?= $(if $(CHECK_TOP_SPEF_DIR),$(CHECK_TOP_SPEF_DIR)/typ_1p20V_25C.spef)
+POWER_SCOPE       := power_window_tb.bench.dut
+POWER_BENCH       := tb/pbl_model_pkg.sv tb/pbl_tb_pkg.sv tb/pbl_tb.sv tb/checks/power_window_tb.sv
+
+power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)tb $(POWER_BENCH) \
+  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=7.142
+power_figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_FIGURES))
+
+check-idle-power:
+	@mkdir -p $(POWER_DIR)
+	@for file in $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(CHECK_STREAM_SPEF_DIR)/typ_1p20V_25C.spef $(POWER_TOP_SPEF); do \
+	  [ -f $$file ] || { echo "IDLE POWER FAIL: missing $$file"; exit 1; }; done
+	@$(power_sim) > $(POWER_DIR)/workload.log 2>&1 || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { echo "IDLE POWER FAIL: the workload fails on the netlists"; exit 1; }
+	@load_start=$(call power_figure,load_start_ns); load_end=$(call power_figure,load_end_ns); \
+	idle_start=$(call power_figure,idle_start_ns); idle_end=$(call power_figure,idle_end_ns); \
+	echo "windows: load $$load_start to $$load_end ns, idle $$idle_start to $$idle_end ns"; \
+	for time in "$$load_start" "$$load_end" "$$idle_start" "$$idle_end"; do \
+	  [[ "$$time" =~ ^[0-9]+$$ ]] || { echo "IDLE POWER FAIL: a window is missing from $(POWER_FIGURES)"; exit 1; }; done; \
+	$(power_sim) $(call sim_activity,$(POWER_DIR)/load.saif,$(POWER_SCOPE),$${load_start}) \
+	  +window_end_ns=$$load_end > $(POWER_DIR)/load.log 2>&1 || { tail -5 $(POWER_DIR)/load.log; exit 1; }; \
+	$(power_sim) $(call sim_activity,$(POWER_DIR)/idle.saif,$(POWER_SCOPE),$${idle_start}) \
+	  +window_end_ns=$$idle_end > $(POWER_DIR)/idle.log 2>&1 || { tail -5 $(POWER_DIR)/idle.log; exit 1; }
+	@status=0; LEVEL_LIBS="$(call corner_libs,typ_1p20V_25C)" LEVEL_NETLISTS="$(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST)" \
+	  LEVEL_TOP=pbl_top LEVEL_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  LEVEL_BLOCK=pbl_stream LEVEL_BLOCK_SPEF=$(CHECK_STREAM_SPEF_DIR)/typ_1p20V_25C.spef \
+	  POWER_SDC="$(TOP_SDC)" POWER_SCOPE=$(POWER_SCOPE) POWER_MAX_RATIO_PCT=$(CHECK_MAX_IDLE_PCT) \
+	  POWER_LOAD_SAIF=$(POWER_DIR)/load.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_REPORT=$(POWER_DIR)/idle_power.rpt \
+	  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1 || status=1; \
+	grep -E '^(load|idle|IDLE|Error)|driver pins annotated' $(POWER_DIR)/idle_power.log || tail -5 $(POWER_DIR)/idle_power.log; \
+	exit $$status
+
+# The case's idle window lies inside the receive window, so the ratio must be
+# far over the limit.
+check-idle-power-case:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-idle-power POWER_DIR=$(CHECK_DIR)/idle_power_case \
+	  POWER_FIGURES=tests/cases/idle_power_bad.log > $(CHECK_DIR)/idle_power_case.log 2>&1; then \
+	  echo "idle power passed its bad case"; exit 1; fi
+	@grep -q '^IDLE POWER FAIL: .* exceeds' $(CHECK_DIR)/idle_power_case.log
+	@echo "idle power fails its bad case on the ratio, as it must"
+
+# SCAN CHAINS
+# Each level's chains are traced in its layout, a partition being one macro
+# with its own chains inside, and every chain is then flushed on the final
+# netlist in four states.
+SCAN_DIR := $(CHECK_DIR)/scan
+
+scan_chains = CHAIN_DESIGN=$(1) CHAIN_LEFS="$(2)" CHAIN_COUNT=$(3) CHAIN_REPORT=$(4) CHAIN_BLOCK_REPORT=$(5) \
+  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/scan_chains.tcl
+scan_flush = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)tb/checks tb/checks/$(1).sv $(2) \
+  $(SIM_TOP) $(1) +chains=$(3)
+
+check-scan: check-scan-stream check-scan-top
+
+check-scan-stream:
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_chains,$(CHECK_STREAM_DEF),$(CHECK_STREAM_LEFS),4,$(SCAN_DIR)/pbl_stream.chains,) \
+	  > $(SCAN_DIR)/pbl_stream_chains.log 2>&1 || { tail -8 $(SCAN_DIR)/pbl_stream_chains.log; exit 1; }
+	@grep '^chain' $(SCAN_DIR)/pbl_stream_chains.log
+	@status=0; $(call scan_flush,scan_stream_tb,$(CHECK_STREAM_NETLIST),$(SCAN_DIR)/pbl_stream.chains) \
+	  > $(SCAN_DIR)/pbl_stream_flush.log 2>&1 || status=1; tail -6 $(SCAN_DIR)/pbl_stream_flush.log; exit $$status
+
+check-scan-top: check-scan-stream
+	@$(call scan_chains,$(CHECK_TOP_DEF),$(CHECK_TOP_LEFS),22,$(SCAN_DIR)/pbl_top.chains,$(SCAN_DIR)/pbl_stream.chains) \
+	  > $(SCAN_DIR)/pbl_top_chains.log 2>&1 || { tail -8 $(SCAN_DIR)/pbl_top_chains.log; exit 1; }
+	@grep '^chain' $(SCAN_DIR)/pbl_top_chains.log
+	@status=0; $(call scan_flush,scan_top_tb,$(CHECK_STREAM_NETLIST) $(CHECK_TOP_NETLIST),$(SCAN_DIR)/pbl_top.chains) \
+	  > $(SCAN_DIR)/pbl_top_flush.log 2>&1 || status=1; tail -24 $(SCAN_DIR)/pbl_top_flush.log; exit $$status
+
+# The first case holds one flop of chain 2 out of shift, so its chains trace
+# but do not flush. The second case leaves two flops of chain 1 unstitched.
+SCAN_CASE_LEFS := $(TECH_LEF) $(SC_LEF)
+
+check-scan-case:
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_chains,tests/cases/scan_bad.def,$(SCAN_CASE_LEFS),4,$(SCAN_DIR)/scan_bad.chains,) \
+	  > $(SCAN_DIR)/scan_bad_chains.log 2>&1 || { tail -8 $(SCAN_DIR)/scan_bad_chains.log; exit 1; }
+	@if $(call scan_flush,scan_stream_tb,tests/cases/scan_bad.v,$(SCAN_DIR)/scan_bad.chains) \
+	  > $(SCAN_DIR)/scan_bad_flush.log 2>&1; then echo "scan flush passed its bad case"; exit 1; fi
+	@grep -q '^chain 2: 3 flops, [1-9][0-9]* mismatches' $(SCAN_DIR)/scan_bad_flush.log
+	@if $(call scan_chains,tests/cases/scan_chains_bad.def,$(SCAN_CASE_LEFS),4,$(SCAN_DIR)/scan_chains_bad.chains,) \
+	  > $(SCAN_DIR)/scan_chains_bad.log 2>&1; then echo "scan chain trace passed its bad case"; exit 1; fi
+	@grep -q '^FAIL chain1_flop1 is on no chain' $(SCAN_DIR)/scan_chains_bad.log
+	@echo "scan checks fail their bad cases on chain 2's flush and chain 1's stitching, as they must"
+
+# FOUR-STATE RESET CHECK
+# The top's RTL from an unknown start, with no control output unknown once
+# reset has ended.
+FOUR_STATE_DIR := $(CHECK_DIR)/four_state
+FOUR_STATE_RTL ?= $(RTL_FILES)
+
+four_state_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(1) tb/checks/control_known_tb.sv $(SIM_TOP) control_known_tb
+
+check-four-state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@status=0; $(call four_state_sim,$(FOUR_STATE_RTL)) > $(FOUR_STATE_DIR)/pbl_top.log 2>&1 || status=1; \
+	tail -12 $(FOUR_STATE_DIR)/pbl_top.log; exit $$status
+
+check-four-state-case:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@if $(call four_state_sim,tests/cases/control_x_top.sv) > $(FOUR_STATE_DIR)/control_x_top.log 2>&1; then \
+	  echo "four-state check passed its bad case"; exit 1; fi
+	@grep -q 's_axis_tready is x' $(FOUR_STATE_DIR)/control_x_top.log
+	@echo "four-state check fails its bad case on s_axis_tready, as it must"

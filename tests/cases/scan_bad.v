@@ -1,0 +1,50 @@
+// Partition netlist of four three-flop chains, with the middle flop of chain 2 held out of shift.
+module pbl_stream (core_clk, rst_n, smp_tdata, smp_tvalid, smp_tuser, ctl_tdata, ctl_tvalid, ctl_tlast, ctl_tuser, spc_tready, blk_tready, cfg_req, cfg_write, cfg_addr, cfg_wdata, scan_en, scan_mode, scan_in, smp_tready, ctl_tready, spc_tdata, spc_tvalid, spc_tlast, blk_tdata, blk_tvalid, blk_tlast, cfg_ack, cfg_rdata, scan_out);
+ input core_clk;
+ input rst_n;
+ input [23:0] smp_tdata;
+ input smp_tvalid;
+ input [1:0] smp_tuser;
+ input [63:0] ctl_tdata;
+ input ctl_tvalid;
+ input ctl_tlast;
+ input [1:0] ctl_tuser;
+ input spc_tready;
+ input blk_tready;
+ input cfg_req;
+ input cfg_write;
+ input [5:0] cfg_addr;
+ input [31:0] cfg_wdata;
+ input scan_en;
+ input scan_mode;
+ input [3:0] scan_in;
+ output smp_tready;
+ output ctl_tready;
+ output [63:0] spc_tdata;
+ output spc_tvalid;
+ output spc_tlast;
+ output [31:0] blk_tdata;
+ output blk_tvalid;
+ output blk_tlast;
+ output cfg_ack;
+ output [31:0] cfg_rdata;
+ output [3:0] scan_out;
+
+ wire zero;
+ wire [3:0] stage1;
+ wire [3:0] stage2;
+
+ sg13g2_tielo tie_zero (.L_LO(zero));
+ sg13g2_sdfrbpq_1 chain0_flop0 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(scan_in[0]), .SCE(scan_en), .Q(stage1[0]));
+ sg13g2_sdfrbpq_1 chain0_flop1 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage1[0]), .SCE(scan_en), .Q(stage2[0]));
+ sg13g2_sdfrbpq_1 chain0_flop2 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage2[0]), .SCE(scan_en), .Q(scan_out[0]));
+ sg13g2_sdfrbpq_1 chain1_flop0 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(scan_in[1]), .SCE(scan_en), .Q(stage1[1]));
+ sg13g2_sdfrbpq_1 chain1_flop1 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage1[1]), .SCE(scan_en), .Q(stage2[1]));
+ sg13g2_sdfrbpq_1 chain1_flop2 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage2[1]), .SCE(scan_en), .Q(scan_out[1]));
+ sg13g2_sdfrbpq_1 chain2_flop0 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(scan_in[2]), .SCE(scan_en), .Q(stage1[2]));
+ sg13g2_sdfrbpq_1 chain2_flop1 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage1[2]), .SCE(zero), .Q(stage2[2]));
+ sg13g2_sdfrbpq_1 chain2_flop2 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage2[2]), .SCE(scan_en), .Q(scan_out[2]));
+ sg13g2_sdfrbpq_1 chain3_flop0 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(scan_in[3]), .SCE(scan_en), .Q(stage1[3]));
+ sg13g2_sdfrbpq_1 chain3_flop1 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage1[3]), .SCE(scan_en), .Q(stage2[3]));
+ sg13g2_sdfrbpq_1 chain3_flop2 (.CLK(core_clk), .D(zero), .RESET_B(rst_n), .SCD(stage2[3]), .SCE(scan_en), .Q(scan_out[3]));
+endmodule
