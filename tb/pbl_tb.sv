@@ -36,7 +36,7 @@ module pbl_tb;
 
   // CLOCK AND RESET
   logic core_clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   bit core_hold = 0;
   real reset_asserted_ns = 0.0;
 
@@ -45,8 +45,14 @@ module pbl_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
+  end
 
-    // The reset at time zero makes no edge, so the ports are judged from the second clock edge on.
+  // rst_n falls before the first clock edge of any domain, so that the reset synchronizers are cleared by a real
+  // edge from whatever state the simulator starts in. A synchronizer that already starts low gives the flops behind
+  // it no edge, and they clear at their first clock edge, so the ports are judged from the second core edge on.
+  initial begin
+    #0.5;
+    rst_n = 1'b0;
     reset_asserted_ns = 1.0 + period_ns / 2.0;
   end
 
@@ -440,6 +446,65 @@ module pbl_tb;
     end
   endfunction
 
+  // Words lost to a full lane FIFO leave one gap in the packet. Every place of the gap is tried, and the packet
+  // must match the model at one of them.
+  function automatic void check_gapped(int stream, RxWindow window);
+    automatic int count = blank_packet[stream].size();
+    automatic int gap = window.burst.size() - window.base - count;
+    automatic bit found = 0;
+    for (int start = 0; start <= count && !found; start++) begin
+      automatic int sample_i[] = new[count];
+      automatic int sample_q[] = new[count];
+      automatic BlankerResult blanker;
+      automatic bit same = 1;
+      for (int n = 0; n < count; n++) begin
+        automatic int m = window.base + n + (n >= start ? gap : 0);
+        sample_i[n] = window.burst.sample_i[m];
+        sample_q[n] = window.burst.sample_q[m];
+      end
+      blanker = Model::blank_window(sample_i, sample_q, count, window.thr_on, window.thr_off, window.bypass);
+      for (int n = 0; n < count && same; n++)
+        if (blank_packet[stream][n] != blanked_beat(sample_i[n], sample_q[n], blanker.weight[n])) same = 0;
+      found = same;
+    end
+    if (!found)
+      fail($sformatf("stream %0d: %0d blanked beats match no burst with one gap of %0d words", stream, count, gap));
+  endfunction
+
+  // Samples lost behind 255 owed fillers leave no placeholder, so the beats after the fillers belong to samples
+  // as many places later as were lost.
+  function automatic void check_lossy(int stream, RxWindow window);
+    automatic int count = blank_packet[stream].size();
+    automatic int lost = window.length - count;
+    automatic int first = -1;
+    automatic int last = -1;
+    automatic int errors = 0;
+    window.analyze();
+    foreach (blank_packet[stream][n])
+      if (blank_packet[stream][n][29]) begin
+        if (first < 0) first = n;
+        last = n;
+      end
+    if (first < 0 || lost <= 0) begin
+      fail($sformatf("stream %0d: %0d fillers and %0d samples lost, expected both", stream, last - first + 1, lost));
+      return;
+    end
+    for (int n = 0; n < count; n++) begin
+      automatic bit [31:0] got = blank_packet[stream][n];
+      automatic bit [31:0] expected = (n < first) ? window.beat(n) : (n <= last) ? filler_beat() : window.beat(n + lost);
+      if (got != expected) begin
+        errors++;
+        if (errors <= 4)
+          $display("MISMATCH stream %0d beat %0d: expected %s, got %s", stream, n, blank_fields(expected),
+                   blank_fields(got));
+      end
+    end
+    $display("stream %0d: %0d fillers, then %0d samples lost", stream, last - first + 1, lost);
+    fillers[stream] += last - first + 1 + lost;
+    pulses_expected[stream] += window.blanker.pulse_count;
+    if (errors > 0) fail($sformatf("stream %0d: %0d blanked beats differ from the model", stream, errors));
+  endfunction
+
   function automatic void check_blank_packet(int stream, bit partial);
     automatic RxWindow window = blank_expect[stream][0];
     automatic int count = blank_packet[stream].size();
@@ -450,6 +515,11 @@ module pbl_tb;
       if (partial) return;
       resolve_base(stream, window);
       if (!window.base_known) return;
+    end
+    if (window.lossy) begin
+      if (!partial) check_lossy(stream, window);
+      window.closed = !partial;
+      return;
     end
     if (!partial) begin
       if (window.truncatable || !window.length_known) begin
@@ -464,7 +534,8 @@ module pbl_tb;
         fail($sformatf("stream %0d: blanked packet of %0d beats, expected %0d", stream, count, window.length));
       end
     end
-    if (window.unchecked) begin
+    if (window.gapped && !partial) check_gapped(stream, window);
+    if (window.gapped) begin
       window.closed = !partial;
       return;
     end
@@ -561,6 +632,15 @@ module pbl_tb;
     end
     bin = spec_bin[stream];
     expected = spectrum_beat(spec_symbol[stream], bin, position.tag);
+
+    // A lane soft reset renumbers the samples from 0, so the next receive window can overwrite a window still in
+    // flight. Such a packet must carry overrun on every beat, and its values are not checked.
+    if (bin == 0 && data[63] && position.outcome == EITHER) begin
+      position.overrun = 1;
+      $display("stream %0d tag %0d p %0d: overrun after the lane soft reset", stream, position.tag, position.p);
+    end
+    if (position.overrun) expected = {2'b10, 8'(position.tag), 6'(bin), data[47:0]};
+
     if (data != expected || last != (bin == 63)) begin
       $display("MISMATCH stream %0d tag %0d p %0d bin %0d: expected %s last=%0d", stream, position.tag, position.p, bin,
                spec_fields(expected), bin == 63);
@@ -669,6 +749,18 @@ module pbl_tb;
     return window;
   endfunction
 
+  // Each cut word is one to three lane cycles long, or `cycles` if given, and the next frame mark counts it as an
+  // alignment error.
+  function automatic void push_cuts(int stream, int count, int cycles = 0);
+    repeat (count) begin
+      automatic LaneWord cut = new;
+      cut.burst = null;
+      cut.beats = 2 * (cycles > 0 ? cycles : random_int(1, 3));
+      cut.data = 24'($urandom());
+      lane_feed[stream].push_back(cut);
+    end
+  endfunction
+
   // Pushes every word of the burst to the lane, with a cut word after each listed index.
   function automatic RxWindow launch(int stream, LaneBurst burst, int cuts[$] = {});
     automatic RxWindow window = expect_window(stream, burst);
@@ -677,13 +769,7 @@ module pbl_tb;
       word.burst = burst;
       word.data = {12'(burst.sample_q[n]), 12'(burst.sample_i[n])};
       lane_feed[stream].push_back(word);
-      foreach (cuts[c]) if (cuts[c] == n) begin
-        automatic LaneWord cut = new;
-        cut.burst = null;
-        cut.beats = 2 * random_int(1, 3);
-        cut.data = 24'($urandom());
-        lane_feed[stream].push_back(cut);
-      end
+      foreach (cuts[c]) if (cuts[c] == n) push_cuts(stream, 1);
     end
     active_burst[stream] = burst;
     return window;
@@ -731,7 +817,7 @@ module pbl_tb;
     automatic int epoch = feed_epoch[stream];
     for (int s = first; s <= last && s < window.burst.windows.size(); s++) begin
       automatic int p = window.burst.windows[s] - window.base;
-      wait_launched(window.burst, window.burst.windows[s] + lead + 1);
+      while (window.burst.launched() < window.burst.windows[s] + lead + 1 && epoch == feed_epoch[stream]) #(period_ns);
       if (epoch != feed_epoch[stream]) return;
       void'(send_position(stream, p, window, channel, channel.number, outcome));
     end
@@ -912,7 +998,7 @@ module pbl_tb;
 
   // WATCHDOG
   initial begin
-    automatic real limit_us = 400.0;
+    automatic real limit_us = 1500.0;
     #1;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);

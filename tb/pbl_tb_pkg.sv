@@ -45,7 +45,8 @@ package pbl_tb_pkg;
     int length;
     bit length_known = 1;
     bit truncatable = 0;
-    bit unchecked = 0;
+    bit gapped = 0;        // one run of words lost to a full lane FIFO
+    bit lossy = 0;         // samples lost behind 255 owed fillers
     int thr_on = 'h30;
     int thr_off = 'h18;
     bit bypass = 0;
@@ -89,6 +90,7 @@ package pbl_tb_pkg;
     outcome_t outcome;
     real first_valid_ns;
     bit seen_drop;
+    bit overrun;
   endclass
 
   // STIMULUS

@@ -169,10 +169,14 @@ task automatic run_backpressure();
   wait_launched(bursts[0], bursts[0].windows[3]);
   spec_hold_until = $realtime + 300 * period_ns;
 
-  // Blanked output held off across the end of the receive window, so that TLAST falls on a filler
+  // Blanked output held off across the end of the receive window until every spectrum packet has left, so that
+  // TLAST falls on a filler and the buffered beats are all that keeps a partition busy when the hold ends
   wait_launched(bursts[0], bursts[0].size() - 40);
-  blank_hold_until = $realtime + 60 * 4.0 * 12.5;
+  blank_hold_until = $realtime + 1.0e6;
   wait_feeds();
+  for (int k = 0; k < STREAMS; k++) wait_stream_done(k, 30000.0);
+  wait_cycles(200);
+  blank_hold_until = $realtime;
   wait_done(30000.0);
 
   for (int k = 0; k < STREAMS; k++)
@@ -181,12 +185,32 @@ task automatic run_backpressure();
     fail("no filler beat carried TLAST");
   for (int k = 0; k < STREAMS; k++) begin
     reg_read_word(stream_reg(k, STATUS), status);
-    if (status[8]) fail($sformatf("stream %0d: LOST set after a hold-off of 60 samples", k));
+    if (status[8]) fail($sformatf("stream %0d: LOST set after a hold-off of fewer than 255 samples", k));
   end
   spec_ready_percent = 100;
   blank_ready_percent = 100;
   check_counters();
   check_no_overflow();
+
+  // A hold of 340 samples on stream 0, long enough to owe 255 fillers and then lose samples. LOST cleared while
+  // samples are still being lost must set again.
+  symbol_lengths(lengths, 7, 0);
+  bursts[0] = make_burst(lengths, '{channels[0]}, 3, 2, 1);
+  windows[0] = launch(0, bursts[0]);
+  windows[0].lossy = 1;
+  wait_launched(bursts[0], 100);
+  blank_hold_until = $realtime + 340 * 4.0 * 12.5;
+  wait_launched(bursts[0], 395);
+  reg_write_word(stream_reg(0, STATUS), 32'h100);
+  wait_launched(bursts[0], 415);
+  reg_read_word(stream_reg(0, STATUS), status);
+  if (!status[8]) fail("stream 0: LOST clear although samples were lost after the write");
+  wait_done(30000.0);
+  reg_read_word(stream_reg(0, STATUS), status);
+  if (!status[8]) fail("stream 0: LOST clear after the loss");
+  reg_write_word(stream_reg(0, STATUS), 32'h100);
+  reg_expect(stream_reg(0, STATUS), 32'h0, "STATUS[0] after clearing LOST");
+  check_counters();
 endtask
 
 // CHANNEL SETS
@@ -266,39 +290,49 @@ task automatic run_channel();
 endtask
 
 // DROPS
-task automatic run_drops();
+// Both parts fill the queue. The stale position sent out of order behind seven waiting windows passes through
+// every place in the queue right behind a fresh entry, and the window end meets an entry at every place.
+task automatic stale_then_incomplete(int stream, ChannelSet channel);
   automatic int lengths[$];
-  automatic ChannelSet channel;
-  automatic ChannelSet background;
   automatic LaneBurst burst;
   automatic RxWindow window;
-  automatic LaneBurst other_burst;
-  automatic RxWindow other_window;
+
+  symbol_lengths(lengths, 12, 0);
+  burst = make_burst(lengths, '{channel}, 3, 2, 1);
+  window = launch(stream, burst);
+  wait_launched(burst, burst.windows[0] + 150);
+  for (int s = 2; s <= 8; s++) void'(send_position(stream, burst.windows[s], window, channel, channel.number, RUN));
+  void'(send_position(stream, burst.windows[0], window, channel, channel.number, DROP));
+  win_dropped_expected[stream]++;
+
+  wait_launched(burst, burst.size() - 30);
+  for (int j = 0; j < 8; j++)
+    void'(send_position(stream, burst.size() - 40 + 3 * j, window, channel, channel.number, DROP));
+  win_dropped_expected[stream] += 8;
+  wait_stream_done(stream, 20000.0);
+endtask
+
+task automatic run_drops();
+  automatic int lengths[$];
+  automatic ChannelSet channels[STREAMS];
+  automatic ChannelSet channel;
+  automatic LaneBurst burst;
+  automatic RxWindow window;
   automatic ChannelSet broken;
 
   start_up();
-  channel = Stimulus::make_channel(3, 3);
-  background = Stimulus::make_channel(9, 3);
-  load_channel(1, channel);
-  load_channel(3, background);
+  for (int k = 0; k < STREAMS; k++) begin
+    channels[k] = Stimulus::make_channel(3 + 6 * k, 3);
+    load_channel(k, channels[k]);
+  end
+  channel = channels[1];
 
-  symbol_lengths(lengths, 20, 0);
-  other_burst = make_burst(lengths, '{background}, 3, 3, 1);
-  other_window = launch(3, other_burst);
-  start_feed(3, other_window, 0, 19, background, 32, 0);
-
-  // Stale, two good windows, then one whose samples end with the receive window
-  symbol_lengths(lengths, 7, 0);
-  burst = make_burst(lengths, '{channel}, 3, 2, 1);
-  window = launch(1, burst);
-  wait_launched(burst, burst.windows[0] + 150);
-  void'(send_position(1, burst.windows[0], window, channel, channel.number, DROP));
-  win_dropped_expected[1]++;
-  feed_positions(1, window, 2, 5, channel);
-  wait_launched(burst, burst.size() - 30);
-  void'(send_position(1, burst.size() - 40, window, channel, channel.number, DROP));
-  win_dropped_expected[1]++;
-  wait_stream_done(1, 20000.0);
+  fork
+    stale_then_incomplete(0, channels[0]);
+    stale_then_incomplete(1, channels[1]);
+    stale_then_incomplete(2, channels[2]);
+    stale_then_incomplete(3, channels[3]);
+  join
 
   // Nine positions sent while no receive window is open: the ninth is lost
   while (blank_expect[1].size() > 0) wait_cycles(10);
@@ -328,6 +362,22 @@ task automatic run_drops();
   while (ctl_queue[1].size() > 0) wait_cycles(1);
   wait_cycles(20);
   reg_expect(stream_reg(1, LOADED_SET), 32'(11), "LOADED_SET[1] after a short set");
+
+  // Channel words with no header, then a set that runs two words past its 64th. Each case counts at least one error.
+  for (int k = 0; k < 3; k++) ctl_push(1, broken.word(k), 2'd2, k == 2);
+  ctl_push(1, 64'(13), 2'd1, 1'b0);
+  for (int k = 0; k < POINTS + 2; k++) ctl_push(1, broken.word(k % POINTS), 2'd2, k == POINTS + 1);
+  while (ctl_queue[1].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  reg_expect(stream_reg(1, LOADED_SET), 32'(13), "LOADED_SET[1] after a long set");
+  begin
+    automatic bit [31:0] value;
+    reg_read_word(stream_reg(1, CTL_ERRORS), value);
+    if (value < ctl_errors_expected[1] + 2)
+      fail($sformatf("CTL_ERRORS[1] reads %0d after two more malformed sets, expected at least %0d", value,
+                     ctl_errors_expected[1] + 2));
+    ctl_errors_expected[1] = value;
+  end
   channel = Stimulus::make_channel(12, 3);
   load_channel(1, channel);
   while (ctl_queue[1].size() > 0) wait_cycles(1);
@@ -346,16 +396,70 @@ task automatic run_drops();
 endtask
 
 // LANE SOFT RESET
+// The lane keeps sending through its own soft reset, so a new receive window opens in mid-burst.
+task automatic soft_reset_mid_window(input int lane, input LaneBurst burst, input RxWindow window,
+                                     input ChannelSet channel, input int at, output RxWindow after);
+  automatic bit [31:0] value;
+  automatic int polls = 0;
+
+  wait_launched(burst, at);
+  feed_epoch[lane]++;
+  window.truncatable = 1;
+  for (int i = 0; i < spec_expect[lane].size(); i++) spec_expect[lane][i].outcome = EITHER;
+  after = expect_window(lane, burst);
+  after.base_known = 0;
+  after.base_low = burst.launched() - 2;
+  reg_write_word(REG_LANE_RESET, 32'(1 << lane));
+  after.base_high = burst.launched() + 40;
+
+  do begin
+    reg_read_word(REG_LANE_RESET, value);
+    polls++;
+  end while (value[lane] && polls < 50);
+  if (value[lane]) fail($sformatf("LANE_RESET bit %0d still set after 50 reads", lane));
+  reg_expect(REG_ID, ID_VALUE, "ID right after a lane soft reset");
+
+  while (!after.base_known && $realtime < burst.launch_ns[0] + 100000.0) wait_cycles(4);
+  if (!after.base_known) fail($sformatf("stream %0d: no receive window after the lane soft reset", lane));
+  start_feed(lane, after, 0, burst.windows.size() - 1, channel);
+endtask
+
+// The lane stops sending while the request goes out and before its own idle timer runs out, so that only the
+// marker of the soft reset can end the receive window.
+task automatic soft_reset_last_words(int lane, LaneBurst burst, RxWindow window, int at);
+  automatic bit [31:0] value;
+  automatic int polls = 0;
+
+  wait_launched(burst, at);
+  feed_epoch[lane]++;
+  window.truncatable = 1;
+  for (int i = 0; i < spec_expect[lane].size(); i++) spec_expect[lane][i].outcome = EITHER;
+  fork
+    begin
+      #(40.0);
+      lane_feed[lane].delete();
+    end
+  join_none
+  reg_sync_host = 1;
+  @(posedge core_clk);
+  #(0.2);
+  reg_access(1'b1, REG_LANE_RESET, 32'(1 << lane), value, 1);
+  reg_sync_host = 0;
+
+  do begin
+    reg_read_word(REG_LANE_RESET, value);
+    polls++;
+  end while (value[lane] && polls < 50);
+  if (value[lane]) fail($sformatf("LANE_RESET bit %0d still set after 50 reads", lane));
+endtask
+
 task automatic run_lane_reset();
   automatic int lengths[$];
   automatic ChannelSet channels[STREAMS];
   automatic LaneBurst bursts[STREAMS];
   automatic RxWindow windows[STREAMS];
-  automatic RxWindow after;
+  automatic RxWindow after[STREAMS];
   automatic bit [31:0] value;
-  automatic int polls = 0;
-  automatic LaneBurst burst;
-  automatic RxWindow window;
 
   start_up();
   for (int k = 0; k < STREAMS; k++) begin
@@ -371,50 +475,47 @@ task automatic run_lane_reset();
     start_feed(k, windows[k], 0, 7, channels[k]);
   end
 
-  // Soft reset of lane 2 in mid-window while the lane keeps sending, so a new window opens mid-burst
-  wait_launched(bursts[2], bursts[2].windows[2] + 40);
-  feed_epoch[2]++;
-  windows[2].truncatable = 1;
-  for (int i = 0; i < spec_expect[2].size(); i++) spec_expect[2][i].outcome = EITHER;
-  after = expect_window(2, bursts[2]);
-  after.base_known = 0;
-  after.base_low = bursts[2].launched() - 2;
-  reg_write_word(REG_LANE_RESET, 32'h4);
-  after.base_high = bursts[2].launched() + 40;
-  do begin
-    reg_read_word(REG_LANE_RESET, value);
-    polls++;
-  end while (value[2] && polls < 50);
-  reg_expect(REG_ID, ID_VALUE, "ID right after a lane soft reset");
-  if (value[2]) fail("LANE_RESET bit 2 still set after 50 reads");
-  while (!after.base_known && $realtime < windows[2].burst.launch_ns[0] + 100000.0) wait_cycles(4);
-  if (!after.base_known) fail("stream 2: no receive window after the lane soft reset");
-  start_feed(2, after, 0, 7, channels[2]);
+  // Every lane reset once in mid-window, at different points of its burst
+  soft_reset_mid_window(0, bursts[0], windows[0], channels[0], bursts[0].windows[1] + 30, after[0]);
+  soft_reset_mid_window(2, bursts[2], windows[2], channels[2], bursts[2].windows[2] + 40, after[2]);
+  soft_reset_mid_window(1, bursts[1], windows[1], channels[1], bursts[1].windows[4] + 20, after[1]);
+  soft_reset_mid_window(3, bursts[3], windows[3], channels[3], bursts[3].windows[6] + 10, after[3]);
+
+  // Then again near the end of each burst, with the lane falling silent
+  for (int k = 0; k < STREAMS; k++) soft_reset_last_words(k, bursts[k], after[k], bursts[k].size() - 96 + 20 * k);
   wait_feeds();
   wait_done(30000.0);
-  if (windows[2].length >= bursts[2].size()) fail("stream 2: the lane soft reset did not close the receive window");
-  win_dropped_expected[2] = drops_seen[2];
+  for (int k = 0; k < STREAMS; k++) begin
+    if (windows[k].length >= bursts[k].size())
+      fail($sformatf("stream %0d: the lane soft reset did not close the receive window", k));
+    win_dropped_expected[k] = drops_seen[k];
+  end
   check_counters();
   check_no_overflow();
 
-  // Lane FIFO overflow with the core clock stopped while lane 0 sends
-  symbol_lengths(lengths, 2, 0);
-  burst = make_burst(lengths, '{channels[0]}, 3, 0, 0);
-  window = launch(0, burst);
-  window.unchecked = 1;
-  window.length_known = 0;
-  pulses_known[0] = 0;
-  wait_launched(burst, 60);
+  // Lane FIFO overflow on every lane with the core clock stopped while the lanes send
+  for (int k = 0; k < STREAMS; k++) begin
+    symbol_lengths(lengths, 2, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, 3, 0, 0);
+    windows[k] = launch(k, bursts[k]);
+    windows[k].gapped = 1;
+    windows[k].length_known = 0;
+    pulses_known[k] = 0;
+  end
+  for (int k = 0; k < STREAMS; k++) wait_launched(bursts[k], 60);
   core_hold = 1;
   #(1200.0);
   core_hold = 0;
   wait_done(20000.0);
-  reg_read_word(REG_LANE_OVERFLOW, value);
-  if (value == 0) fail("LANE_OVERFLOW[0] did not count while the core clock was stopped");
-  else if (window.length != burst.size() - value)
-    fail($sformatf("lane 0 lost %0d words but LANE_OVERFLOW[0] reads %0d", burst.size() - window.length, value));
-  reg_write_word(REG_LANE_OVERFLOW, 32'hffff_ffff);
-  reg_expect(REG_LANE_OVERFLOW, 0, "LANE_OVERFLOW[0] after a write");
+  for (int k = 0; k < STREAMS; k++) begin
+    reg_read_word(REG_LANE_OVERFLOW + k, value);
+    if (value == 0) fail($sformatf("LANE_OVERFLOW[%0d] did not count while the core clock was stopped", k));
+    else if (windows[k].length != bursts[k].size() - value)
+      fail($sformatf("lane %0d lost %0d words but LANE_OVERFLOW[%0d] reads %0d", k,
+                     bursts[k].size() - windows[k].length, k, value));
+    reg_write_word(REG_LANE_OVERFLOW + k, 32'hffff_ffff);
+    reg_expect(REG_LANE_OVERFLOW + k, 0, $sformatf("LANE_OVERFLOW[%0d] after a write", k));
+  end
   reg_write_word(REG_LANE_ALIGN_ERR + 3, 32'h0);
   reg_expect(REG_LANE_ALIGN_ERR + 3, 0, "LANE_ALIGN_ERR[3] after a write");
 endtask
@@ -452,13 +553,18 @@ task automatic run_resets();
   automatic RxWindow windows[STREAMS];
   automatic real shortest = minimum_reset();
 
-  // Shortest reset from whatever state the simulator starts in
+  // Shortest reset from whatever state the simulator starts in, timed from the first edge of the last clock
   clear_expectations();
   start_lanes(12.49, 12.51, 12.5);
   for (int k = 0; k < STREAMS; k++) channels[k] = Stimulus::make_channel(k + 1, 3);
   port_checks = 1;
   outputs_checked = 1;
-  #(lane_phase.max()[0] + shortest);
+  begin
+    automatic real last_edge = 0.0;
+    for (int k = 0; k < STREAMS; k++)
+      if (lane_phase[k] + lane_period[k] / 4.0 > last_edge) last_edge = lane_phase[k] + lane_period[k] / 4.0;
+    #(last_edge + shortest);
+  end
   rst_n = 1'b1;
   @(posedge core_clk);
   #(0.2);
@@ -469,29 +575,34 @@ task automatic run_resets();
   end
   reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after the first reset");
 
-  // Mid-traffic, with control beats held during the reset and taken after it
+  // Mid-traffic, with control beats held during the reset and taken after it. The resets fall in each core cycle
+  // of a lane word, counted from the launch of its last beat, so that every step of its crossing meets one.
   for (int k = 0; k < STREAMS; k++) begin
     load_channel(k, channels[k]);
-    symbol_lengths(lengths, 7, 0);
+    symbol_lengths(lengths, 12, 0);
     bursts[k] = make_burst(lengths, '{channels[k]}, 3, 2, 1);
   end
   for (int k = 0; k < STREAMS; k++) windows[k] = launch(k, bursts[k]);
   for (int k = 0; k < STREAMS; k++) begin
-    start_feed(k, windows[k], 0, 6, channels[k]);
+    start_feed(k, windows[k], 0, bursts[k].windows.size() - 1, channels[k]);
   end
-  wait_launched(bursts[0], bursts[0].windows[3] + 20);
-  #(random_real(0.0, period_ns));
-  assert_reset();
-  for (int k = 0; k < STREAMS; k++) load_channel(k, channels[k]);
-  #(shortest);
-  rst_n = 1'b1;
-  restart_windows(channels);
-  @(posedge core_clk);
-  #(0.2);
-  begin
-    automatic bit [31:0] value;
-    reg_access(1'b0, stream_reg(1, CTRL), '0, value, 1);
-    if (value !== 3) fail($sformatf("CTRL[1] reads 0x%08h in the first access after reset", value));
+  for (int offset = 0; offset < 7; offset++) begin
+    automatic int word = bursts[0].windows[3] + 20 + 40 * offset;
+    wait_launched(bursts[0], word);
+    while ($realtime < bursts[0].launch_ns[word - 1] + offset * period_ns) #(0.1);
+    assert_reset();
+    for (int k = 0; k < STREAMS; k++) load_channel(k, channels[k]);
+    #(shortest);
+    rst_n = 1'b1;
+    restart_windows(channels);
+    @(posedge core_clk);
+    #(0.2);
+    begin
+      automatic bit [31:0] value;
+      reg_access(1'b0, stream_reg(offset % STREAMS, CTRL), '0, value, 1);
+      if (value !== 3)
+        fail($sformatf("CTRL[%0d] reads 0x%08h in the first access after reset", offset % STREAMS, value));
+    end
   end
   wait_feeds();
   wait_done(40000.0);
@@ -505,6 +616,32 @@ task automatic run_resets();
     reset_then_access(shortest, REG_LANE_RESET, 0, $sformatf("reset %0d cycles after a lane soft reset", delay));
     reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after reset");
   end
+
+  // Reset in each cycle of a register write. A request still raised when the reset ends is performed after it.
+  reg_sync_host = 1;
+  for (int delay = 0; delay < 14; delay++) begin
+    automatic int stream = delay % STREAMS;
+    automatic bit [31:0] value = 32'h0100 * delay + 32'h21;
+    automatic bit [31:0] expected;
+    @(posedge core_clk);
+    #(0.2);
+    fork
+      begin
+        automatic bit [31:0] unused;
+        reg_access(1'b1, stream_reg(stream, DETECT), value, unused, 1);
+      end
+    join_none
+    wait_cycles(delay);
+    #(0.3);
+    assert_reset();
+    #(shortest);
+    expected = reg_req ? value : 32'h1830;
+    rst_n = 1'b1;
+    while (reg_busy) wait_cycles(1);
+    reg_expect(stream_reg(stream, DETECT), expected, $sformatf("DETECT after a reset %0d cycles into its write", delay));
+  end
+  reg_sync_host = 0;
+  for (int k = 0; k < STREAMS; k++) reg_write_word(stream_reg(k, DETECT), 32'h1830);
 
   // Traffic after all of it
   for (int k = 0; k < STREAMS; k++) begin
@@ -587,9 +724,9 @@ endtask
 task automatic run_registers();
   automatic bit [31:0] value;
   automatic int lengths[$];
-  automatic ChannelSet channel;
-  automatic LaneBurst burst;
-  automatic RxWindow window;
+  automatic ChannelSet channels[STREAMS];
+  automatic LaneBurst bursts[STREAMS];
+  automatic RxWindow windows[STREAMS];
   automatic int polls;
 
   start_up();
@@ -626,34 +763,49 @@ task automatic run_registers();
   if (value != 0) fail($sformatf("LANE_RESET reads 0x%08h after 50 reads", value));
   reg_expect(REG_LANE_STATUS, 0, "LANE_STATUS after lane soft resets");
 
-  // Counters made to count
+  // Counters made to count on every stream and lane, with a long train of cut words ahead of each burst
   for (int k = 0; k < STREAMS; k++) begin
     repeat (k + 1) ctl_push(k, 64'h0, 2'd3, 1'b1);
     ctl_errors_expected[k] = k + 1;
+    channels[k] = Stimulus::make_channel('h5a + k, 3);
+    load_channel(k, channels[k]);
+    symbol_lengths(lengths, 4, 0);
+    bursts[k] = make_burst(lengths, '{channels[k]}, 3, 3, 1);
   end
-  channel = Stimulus::make_channel('h5a, 3);
-  load_channel(1, channel);
-  symbol_lengths(lengths, 4, 0);
-  burst = make_burst(lengths, '{channel}, 3, 3, 1);
-  window = launch(1, burst, '{50, 150, 250});
-  align_expected[1] = 3;
-  wait_launched(burst, burst.windows[0] + 150);
-  void'(send_position(1, burst.windows[0], window, channel, channel.number, DROP));
-  win_dropped_expected[1]++;
-  feed_positions(1, window, 2, 2, channel);
-  reg_read_word(stream_reg(1, STATUS), value);
-  if (value[0] !== 1'b1 || value[8] !== 1'b0)
-    fail($sformatf("STATUS[1] reads 0x%08h in a receive window, expected bit 0 set and LOST clear", value));
-  reg_expect(REG_LANE_STATUS, 32'h2, "LANE_STATUS in a receive window");
-  wait_launched(burst, burst.windows[2] + 64);
-  wait_cycles(400);
-  send_channel(1, Stimulus::make_channel(7, 3));
-  set_dropped_expected[1]++;
-  wait_launched(burst, burst.windows[3]);
+  for (int k = 0; k < STREAMS; k++) begin
+    push_cuts(k, 70 + 20 * k);
+    windows[k] = launch(k, bursts[k], '{50, 150, 250});
+    align_expected[k] = 73 + 20 * k;
+  end
+
+  // A stale position with a fresh one right behind it
+  for (int k = 0; k < STREAMS; k++) begin
+    wait_launched(bursts[k], bursts[k].windows[0] + 150);
+    void'(send_position(k, bursts[k].windows[0], windows[k], channels[k], channels[k].number, DROP));
+    void'(send_position(k, bursts[k].windows[2], windows[k], channels[k], channels[k].number, RUN));
+    win_dropped_expected[k]++;
+  end
+  for (int k = 0; k < STREAMS; k++) begin
+    reg_read_word(stream_reg(k, STATUS), value);
+    if (value[0] !== 1'b1 || value[8] !== 1'b0)
+      fail($sformatf("STATUS[%0d] reads 0x%08h in a receive window, expected bit 0 set and LOST clear", k, value));
+  end
+  reg_expect(REG_LANE_STATUS, 32'hf, "LANE_STATUS in a receive window");
+
+  // A set sent while each stream has a window in flight
+  for (int k = 0; k < STREAMS; k++) wait_launched(bursts[k], bursts[k].windows[2] + 72);
+  wait_cycles(300);
+  for (int k = 0; k < STREAMS; k++) begin
+    send_channel(k, Stimulus::make_channel(7, 3));
+    set_dropped_expected[k]++;
+  end
+  wait_launched(bursts[0], bursts[0].windows[3]);
   blank_hold_until = $realtime + 1500.0;
   wait_done(20000.0);
-  if (fillers[1] == 0) fail("stream 1: no filler beat although the blanked output was held off");
-  reg_expect(stream_reg(1, LOADED_SET), 32'h15a, "LOADED_SET[1]");
+  for (int k = 0; k < STREAMS; k++) begin
+    if (fillers[k] == 0) fail($sformatf("stream %0d: no filler beat although the blanked output was held off", k));
+    reg_expect(stream_reg(k, LOADED_SET), 32'h100 | ('h5a + k), $sformatf("LOADED_SET[%0d]", k));
+  end
   check_counters();
 
   // Every counter clears on a write
@@ -670,5 +822,20 @@ task automatic run_registers();
 
   // Write-clear against an increment in the same cycle
   clear_sweep();
+  check_counters();
+
+  // Saturation, from 65,600 cut words of one lane cycle on lane 0 and as many reserved beats on stream 2. A burst
+  // follows the cut words, because the last of them would otherwise complete on idle data.
+  push_cuts(0, 65600, 1);
+  symbol_lengths(lengths, 1, 0);
+  bursts[0] = make_burst(lengths, '{channels[0]}, 3, 0, 0);
+  windows[0] = launch(0, bursts[0]);
+  repeat (65600) ctl_push(2, 64'h0, 2'd3, 1'b1);
+  while (!ctl_idle() || lane_feed[0].size() > 0) wait_cycles(100);
+  wait_done(20000.0);
+  reg_expect(REG_LANE_ALIGN_ERR, 32'hffff, "LANE_ALIGN_ERR[0] after 65,600 errors");
+  reg_expect(stream_reg(2, CTL_ERRORS), 32'hffff, "CTL_ERRORS[2] after 65,600 reserved beats");
+  reg_write_word(REG_LANE_ALIGN_ERR, 32'h0);
+  reg_write_word(stream_reg(2, CTL_ERRORS), 32'h0);
   check_counters();
 endtask
