@@ -69,6 +69,7 @@
       "+test=drops",
       "+test=lane_reset",
       "+test=resets",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers"
     ],
     "timescale": "1ns/1ps"
