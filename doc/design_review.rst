@@ -97,9 +97,8 @@ run.
      - The engine takes the middle of the partition above the stack, by the
        channel's east mouth. The front end sits in the north-west by the pins
        and the reconstruction in the north-east by the channel memory.
-     - run record of the partition's first placement with its density and
-       congestion maps and layout picture, placed timing within 5% of the
-       period
+     - ``runs/02_stream_first_place.rst``, with its density and congestion
+       maps and layout picture: placed setup +0.59 ns at the slow corner
    * - **North-south wiring at the top not budgeted.** With the channels kept
        for clock and power, each band's first-level streams (about 174 nets)
        climb about 1.2 mm in a 60 um east strip, 65% of its 268 vertical
@@ -109,9 +108,9 @@ run.
      - The lane receivers move to the west ends of the bands beside their pins,
        so the west strip carries only the north-south nets. The east strip
        widens to 80 um with the last merge level at mid-height. The die becomes
-       about 2,200 x 3,300 um.
-     - run record of the top's global route, no overflow, with its congestion
-       map
+       about 2,200 x 3,300 um (2,598 x 3,897 um with the partition as built).
+     - ``runs/03_top_first_place.rst``: global route with no overflow, with
+       its congestion map
    * - **SRAM inputs fail hold from registers at the macro.** The macros ask
        0.87 ns of address hold and 1.03 ns of data hold at the slow corner
        (0.35 and 0.40 ns at fast), against a flop's clock-to-output of about
@@ -121,8 +120,8 @@ run.
      - Each SRAM clock pin is tapped about 0.5 ns ahead of its port registers,
        which helps the 5.3 ns read path and the input hold. The remaining hold
        is padded with delay cells in the 80 um channel, budgeted there.
-     - partition sign-off run: hold at both corners on every SRAM pin, read
-       path setup at the slow corner
+     - ``runs/04_stream_route.rst`` and the partition's sign-off run: hold at
+       both corners on every SRAM pin, read path setup at the slow corner
    * - **A waiting channel set blocks the common control stream.** If a
        partition held a set's beats until its windows finished, the split's
        buffer would fill and ``s_axis_tready`` would fall for every stream.

@@ -421,9 +421,10 @@ in the queue.
      - ``overrun``
 
 ``overrun`` is set on every beat of a window whose first sample was overwritten
-in the sample memory (``n_written - p`` reached 256) before its last refill
-read, so its values cannot be trusted. It does not occur when the modem follows
-the rules below and the output is not held back for long.
+in the sample memory (256 samples written from sample ``p`` on, across receive
+windows) before its last refill read, so its values cannot be trusted. It does
+not occur when the modem follows the rules below and the output is not held
+back for long.
 
 
 Blanked-sample stream

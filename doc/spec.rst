@@ -178,7 +178,8 @@ Reconstruction
 --------------
 
 A window at position ``p`` uses the 64 samples at sample memory addresses
-``(p + n) mod 256``, ``n = 0 .. 63``. It runs seven engine frames in this order:
+``(b + p + n) mod 256``, ``n = 0 .. 63``, where ``b`` is the address of sample 0
+of its receive window. It runs seven engine frames in this order:
 
 #. ``F1`` is the FFT of ``y0[n] = refill(r[n], w[n], 0)``.
 #. For rounds ``i = 1, 2, 3``: equalize, slice and remodulate ``F_i`` into the
@@ -250,7 +251,8 @@ and the wrapper asserts that it is not.
      - Use
    * - sample memory
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
-     - 256 samples (3.2 symbols) at address ``n mod 256``. Port A takes the
+     - 256 samples (3.2 symbols) at address ``(b + n) mod 256``. The write
+       address runs on across receive windows. Port A takes the
        blanker's writes and the detector's trailing reads, port B the engine
        input only (the first FFT and every refill).
    * - spectrum memory
@@ -287,7 +289,9 @@ Word layouts:
 The slot's address low six bits are the natural index (bin ``k`` or time ``n``).
 A window rewrites its slot in place on every pass, which is safe because a
 frame's reads end before its results are written. With the refill at the engine
-input the sample memory holds at most about 219 live samples of its 256.
+input the sample memory holds at most about 219 live samples of its 256. A
+window is overrun if 256 samples, counted across receive windows, have been
+written from its sample ``p`` on before its last refill read.
 
 The read data of the two-port macro arrives about 5.3 ns after the clock at the
 slow corner, so every output bit goes straight into a register placed at the

@@ -26,6 +26,7 @@ module pbl_blank #(
   output logic        rx_start,
   output logic        rx_end,
   output logic [15:0] n_written,
+  output logic [7:0]  rx_base,        // address of sample 0
 
   output logic        dropped,
   output logic        lost,
@@ -85,7 +86,11 @@ module pbl_blank #(
   assign sample = delay[6];
 
   // MEMORY WRITE
-  logic write_last, end_pending;
+  // The write address runs on across receive windows, so a window still in
+  // flight keeps its samples when the next one starts. Between windows
+  // rx_base already holds the address the next window starts at.
+  logic       write_last, end_pending;
+  logic [7:0] write_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,23 +100,29 @@ module pbl_blank #(
       end_pending <= 1'b0;
       rx_end      <= 1'b0;
       n_written   <= '0;
+      write_next  <= '0;
+      rx_base     <= '0;
     end else begin
       write_en    <= emit;
       rx_start    <= emit && first_pending;
       end_pending <= write_en && write_last;
       rx_end      <= end_pending;
+      if (emit) write_next <= write_next + 8'd1;
       if (emit && first_pending) begin
         rx_open   <= 1'b1;
         n_written <= '0;
       end
       if (write_en) n_written <= n_written + 16'd1;
-      if (end_pending) rx_open <= 1'b0;
+      if (end_pending) begin
+        rx_open <= 1'b0;
+        rx_base <= write_next;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      write_addr <= first_pending ? 8'd0 : n_written[7:0];
+      write_addr <= write_next;
       write_data <= {3'd0, weight == 4'd0, weight, sample};
       write_last <= step_last;
     end

@@ -22,12 +22,17 @@ module pbl_ctl (
   input  logic        rx_start,
   input  logic        rx_end,
   input  logic [15:0] n_written,
+  input  logic [7:0]  rx_base,
+  input  logic        sma_write,      // sample memory port A write
+  input  logic [7:0]  sma_addr,
 
   output logic        head_valid,
   output logic        head_ready,
   output logic        head_drop,
   output logic [15:0] head_p,
   output logic [7:0]  head_tag,
+  output logic [7:0]  head_address,   // sample memory address of p
+  output logic        head_overwritten,
   input  logic        head_pop,
   input  logic [2:0]  windows_in_flight,
   output logic [1:0]  modulation,
@@ -126,10 +131,11 @@ module pbl_ctl (
   // POSITION QUEUE
   // Entries are kept in arrival order from index 0. A position is bound to
   // the receive window open at the write side when it arrives, or else to the
-  // next one (future). Drop and ready flags are sticky once set. Staleness is
-  // still judged after the bound window has ended, against the count of
-  // whichever window is current, so a waiting head cannot block the queue
-  // for good.
+  // next one (future). Its address is taken from rx_base on arrival, since
+  // between windows rx_base already holds the next window's first address.
+  // Drop, ready and overwritten flags are sticky once set. Staleness is still
+  // judged after the bound window has ended, against the count of whichever
+  // window is current, so a waiting head cannot block the queue for good.
   logic        entry_valid  [DEPTH];
   logic [15:0] entry_p      [DEPTH];
   logic [7:0]  entry_tag    [DEPTH];
@@ -140,6 +146,8 @@ module pbl_ctl (
   logic        entry_ready  [DEPTH];
   logic        entry_stale  [DEPTH];      // compares against n_written, one cycle old
   logic        entry_full   [DEPTH];
+  logic [7:0]  entry_address [DEPTH];     // sample memory address of p
+  logic        entry_overwritten [DEPTH];
 
   logic        stale_now    [DEPTH];
   logic        full_now     [DEPTH];
@@ -148,10 +156,16 @@ module pbl_ctl (
   logic        next_ended   [DEPTH];
   logic        next_drop    [DEPTH];
   logic        next_ready   [DEPTH];
+  logic        next_overwritten [DEPTH];
 
   logic [3:0]  count;
   logic        pop, push, queue_full;
   logic [3:0]  slot;
+  logic [7:0]  sma_follow;
+
+  // A ready entry is marked overwritten by the write to the address just
+  // before its own, which is the 256th write from sample p on.
+  assign sma_follow = sma_addr + 8'd1;
 
   // The blanker raises rx_end two cycles after the last n_written change,
   // so the registered compares are up to date when it arrives.
@@ -168,6 +182,7 @@ module pbl_ctl (
       next_ended[i]  = entry_ended[i] || (rx_end && !entry_future[i]);
       next_drop[i]   = entry_drop[i] || (waiting && entry_stale[i]) || (current && rx_end && !entry_full[i]);
       next_ready[i]  = entry_ready[i] || (current && entry_full[i]);
+      next_overwritten[i] = entry_overwritten[i] || (entry_ready[i] && sma_write && sma_follow == entry_address[i]);
     end
   end
 
@@ -187,6 +202,7 @@ module pbl_ctl (
         entry_ready[i]  <= 1'b0;
         entry_stale[i]  <= 1'b0;
         entry_full[i]   <= 1'b0;
+        entry_overwritten[i] <= 1'b0;
       end
     end else begin
       count <= count + 4'(push) - 4'(pop);
@@ -199,6 +215,7 @@ module pbl_ctl (
           entry_ready[i]  <= next_ready[i+1];
           entry_stale[i]  <= stale_now[i+1];
           entry_full[i]   <= full_now[i+1];
+          entry_overwritten[i] <= next_overwritten[i+1];
         end else if (pop) begin
           entry_valid[i]  <= 1'b0;
         end else begin
@@ -208,6 +225,7 @@ module pbl_ctl (
           entry_ready[i]  <= next_ready[i];
           entry_stale[i]  <= stale_now[i];
           entry_full[i]   <= full_now[i];
+          entry_overwritten[i] <= next_overwritten[i];
         end
         if (push && slot == 4'(i)) begin
           entry_valid[i]  <= 1'b1;
@@ -217,6 +235,7 @@ module pbl_ctl (
           entry_ready[i]  <= 1'b0;
           entry_stale[i]  <= 1'b0;
           entry_full[i]   <= 1'b0;
+          entry_overwritten[i] <= 1'b0;
         end
       end
     end
@@ -228,21 +247,25 @@ module pbl_ctl (
         entry_p[i]   <= entry_p[i+1];
         entry_tag[i] <= entry_tag[i+1];
         entry_set[i] <= entry_set[i+1];
+        entry_address[i] <= entry_address[i+1];
       end
       if (push && slot == 4'(i)) begin
         entry_p[i]   <= ctl_data[15:0];
         entry_tag[i] <= ctl_data[23:16];
         entry_set[i] <= ctl_data[31:24];
+        entry_address[i] <= rx_base + ctl_data[7:0];
       end
     end
   end
 
-  assign head_valid = entry_valid[0];
-  assign head_p     = entry_p[0];
-  assign head_tag   = entry_tag[0];
-  assign head_drop  = entry_valid[0] && entry_drop[0];
-  assign head_ready = entry_valid[0] && !entry_drop[0] && entry_ready[0]
-                   && set_valid && !loading && entry_set[0] == set_number;
+  assign head_valid       = entry_valid[0];
+  assign head_p           = entry_p[0];
+  assign head_tag         = entry_tag[0];
+  assign head_address     = entry_address[0];
+  assign head_overwritten = entry_overwritten[0];
+  assign head_drop        = entry_valid[0] && entry_drop[0];
+  assign head_ready       = entry_valid[0] && !entry_drop[0] && entry_ready[0]
+                         && set_valid && !loading && entry_set[0] == set_number;
 
   // ERRORS
   logic ctl_error;

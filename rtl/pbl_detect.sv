@@ -13,6 +13,7 @@ module pbl_detect (
   output logic        trail_en,       // sample memory port A read
   output logic [7:0]  trail_addr,
   input  logic [23:0] trail_sample,
+  input  logic [7:0]  rx_base,        // address of the window's sample 0
 
   output logic        step_valid,
   output logic        step_sample,    // 0 for a flush step at the window end
@@ -135,7 +136,7 @@ module pbl_detect (
     stage_trail[1]  <= issue_sample && !issue_start && filled == 7'd64;
     stage_armed[1]  <= !issue_start && filled >= 7'd63;
     stage_data[1]   <= head[23:0];
-    trail_addr      <= number - 8'd64;
+    trail_addr      <= rx_base + number - 8'd64;
     for (int s = 2; s <= STAGES; s++) begin
       stage_sample[s] <= stage_sample[s-1];
       stage_start[s]  <= stage_start[s-1];

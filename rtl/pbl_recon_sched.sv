@@ -6,15 +6,16 @@ module pbl_recon_sched (
   input  logic                 head_valid,
   input  logic                 head_ready,
   input  logic                 head_drop,
-  input  logic [15:0]          head_p,
+  input  logic [7:0]           head_address,
+  input  logic                 head_overwritten,
   input  logic [1:0]           modulation,
   output logic                 head_pop,
   output logic                 window_start,
   output logic                 window_drop,
   input  logic                 order_full,
 
-  input  logic                 rx_start,
-  input  logic [15:0]          n_written,
+  input  logic                 sma_write,
+  input  logic [7:0]           sma_addr,
 
   input  logic                 frame_done,
   input  logic [1:0]           done_slot,
@@ -49,7 +50,7 @@ module pbl_recon_sched (
   logic [3:0]  watching;                    // refill reads still to come
   logic [3:0]  overrun_flag;
   logic [2:0]  next_frame      [SLOTS];
-  logic [15:0] first_sample    [SLOTS];     // p
+  logic [7:0]  first_address   [SLOTS];     // sample memory address of p
   logic [1:0]  window_modulation [SLOTS];
 
   // WINDOW START AND DROP
@@ -119,7 +120,7 @@ module pbl_recon_sched (
       frame_number   <= next_frame[chosen_slot];
       frame_samples  <= !next_frame[chosen_slot][0];
       frame_spectrum <= next_frame[chosen_slot] != 3'd0;
-      smb_addr       <= first_sample[chosen_slot][7:0];
+      smb_addr       <= first_address[chosen_slot];
     end else if (read_last) begin
       frame_active   <= 1'b0;
     end else if (frame_active) begin
@@ -127,7 +128,10 @@ module pbl_recon_sched (
       smb_addr       <= smb_addr + 8'd1;
     end
 
-  assign smb_en     = frame_active && frame_samples;
+  // Hold a read off the address that port A writes in the same cycle, because
+  // the memory has no conflict handling. Only a window already marked overrun
+  // can meet such a write.
+  assign smb_en     = frame_active && frame_samples && !(sma_write && sma_addr == smb_addr);
   assign spb_en     = frame_active && frame_spectrum;
   assign spb_addr   = {frame_slot, read_index};
   assign read_valid = frame_active;
@@ -137,9 +141,13 @@ module pbl_recon_sched (
   assign read_tag   = {frame_number, frame_slot};
 
   // SLOT UPDATES
-  logic last_refill_read;
+  // A window is marked overrun by the write to the address just before its
+  // first, which is the 256th write from sample p on.
+  logic       last_refill_read;
+  logic [7:0] sma_follow;
 
   assign last_refill_read = read_last && frame_number == 3'(LAST_FRAME);
+  assign sma_follow       = sma_addr + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -152,7 +160,7 @@ module pbl_recon_sched (
       overrun_flag <= '0;
       for (int s = 0; s < SLOTS; s++) begin
         next_frame[s]        <= '0;
-        first_sample[s]      <= '0;
+        first_address[s]     <= '0;
         window_modulation[s] <= '0;
       end
     end else begin
@@ -170,23 +178,17 @@ module pbl_recon_sched (
       if (last_refill_read)
         watching[frame_slot] <= 1'b0;
 
-      // A new receive window writes from address 0 again. Moving p to (p mod 256) - 256
-      // keeps the overrun test valid in the new numbering. The test skips the rx_start
-      // cycle, where n_written may still count the old window.
-      for (int s = 0; s < SLOTS; s++) begin
-        if (watching[s] && !rx_start && $signed(n_written - first_sample[s]) >= 16'sd256)
+      for (int s = 0; s < SLOTS; s++)
+        if (watching[s] && sma_write && sma_follow == first_address[s])
           overrun_flag[s] <= 1'b1;
-        if (watching[s] && rx_start)
-          first_sample[s][15:8] <= 8'hff;
-      end
 
       if (window_start) begin
         computing[next_slot]         <= 1'b1;
         pending[next_slot]           <= 1'b0;
         watching[next_slot]          <= 1'b1;
-        overrun_flag[next_slot]      <= 1'b0;
+        overrun_flag[next_slot]      <= head_overwritten || (sma_write && sma_follow == head_address);
         next_frame[next_slot]        <= '0;
-        first_sample[next_slot]      <= {rx_start ? 8'hff : head_p[15:8], head_p[7:0]};
+        first_address[next_slot]     <= head_address;
         window_modulation[next_slot] <= modulation;
         next_slot                    <= next_slot + 2'd1;
       end

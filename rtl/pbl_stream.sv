@@ -132,6 +132,7 @@ module pbl_stream #(
   logic [23:0] step_data;
   logic        pulse_seen, receiving;
   logic [7:0]  thr_on, thr_off;
+  logic [7:0]  rx_base;
 
   pbl_detect u_detect (
     .clk          (datapath_clk),
@@ -144,6 +145,7 @@ module pbl_stream #(
     .trail_en     (trail_en),
     .trail_addr   (trail_addr),
     .trail_sample (sample_a_rdata[23:0]),
+    .rx_base      (rx_base),
     .step_valid   (step_valid),
     .step_sample  (step_sample),
     .step_start   (step_start),
@@ -187,6 +189,7 @@ module pbl_stream #(
     .rx_start    (rx_start),
     .rx_end      (rx_end),
     .n_written   (n_written),
+    .rx_base     (rx_base),
     .dropped     (blank_dropped),
     .lost        (blank_lost),
     .busy        (blank_busy)
@@ -195,8 +198,8 @@ module pbl_stream #(
   // CONTROL AND REGISTERS
   logic pulse_event, dropped_event, lost_event, symbol_event;
   logic        head_ready, head_drop, head_pop;
-  logic [15:0] head_p;
-  logic [7:0]  head_tag;
+  logic [7:0]  head_tag, head_address;
+  logic        head_overwritten;
   logic [2:0]  windows_in_flight;
   logic [1:0]  modulation;
   logic        recon_head_pop, recon_symbol_done, recon_overrun;
@@ -226,11 +229,16 @@ module pbl_stream #(
     .rx_start          (rx_start),
     .rx_end            (rx_end),
     .n_written         (n_written),
+    .rx_base           (rx_base),
+    .sma_write         (write_en),
+    .sma_addr          (write_addr),
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .head_drop         (head_drop),
-    .head_p            (head_p),
+    .head_p            (),
     .head_tag          (head_tag),
+    .head_address      (head_address),
+    .head_overwritten  (head_overwritten),
     .head_pop          (head_pop),
     .windows_in_flight (windows_in_flight),
     .modulation        (modulation),
@@ -266,12 +274,13 @@ module pbl_stream #(
   ) u_recon (
     .clk               (recon_clk),
     .rst_n             (rst_n),
-    .rx_start          (rx_start),
-    .n_written         (n_written),
+    .sma_write         (write_en),
+    .sma_addr          (write_addr),
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .head_drop         (head_drop),
-    .head_p            (head_p),
+    .head_address      (head_address),
+    .head_overwritten  (head_overwritten),
     .head_tag          (head_tag),
     .head_pop          (recon_head_pop),
     .windows_in_flight (windows_in_flight),

@@ -20,6 +20,7 @@ module tb_frontend;
   logic        step_valid, step_sample, step_start, step_last, step_h;
   logic [23:0] step_data;
   logic        pulse_seen, receiving, detect_busy;
+  logic [7:0]  rx_base;
 
   pbl_detect u_detect (
     .clk          (clk),
@@ -32,6 +33,7 @@ module tb_frontend;
     .trail_en     (trail_en),
     .trail_addr   (trail_addr),
     .trail_sample (sample_rdata[23:0]),
+    .rx_base      (rx_base),
     .step_valid   (step_valid),
     .step_sample  (step_sample),
     .step_start   (step_start),
@@ -76,6 +78,7 @@ module tb_frontend;
     .rx_start    (rx_start),
     .rx_end      (rx_end),
     .n_written   (n_written),
+    .rx_base     (rx_base),
     .dropped     (blank_dropped),
     .lost        (blank_lost),
     .busy        (blank_busy)
@@ -122,7 +125,8 @@ module tb_frontend;
   logic [31:0] cfg_rdata;
   logic        head_valid, head_ready, head_drop, head_pop;
   logic [15:0] head_p;
-  logic [7:0]  head_tag;
+  logic [7:0]  head_tag, head_address;
+  logic        head_overwritten;
   logic [2:0]  windows_in_flight = '0;
   logic [1:0]  modulation;
   logic        symbol_done = 1'b0;
@@ -151,11 +155,16 @@ module tb_frontend;
     .rx_start          (rx_start),
     .rx_end            (rx_end),
     .n_written         (n_written),
+    .rx_base           (rx_base),
+    .sma_write         (write_en),
+    .sma_addr          (write_addr),
     .head_valid        (head_valid),
     .head_ready        (head_ready),
     .head_drop         (head_drop),
     .head_p            (head_p),
     .head_tag          (head_tag),
+    .head_address      (head_address),
+    .head_overwritten  (head_overwritten),
     .head_pop          (head_pop),
     .windows_in_flight (windows_in_flight),
     .modulation        (modulation),
@@ -251,15 +260,30 @@ module tb_frontend;
     end
   end
 
+  // The write address runs on from the previous window's last sample, and
+  // rx_base holds the address of the window's sample 0.
   logic [31:0] write_words [$];
+  logic [7:0]  next_address = '0;
+  logic [7:0]  window_base = '0;
 
   always @(posedge clk) begin
-    if (rst_n && rx_start) write_index = 0;
+    if (rst_n && rx_start) begin
+      write_index = 0;
+      window_base = rx_base;
+      if (rx_base != next_address) fail($sformatf("rx_base %0d, expected %0d", rx_base, next_address));
+    end
     if (rst_n && write_en) begin
       write_words.push_back(write_data);
       if (n_written != 16'(write_index)) fail($sformatf("n_written %0d at write %0d", n_written, write_index));
-      if (write_addr != 8'(write_index)) fail($sformatf("write address %0d at write %0d", write_addr, write_index));
+      if (write_addr != 8'(window_base + write_index))
+        fail($sformatf("write address %0d at write %0d of a window at %0d", write_addr, write_index, window_base));
+      next_address = write_addr + 8'd1;
       write_index++;
+    end
+    if (rst_n && head_pop && !head_drop) begin
+      if (head_address != 8'(window_base + head_p))
+        fail($sformatf("tag %0d: head address %0d, expected %0d", head_tag, head_address, 8'(window_base + head_p)));
+      if (head_overwritten) fail($sformatf("tag %0d: started overwritten", head_tag));
     end
   end
 

@@ -21,10 +21,11 @@ module tb_pbl_recon;
     cycle <= cycle + 1;
 
   // DUT
-  logic                 rx_start;
-  logic [15:0]          n_written;
+  logic                 sma_write;
+  logic [7:0]           sma_addr;
   logic                 head_valid, head_ready, head_drop, head_pop;
-  logic [15:0]          head_p;
+  logic [7:0]           head_address;
+  logic                 head_overwritten;
   logic [7:0]           head_tag;
   logic [2:0]           windows_in_flight;
   logic [1:0]           modulation;
@@ -153,11 +154,12 @@ module tb_pbl_recon;
   logic [63:0] channel_mem [64];
 
   typedef struct {
-    int     p;
+    int     p;                          // sample memory address of the first sample
     int     tag;
     bit     drop;
     int     mod;
     longint ready_cycle;
+    bit     overwritten;                // first sample already overwritten at the start
     bit     overrun;
   } window_t;
 
@@ -566,7 +568,8 @@ module tb_pbl_recon;
       end
       if (queue.size() > 0) begin
         head_valid <= 1'b1;
-        head_p     <= 16'(queue[0].p);
+        head_address     <= 8'(queue[0].p);
+        head_overwritten <= queue[0].overwritten;
         head_tag   <= 8'(queue[0].tag);
         head_drop  <= queue[0].drop;
         head_ready <= !queue[0].drop && cycle + 1 >= queue[0].ready_cycle;
@@ -626,12 +629,22 @@ module tb_pbl_recon;
     end
 
   // TEST PHASES
-  bit     sustained = 0;
-  longint sustained_start;
+
+  // Port A writes at consecutive addresses, two cycles apart. They only mark
+  // windows overrun, the sample memory model keeps its contents.
+  task automatic write_samples(input int first, input int count);
+    for (int i = 0; i < count; i++) begin
+      sma_write <= 1'b1;
+      sma_addr  <= 8'(first + i);
+      @(posedge clk);
+      sma_write <= 1'b0;
+      @(posedge clk);
+    end
+  endtask
 
   always @(posedge clk)
-    if (sustained)
-      n_written <= 16'((cycle + 1 - sustained_start) / 7);
+    if (rst_n && smb_en && sma_write && smb_addr == sma_addr)
+      fail($sformatf("sample read on address %0d while port A writes it", smb_addr));
 
   int channel_scale = 6000;
 
@@ -655,7 +668,7 @@ module tb_pbl_recon;
   endtask
 
   task automatic add_window(input int p, input int tag, input int mod, input longint ready_in, input bit drop = 0,
-                            input bit overrun_expected = 0);
+                            input bit overrun_expected = 0, input bit overwritten = 0);
     window_t window;
     window.p = p;
     window.tag = tag;
@@ -663,6 +676,7 @@ module tb_pbl_recon;
     window.drop = drop;
     window.ready_cycle = cycle + ready_in;
     window.overrun = overrun_expected;
+    window.overwritten = overwritten;
     queue.push_back(window);
   endtask
 
@@ -681,8 +695,8 @@ module tb_pbl_recon;
   initial begin
     longint t_ready;
     for (int s = 0; s < 4; s++) slot_flight[s] = -1;
-    rx_start  = 1'b0;
-    n_written = 16'd400;
+    sma_write = 1'b0;
+    sma_addr  = '0;
     modulation = 2'd3;
     fft_out_index = '0;
     fft_out_re = '0;
@@ -710,18 +724,15 @@ module tb_pbl_recon;
 
     // Two windows one symbol apart, then three closer together
     fill_memories(2);
-    n_written <= 16'd200;
     add_window(16, 2, 1, 0);
     add_window(96, 3, 2, 560);
     wait_idle("two");
-    n_written <= 16'd240;
     add_window(10, 4, 0, 0);
     add_window(90, 5, 3, 150);
     add_window(170, 6, 2, 300);
     wait_idle("three");
 
     // Drop record between two windows
-    n_written <= 16'd200;
     add_window(30, 7, 3, 0);
     add_window(0, 8, 3, 0, 1);
     add_window(110, 9, 1, 200);
@@ -730,7 +741,6 @@ module tb_pbl_recon;
     // Backpressure, four slots full, drops in between and sample addresses that wrap
     fill_memories(3);
     random_ready = 1;
-    n_written <= 16'd1250;
     add_window(1000, 10, 3, 0);
     add_window(1050, 11, 2, 40);
     add_window(0, 12, 0, 0, 1);
@@ -742,32 +752,32 @@ module tb_pbl_recon;
     wait_idle("backpressure");
     random_ready = 0;
 
-    // Overrun: the first sample of window 18 is overwritten while it runs
-    n_written <= 16'd230;
+    // Overrun: writes from address 230 on reach 99, the address before window 18's
+    // first sample, while it runs. Window 19 at 160 is not reached.
     add_window(100, 18, 3, 0, 0, 1);
     add_window(160, 19, 3, 0, 0, 0);
     repeat (300) @(posedge clk);
-    n_written <= 16'd356;
+    write_samples(230, 126);
     wait_idle("overrun");
     if (overruns != 1)
       fail($sformatf("%0d overrun pulses, expected 1", overruns));
 
-    // Overrun through a new receive window, which writes from address 0 again
-    n_written <= 16'd900;
-    add_window(840, 20, 2, 0, 0, 1);
+    // Overrun through the address wrap
+    add_window(72, 20, 2, 0, 0, 1);
     repeat (200) @(posedge clk);
-    rx_start  <= 1'b1;
-    n_written <= 16'd0;
-    @(posedge clk);
-    rx_start  <= 1'b0;
-    repeat (20) @(posedge clk);
-    n_written <= 16'd72;
-    wait_idle("receive window");
+    write_samples(136, 192);
+    wait_idle("address wrap");
     if (overruns != 2)
       fail($sformatf("%0d overrun pulses, expected 2", overruns));
 
-    // Sustained load: one window per 80 samples with a jitter of one sample, n_written
-    // rising one sample per 7 cycles and each window ready 8 samples after its last.
+    // First sample overwritten before the window started
+    add_window(30, 21, 1, 0, 0, 1, 1);
+    wait_idle("overwritten");
+    if (overruns != 3)
+      fail($sformatf("%0d overrun pulses, expected 3", overruns));
+
+    // Sustained load: one window per 80 samples with a jitter of one sample, samples
+    // arriving one per 7 cycles and each window ready 8 samples after its last.
     begin
       longint t0, latency_max;
       int     first, p;
@@ -776,15 +786,12 @@ module tb_pbl_recon;
       p           = 0;
       latency_max = 0;
       fill_memories(4);
-      sustained_start = t0;
-      sustained = 1;
       for (int i = 0; i < 16; i++) begin
         add_window(p & 16'hffff, 32 + i, i % 4, (p + 72) * 7);
         queue[queue.size()-1].ready_cycle = t0 + (p + 72) * 7;
         p += 79 + $urandom_range(0, 2);
       end
       wait_idle("sustained");
-      sustained = 0;
       for (int i = first; i < flights.size(); i++) begin
         if (first_beat[i] - ready_cycle[i] > latency_max)
           latency_max = first_beat[i] - ready_cycle[i];
@@ -801,8 +808,8 @@ module tb_pbl_recon;
         fail("sustained latency above 1100 cycles");
     end
 
-    if (symbols_done != 33)
-      fail($sformatf("%0d symbol_done pulses, expected 33", symbols_done));
+    if (symbols_done != 34)
+      fail($sformatf("%0d symbol_done pulses, expected 34", symbols_done));
     if (smb_reads.size() != 0 || spb_reads.size() != 0)
       fail("reads left over that no frame used");
     $display("frames %0d, beats %0d, first beat after first final write %0d..%0d cycles",
