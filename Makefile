@@ -242,3 +242,27 @@ ci-bad-cases:
 	grep -q "failures in tests/cases/bad_floorplan.def" build/ci/bad_floorplan.log
 	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def > build/ci/bad_tm2_spacing.log 2>&1
 	grep -q "closer than 5 um" build/ci/bad_tm2_spacing.log
+
+# SIGN-OFF
+# Every level from its sources to GDS, the sign-off command on the partition
+# and then on the top, and the own checks on both. Every part runs even when
+# an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT := build/signoff
+
+.PHONY: signoff signoff-stream signoff-top signoff-checks
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-stream || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-stream: handoff
+	$(SIGNOFF) run signoff/pbl_stream.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream
+
+signoff-top: top-flow
+	$(SIGNOFF) run signoff/pbl_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top
+
+signoff-checks: CHECK_STREAM_OUT := $(SIGNOFF_OUT)/pbl_stream
+signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
+signoff-checks: checks top-lane-capture top-tm2-spacing
