@@ -1,7 +1,8 @@
 # MODE
 # Sign-off sets SIGNOFF_MODE. The layout flow times the functional mode.
 set mode func
-if {[info exists ::env(SIGNOFF_MODE)]} {
+set layout_flow [expr {![info exists ::env(SIGNOFF_MODE)]}]
+if {!$layout_flow} {
   set mode $::env(SIGNOFF_MODE)
 }
 
@@ -24,12 +25,42 @@ if {$mode eq "func"} {
 # TEST CONTROLS
 # Case analysis holds both scan controls low in func and high in shift, so the
 # root muxes pass the functional clocks or scan_clk and the scan muxes pick one input.
+# The layout flow leaves both free. The chains' shift paths are then timed on the
+# functional trees and get hold repair with the rest, and rst_n is timed through
+# the synchronizers' bypass to every reset pin, as shift needs it.
 if {$mode eq "func"} {
-  set_case_analysis 0 [get_ports scan_mode]
-  set_case_analysis 0 [get_ports scan_en]
+  if {!$layout_flow} {
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+  }
 } else {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+}
+
+# SHIFT DOMAINS
+# scan_clk reaches each domain through the domain's own root mux, and each root
+# gets a clock of its own. Every chain stays inside one domain, so the paths
+# between roots run only into functional D inputs, which scan_en deselects in
+# shift. They keep their setup bound and are left out of hold.
+if {$mode eq "shift"} {
+  set shift_roots [dict create scan_core_clk u_core_clk_mux.u_cell]
+  foreach lane {0 1 2 3} {
+    dict set shift_roots scan_lane${lane}_clk u_lane${lane}_clk_mux.u_cell
+  }
+  dict for {name cell} $shift_roots {
+    create_generated_clock -name $name -source [get_ports scan_clk] -divide_by 1 [get_pins $cell/X]
+    set_clock_uncertainty -setup 1.2 [get_clocks $name]
+    set_clock_uncertainty -hold 0.05 [get_clocks $name]
+  }
+  foreach from [dict keys $shift_roots] {
+    foreach to [dict keys $shift_roots] {
+      if {$from ne $to} {
+        # Only deselected D inputs lie between two shift roots.
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
 }
 
 # ON-CHIP VARIATION
@@ -116,7 +147,7 @@ set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
-if {$mode eq "func"} {
+if {$mode eq "func" && !$layout_flow} {
   # scan_in reaches only the scan muxes, which scan_en keeps on their functional
   # input, so case analysis holds it at 0 in func.
   set_case_analysis 0 [get_ports {scan_in[*]}]
@@ -125,4 +156,18 @@ if {$mode eq "func"} {
   # its chain and is bounded by one core period, as the other unclocked inputs are.
   set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
+
+  # A partition's view times its scan inputs against its own clock pin, which a
+  # bound without clock latency cannot credit, and the flat path runs on through
+  # about 2 ns of buffers inside to the chain's first flop. The top's part up to
+  # the partition pin is therefore held to 5.0 ns.
+  set_max_delay 5.0 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_pins {u_stream*/scan_in[*]}]
+}
+
+# The layout flow's free scan controls reach every scan flop, clock gate, root
+# mux and reset bypass. One core period bounds them, without hold, as sign-off
+# holds them constant in both modes.
+if {$layout_flow} {
+  set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+  set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }

@@ -11,7 +11,9 @@ proc read_libraries {} {
 # turned into an error here to keep a renamed port from going untimed.
 proc read_constraints {} {
   with_output_to_variable messages {
-    read_sdc $::env(SDC_FILE)
+    foreach file $::env(SDC_FILE) {
+      read_sdc $file
+    }
   }
   puts -nonewline $messages
   if {[regexp {STA-0366|STA-0367|not found} $messages]} {

@@ -1,5 +1,9 @@
 source $::env(FLOW_COMMON)/stage.tcl
-open_stage 5_place
+source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/reports.tcl
+read_corner_libraries
+read_db $::env(BUILD_DIR)/5_place.odb
+read_constraints
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 set block [ord::get_db_block]
 
@@ -44,38 +48,30 @@ foreach region [$block getRegions] {
 
 # TREE
 # Liberty limits fanout to 8 on IHP, clock pins included, so leaf clusters stay
-# at 8. The skew bound keeps the builder from trading skew for slack, and the
-# partitions' clock pins are balanced with the insertion delay that their timing
-# model gives.
-clock_tree_synthesis -clk_nets [lmap net $clock_nets { $net getName }] \
-  -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_size 8 -max_skew 0.15
-
-# CONSTRAINTS BEHIND THE TREE
-# Port budgets count from the mean clock arrival once the tree is built, so the
-# constraints are read again.
-set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-
-# REPAIR
+# at 8. The skew bound keeps the builder from trading skew for slack. The
+# partitions' clock pins are balanced by the insertion delay that their timing
+# views give, so that their registers meet the top's.
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 0.03
-repair_timing -setup -skip_pin_swap
+clock_tree_synthesis -clk_nets [lmap net $clock_nets { $net getName }] \
+  -root_buf sg13g2_buf_16 -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+
+# PORT BUDGETS
+read_built_constraints
+estimate_parasitics -placement
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one. Setup repair
+# swaps no pins and rebuilds no logic, so the netlist stays close to the
+# synthesized one for the equivalence checker.
+repair_design
+repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# DETAILED PLACEMENT
 detailed_placement
 check_placement
-
-save_stage 6_cts
-
-# REPORTS
-set reports $::env(BUILD_DIR)/reports
-file mkdir $reports
 estimate_parasitics -placement
-tee -file $reports/cts_clocks.rpt {report_clock_latency -include_internal_latency -digits 3}
-tee -file $reports/cts_clocks.rpt -append {report_clock_skew -include_internal_latency -digits 3}
-tee -file $reports/cts_timing.rpt {report_worst_slack -max -digits 3}
-tee -file $reports/cts_timing.rpt -append {report_tns -max -digits 3}
-tee -file $reports/cts_timing.rpt -append {report_worst_slack -min -digits 3}
-tee -file $reports/cts_timing.rpt -append {report_tns -min -digits 3}
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/cts_setup_paths.rpt
-report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 3 > $reports/cts_hold_paths.rpt
+report_stage 6_1_cts
+
+save_stage 6_1_cts

@@ -1,4 +1,5 @@
 source $::env(FLOW_COMMON)/stage.tcl
+source [file dirname [info script]]/scan.tcl
 
 # NETLIST
 read_lef $::env(TECH_LEF)
@@ -127,6 +128,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1
 make_tracks TopMetal2
+
+# SCAN FLOPS
+# The swap comes before the fences, which are sized from their cells' area.
+replace_scan_flops
+connect_partition_chains
 
 # PARTITION PLACEMENT
 # The north row keeps R0 and the south row is mirrored (MX), so every partition's
@@ -320,7 +326,8 @@ foreach lane {0 1 2 3} box $lane_boxes {
 
 # Each band's reset synchronizer sits at the band's west end, against the cluster
 # at the mouth of the west strip, where rst_n comes down from the north edge.
-set sync_size [expr {4 * $row_height}]
+# Six rows square leave room beside each 16.8 um scan flop for the bypass mux.
+set sync_size [expr {6 * $row_height}]
 set sync_llx [snap [expr {$core_llx + $west_strip / 2 - $sync_size / 2}] $site_width]
 foreach band {north south} {
   set members [group_cells [list u_${band}_rst_sync/]]

@@ -32,30 +32,62 @@ TOP_FIRST_LEVEL_NORTH := u_spec_merge/gen_pair[0].u_stage/ u_blank_merge/gen_pai
 TOP_FIRST_LEVEL_SOUTH := u_spec_merge/gen_pair[1].u_stage/ u_blank_merge/gen_pair[1].u_stage/ u_ctl_split/gen_half[1].u_slice/
 TOP_LAST_LEVEL        := u_spec_merge/u_final_stage/ u_blank_merge/u_final_stage/ u_ctl_split/u_port_slice/ u_ctl_split/_
 
-# SETTINGS
+# CONSTRAINTS
+# The scan outputs get their own file, because they are driven only once the
+# chains are stitched. Synthesis reads the main file alone.
+TOP_SCAN_SDC   := constraints/pbl_top_scan.sdc
+TOP_LAYOUT_SDC := $(TOP_SDC) $(TOP_SCAN_SDC)
+
+# PLACEMENT
 TOP_PLACE_DENSITY      := 0.60
 TOP_REGION_UTILIZATION := 50
+
+# CLOCK TREE
+TOP_CTS_BUF_LIST     := sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+TOP_CTS_CLUSTER_SIZE := 8
+TOP_CTS_MAX_SKEW     := 0.15
+TOP_SETUP_MARGIN     := 0.1
+TOP_HOLD_MARGIN      := 0.1
+
+# ROUTING
+# Signals stop at TopMetal1, since TopMetal2 carries the chip supply. The top
+# fills a sixth of its tracks, but the gcells along the partitions' edges are
+# part blocked. With 20% held back on Metal2 the global route still overflowed
+# there by one or two tracks, so only a tenth or less is held back.
+TOP_SIGNAL_LAYERS        := Metal2-TopMetal1
+TOP_LAYER_ADJUSTMENTS    := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
+TOP_ANTENNA_MARGIN       := 10
+
 TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
-  RTL_FILES="$(TOP_RTL)" SDC_FILE=$(TOP_SDC) \
-  MACRO_LEFS=$(TOP_PARTITION_LEF) MACRO_SLOW_LIBS=$(TOP_PARTITION_LIB) \
-  SIGNAL_LAYERS=Metal2-TopMetal1 PLACE_DENSITY=$(TOP_PLACE_DENSITY) REGION_UTILIZATION=$(TOP_REGION_UTILIZATION) \
-  FIRST_LEVEL_NORTH="$(TOP_FIRST_LEVEL_NORTH)" FIRST_LEVEL_SOUTH="$(TOP_FIRST_LEVEL_SOUTH)" LAST_LEVEL="$(TOP_LAST_LEVEL)"
+  RTL_FILES="$(TOP_RTL)" SDC_FILE="$(TOP_LAYOUT_SDC)" \
+  MACRO_LEFS=$(TOP_PARTITION_LEF) MACRO_SLOW_LIBS=$(TOP_PARTITION_LIB) MACRO_FAST_LIBS=$(TOP_PARTITION_FAST_LIB) \
+  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REGION_UTILIZATION=$(TOP_REGION_UTILIZATION) \
+  FIRST_LEVEL_NORTH="$(TOP_FIRST_LEVEL_NORTH)" FIRST_LEVEL_SOUTH="$(TOP_FIRST_LEVEL_SOUTH)" LAST_LEVEL="$(TOP_LAST_LEVEL)" \
+  CTS_BUF_LIST="$(TOP_CTS_BUF_LIST)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+  SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
+  ROUTING_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
 
 define top_step
 mkdir -p $(TOP_BUILD)/logs
 $(TOP_ENV) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(2).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-image top-tm2-spacing top-lane-capture top-lane-capture-case top-flow clean-pbl_top
+.PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-final top-gds \
+  top-image top-route-image top-tm2-spacing top-lane-capture top-lane-capture-case top-flow \
+  top-layout clean-pbl_top
 
 # STAGES
+# Each stage starts from the database of the one before it, so make restarts
+# the flow from the stage whose inputs changed.
+TOP_STAGE_TCL := $(FLOW_COMMON)/stage.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_LAYOUT_SDC)
+
 top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT) $(TOP_FLOW)/pbl_top.mk
-	$(call top_step,$(SYNTH) $(SYNTH_SCRIPT),1_synth)
+	$(call top_step,SDC_FILE=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(FLOW_COMMON)/stage.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL)
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -63,35 +95,63 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/pdn.tcl,3_pdn)
 
 top-place: $(TOP_BUILD)/5_place.odb
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 
-top-cts: $(TOP_BUILD)/6_cts.odb
-$(TOP_BUILD)/6_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/cts.tcl
-	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/cts.tcl,6_cts)
+top-cts: $(TOP_BUILD)/6_1_cts.odb
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL)
+	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/cts.tcl,6_1_cts)
 
+top-global-route: $(TOP_BUILD)/6_2_grt.odb
+$(TOP_BUILD)/6_2_grt.odb: $(TOP_BUILD)/6_1_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL)
+	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/global_route.tcl,6_2_grt)
+
+top-route: $(TOP_BUILD)/6_3_route.odb
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_TCL)
+	$(call top_step,$(PNR) $(PNR_ROUTE_FLAGS) $(TOP_FLOW)/route.tcl,6_3_route)
+
+top-final: $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE_TCL)
+	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/finish.tcl,6_final)
+
+# GDS
+# The partitions' GDS fills their cells, and the kit's GDS the standard cells.
+TOP_PARTITION_GDS ?= build/pbl_stream/6_final.gds
+top-gds: $(TOP_BUILD)/6_final.gds
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS) $(TOP_FLOW)/gds.py
+	$(call top_step,$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ \
+	  -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(TOP_PARTITION_LEF)" -rd cell_gds_files=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	  -rd block_gds_files=$(TOP_PARTITION_GDS) -rd layer_map=$(LAYER_MAP),6_gds)
+
+# PICTURES
 top-image: $(TOP_BUILD)/reports/pbl_top_place.png
 $(TOP_BUILD)/reports/pbl_top_place.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl
 	mkdir -p $(@D)
 	$(call top_step,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/5_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl,6_image)
 
+top-route-image: $(TOP_BUILD)/reports/pbl_top_route.png
+$(TOP_BUILD)/reports/pbl_top_route.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/image.tcl
+	mkdir -p $(@D)
+	$(call top_step,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=2.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl,7_route_image)
+
 # CHECKS
-top-tm2-spacing: $(TOP_BUILD)/3_pdn.odb
-	python3 scripts/check_tm2_spacing.py $(TOP_BUILD)/3_pdn.def
+top-tm2-spacing: $(TOP_BUILD)/6_final.odb
+	python3 scripts/check_tm2_spacing.py $(TOP_BUILD)/6_final.def
 
 # LANE CAPTURE
 # Setup and hold at every capture flop and the clock minus data spread of each
-# lane, at the slow and the fast corner, one corner a session. The case in
+# lane, at the slow and the fast corner, one corner a session, in the functional
+# mode as sign-off sets it up. The case in
 # tests/cases must fail on its spread, or the check has stopped seeing it.
 TOP_FAST_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-lane_capture = LANE_DESIGN=$(1) LANE_SDC=$(2) LANE_CORNER=$(3) LANE_LIBS="$(4)" \
+lane_capture = SIGNOFF_MODE=func LANE_DESIGN=$(1) LANE_SDC=$(2) LANE_CORNER=$(3) LANE_LIBS="$(4)" \
   LANE_REPORT=$(TOP_BUILD)/reports/$(5)_$(3).rpt $(PNR) $(PNR_FLAGS) scripts/lane_capture_report.tcl
 
-top-lane-capture: $(TOP_BUILD)/6_cts.odb scripts/lane_capture_report.tcl
+top-lane-capture: $(TOP_BUILD)/6_final.odb scripts/lane_capture_report.tcl
 	mkdir -p $(TOP_BUILD)/reports
 	status=0; \
-	$(call lane_capture,$<,$(TOP_SDC),slow,$(SLOW_LIB) $(TOP_PARTITION_LIB),lane_capture) || status=1; \
-	$(call lane_capture,$<,$(TOP_SDC),fast,$(TOP_FAST_LIB) $(TOP_PARTITION_FAST_LIB),lane_capture) || status=1; \
+	LANE_SPEF=$(TOP_BUILD)/6_final_slow.spef $(call lane_capture,$<,$(TOP_SDC),slow,$(SLOW_LIB) $(TOP_PARTITION_LIB),lane_capture) || status=1; \
+	LANE_SPEF=$(TOP_BUILD)/6_final_fast.spef $(call lane_capture,$<,$(TOP_SDC),fast,$(TOP_FAST_LIB) $(TOP_PARTITION_FAST_LIB),lane_capture) || status=1; \
 	exit $$status
 
 top-lane-capture-case: tests/cases/lane_capture_bad.def tests/cases/lane_capture_bad.sdc scripts/lane_capture_report.tcl
@@ -107,7 +167,8 @@ top-lane-capture-case: tests/cases/lane_capture_bad.def tests/cases/lane_capture
 	  echo "lane capture check fails the bad case at $$corner, as it must"; \
 	done
 
-top-flow: top-place top-cts top-image top-tm2-spacing top-lane-capture top-lane-capture-case
+top-layout: top-gds top-route-image top-tm2-spacing
+top-flow: top-layout top-image top-lane-capture top-lane-capture-case
 
 clean-pbl_top:
 	rm -rf $(TOP_BUILD)

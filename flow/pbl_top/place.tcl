@@ -1,4 +1,5 @@
 source $::env(FLOW_COMMON)/stage.tcl
+source [file dirname [info script]]/scan.tcl
 open_stage 3_pdn
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(SIGNAL_LAYERS)
 
@@ -249,6 +250,30 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 foreach inst $crossing_cells {
   $inst setPlacementStatus PLACED
 }
+
+# SCAN CHAINS
+stitch_scan_chains
+
+# The lane and core chains bring loads to scan_in[16] to scan_in[21] only now,
+# so their pins get buffers here, beside the pin. dont_touch keeps repair from
+# taking them out again.
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_in*} [$bterm getName]]} continue
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] { $iterm getInst }]
+  if {[llength $loads] == 1 && [string match sg13g2_buf_* [[[lindex $loads 0] getMaster] getName]]} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$core yMax] / double($dbu) - 3.78}]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -location [list $x $y] \
+    -buffer_name ${name}_buffer -net_name ${name}_buffered]
+  if {[string match *_p_Instance $buffer]} {
+    set buffer [sta::sta_to_db_inst $buffer]
+  }
+  set_dont_touch [$buffer getName]
+}
+save_stage 4_global_place
 
 # Repair buffers join no fence, so legalization would push every buffer that
 # repair put inside a fence out to its edge, far from the cells it drives. A new
