@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that decided something; its record is named in the last
+column. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+hold at the fast corner. Placement figures use ideal clocks and estimated
+wires; routed figures use extracted parasitics where sign-off ran.
+
+=====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================
+Run                                    Stage        WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area              Record
+=====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================
+pbl_stream width 12, 14, 16            synthesis    est.      est.      n/a        n/a       n/a    30,244 / 32,372   01_fft_width.rst
+                                                                                                    / 34,704 cells
+pbl_stream first placement (W 14)      placement    +0.589    0         -0.674     n/a       n/a    53.8% of          02_stream_first_place.rst
+                                                                                                    1.71 mm2
+pbl_stream routed (W 12)               sign-off     +0.818    0         +0.107     0         0      54.9% of          04_stream_route.rst
+                                                                                                    1.71 mm2
+pbl_top first placement                placement    -3.69     -133.7    n/a        n/a       n/a    2.24 x 3.36 mm    03_top_first_place.rst
+pbl_top placement, fences and slices   placement    +0.897    0         +0.228     0         n/a    2.60 x 3.90 mm    03_top_first_place.rst
+pbl_top routed                         route        +0.133    0         +0.143     0         0      2.60 x 3.90 mm    05_top_route.rst
+testbench faults and mutants           RTL          n/a       n/a       n/a        n/a       n/a    n/a               06_bench_faults.rst
+=====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================
