@@ -312,6 +312,45 @@ task automatic stale_then_incomplete(int stream, ChannelSet channel);
   wait_stream_done(stream, 20000.0);
 endtask
 
+// Seven complete positions wait at every place but the last for a set that is loaded only after the next receive
+// window has ended. That window ends short of their p+64, and none of them may be taken for incomplete.
+task automatic wait_across_windows(ChannelSet loaded_set);
+  automatic int lengths[$];
+  automatic ChannelSet waiting_set = Stimulus::make_channel(17, 3);
+  automatic LaneBurst first, second;
+  automatic RxWindow first_window, second_window;
+
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  wait_cycles(20);
+  symbol_lengths(lengths, 2, 0);
+  first = make_burst(lengths, '{loaded_set}, 3, 2, 0);
+  first_window = launch(0, first);
+  void'(send_position(0, first.windows[0], first_window, loaded_set, loaded_set.number, RUN));
+  for (int j = 0; j < 7; j++)
+    void'(send_position(0, first.size() - POINTS - 4 * j, first_window, waiting_set, waiting_set.number, RUN));
+
+  // Next window queued behind them
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  wait_cycles(20);
+  symbol_lengths(lengths, 1, 0);
+  second = make_burst(lengths, '{waiting_set}, 3, 1, 0);
+  second_window = expect_window(0, second);
+  void'(send_position(0, second.windows[0], second_window, waiting_set, waiting_set.number, RUN));
+  wait_cycles(20);
+  for (int n = 0; n < second.size(); n++) begin
+    automatic LaneWord word = new;
+    word.burst = second;
+    word.data = {12'(second.sample_q[n]), 12'(second.sample_i[n])};
+    lane_feed[0].push_back(word);
+  end
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  while (spec_expect[0].size() > 8 || spec_current[0] != null) wait_cycles(10);
+  wait_cycles(20);
+
+  load_channel(0, waiting_set);
+  wait_stream_done(0, 60000.0);
+endtask
+
 task automatic run_drops();
   automatic int lengths[$];
   automatic ChannelSet channels[STREAMS];
@@ -390,6 +429,8 @@ task automatic run_drops();
   burst = make_burst(lengths, '{channel}, 3, 1, 0);
   window = launch(1, burst);
   feed_positions(1, window, 0, 1, channel);
+  wait_done(60000.0);
+  wait_across_windows(channels[0]);
   wait_done(60000.0);
   check_counters();
   check_no_overflow();
