@@ -26,6 +26,15 @@ sdc = ["constraints/pbl_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 
+# SHIFT CLOCKS
+# In shift each clock root carries its own clock generated from scan_clk,
+# with scan_clk's period and uncertainty.
+[[timing.clock]]
+name = "scan_*_clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
