@@ -69,6 +69,29 @@ slow       1.076        1.412       0.108
 fast       1.172        1.490       0.045
 =========  ===========  ==========  ================================
 
+Sign-off
+--------
+
+The whole run on the final layout passed 23 checks, among them slack
+(setup +0.252 ns, hold +0.153 ns), electrical, routing (0 markers), antenna,
+placement, grid, macros, power (32.1 mW) and ir (0.11%, 1.4 mV). These failed:
+
+===========  ==============================================================
+Check        Cause
+===========  ==============================================================
+crossings    the configuration lists no crossing yet
+constrained  ``constraints/pbl_top_scan.sdc`` is not among its SDC files
+sdc          the shift roots' generated clocks have no clock entry
+clocks       the lane capture flops' offset is not listed
+drc          ``metal1_pin_Offgrid`` inside the kit's SRAMs (below)
+lvs, levels  the partition has no passing run of its own on this GDS
+record       ``runs/signoff.csv`` has no row for the top
+===========  ==============================================================
+
+With the scan file, a ``scan_*_clk`` entry for shift, the lane offset and
+seven crossing entries in a copy of the configuration, crossings, sdc,
+constrained, exceptions, clocks and slack passed.
+
 Problems met on the way
 -----------------------
 
@@ -115,8 +138,8 @@ global route overflow              1 to 2       0
 =================================  ===========  ==========
 
 The first merged GDS renamed every cell of the partition after it, so that
-its vias could not meet the top's. That also renamed the kit's SRAMs, which
-sign-off then no longer knew. Only colliding names are renamed now.
+its vias could not meet the top's, and the kit's SRAMs with them. Only
+colliding names are renamed now, so the SRAM cells keep the kit's names.
 
 Open and unchecked
 ------------------

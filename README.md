@@ -14,18 +14,28 @@ partitions, each with three SRAM macros, under the top level `pbl_top`.
 
 ## Status
 
-Not signed off. Both levels reach GDS, and the partition's sign-off run
-passes every layout, timing, deck, equivalence, power and IR check, but the
-command's RTL comparison and the partition-level mutant draw still fail, and
-the top's own whole run is still open. Each miss stands in `signoff/pending`
-with its figure.
+Not signed off. Both levels reach GDS. The partition's whole sign-off run
+passes every layout, timing, deck, equivalence, power and IR check; its RTL
+comparison still fails, while the equivalence checker proves the routed
+netlist equal to the RTL. The top's whole sign-off run on its final
+layout passes slack (setup +0.252 ns, hold +0.153 ns), electrical, routing,
+antenna, power (32.1 mW) and IR (0.11%), and fails on configuration items
+(crossing list, scan-out constraints, the lane capture flops' clock offset),
+DRC markers inside a kit SRAM in the merged GDS, and LVS and levels, which
+wait on a passing partition run of the same GDS. Each miss stands in `signoff/pending` with its figure.
+
+- Closed: the testbench and mutants at both levels, coverage, the partition's
+  layout and timing, flat timing, core_clk insertion and skew, the lane
+  window and spread, latency and throughput, idle power (as an estimate).
 
 - RTL freeze has not been declared. The outlines below are the current
   ones: partition 1,197.6 x 1,436.4 um at 52% starting utilization (1.2:1),
   die 2,597.8 x 3,897.2 um (1.5:1) with 29.8 um and 26.5 um channels.
 - Figures come from commit 68b8338 (partition sign-off run, testbench) and
-  commit 33c933d (top layout, flat timing, lane capture), unless the table
-  says otherwise.
+  the top's flow of commit 33c933d (top layout and its whole sign-off run,
+  flat timing, lane capture). The top's run merged partition views built
+  before the sample memory's address change of commit 09a307c, so the two
+  levels' figures are not yet from one build.
 - The tools that the project needs are listed under Building; details of the
   synthesis, layout, simulation and equivalence tools are in `tools/`.
 
@@ -42,8 +52,8 @@ with its figure.
 | Latency, last sample to first cleaned subcarrier | at most 1,200 cycles | 1,104 cycles | testbench `latency` run |
 | Throughput, symbol period | at most 560 cycles | 556 cycles | testbench `workload` run |
 | Idle standard-cell power | at most 15% of full load | 13.3% (estimate: partition and top from different builds) | `make check-idle-power` |
-| Static IR drop | 2% in a partition, 1% at the top | partition 0.05% | partition sign-off run; top open |
-| Stream port delays | 3.2 ns in, 3.6 ns out | in the top's SDC; top sign-off open | top |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.05%, top 0.11% | both levels' sign-off runs |
+| Stream port delays | 3.2 ns in, 3.6 ns out | met: top slack +0.252 ns setup, +0.153 ns hold with these budgets | top sign-off run |
 | Cells, synthesis | 34,000 per partition, 20,000 top (plan 17,000 and 10,000) | 30,928 per partition, 15,725 top | partition sign-off run, top synthesis |
 | DRC, LVS | clean | partition 0 markers, LVS clean; top router 0 violations | partition sign-off run |
 
