@@ -18,7 +18,9 @@ foreach lib $::env(MACRO_SLOW_LIBS) {
 set_dont_use $::env(DONT_USE_CELLS)
 
 # SOURCES
-read_rtl -top $top {*}$::env(RTL_FILES)
+# Bits of unpacked arrays are named as the sign-off RTL reader names them,
+# so that its RTL check pairs them by name.
+read_rtl -top $top -arrays bits {*}$::env(RTL_FILES)
 set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
 link_design $top
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
