@@ -42,8 +42,13 @@ export SYNTH_THREADS
 export SYNTH_KEEP_MODULES := pbl_detect* pbl_blank* pbl_ctl* pbl_fft* pbl_recon* pbl_sram_*
 
 # FLOORPLAN
+# The outline is frozen with the RTL. At the freeze, 622,323 um2 of cells (flops
+# at their scan twins' area) and 243,022 um2 of macros at 52% gave a core of
+# 1,177.44 x 1,413.72 um at 1.2:1 on the site and row grid. The floorplan check
+# still holds the starting utilization within a point of 52%.
+export CORE_WIDTH        := 1177.44
+export CORE_HEIGHT       := 1413.72
 export CORE_UTILIZATION  := 0.52
-export CORE_ASPECT_RATIO := 1.2
 export MACRO_HALO        := 10
 export SIGNAL_LAYERS     := Metal2-Metal5
 
@@ -104,7 +109,7 @@ $(NETLIST): $(BUILD)/1_synth.sum
 
 floorplan: $(BUILD)/2_floorplan.odb
 $(BUILD)/2_floorplan.sum: $(NETLIST) FORCE
-	$(call content_sum,$(NETLIST) $(COMMON_TCL) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl,$(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(MACRO_HALO) $(SIGNAL_LAYERS))
+	$(call content_sum,$(NETLIST) $(COMMON_TCL) $(FLOW)/floorplan.tcl $(FLOW)/scan.tcl,$(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(SIGNAL_LAYERS))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/floorplan.tcl,2_floorplan)
 
@@ -216,7 +221,7 @@ include scripts/checks.mk
 # checks on their bad cases.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-function-top ci-function-stream ci-early ci-bad-cases
 ci: ci-function ci-flow ci-early ci-bad-cases

@@ -504,8 +504,8 @@ the routed design.
 Floorplan
 =========
 
-The figures in this section are the first plan. The first synthesis and
-placement replace them, and the measured figures are kept in the README.
+The figures in the first two parts of this section are the first plan. The
+outlines that the RTL freeze fixes follow them, under *Frozen outlines*.
 
 Partition
 ---------
@@ -579,6 +579,34 @@ below the cluster.
 Lanes 1 and 3 reach their partitions along the bands as registered
 ``core_clk`` buses. These sums take a partition's outline as its core, so a core
 margin inside the partition comes out of the bands.
+
+Frozen outlines
+---------------
+
+The RTL is frozen, and with it the partition outline and the die outline. From
+here on an RTL change needs a reason from a report, a review or a failing test.
+
+The partition's synthesized netlist holds 622,323 um² of standard cells, with
+every flop counted at the area of its scan twin, and 243,022 um² of macros. At
+52% starting utilization and 1.2:1 the core is
+
+* (622,323 + 243,022) / 0.52 = 1.664 mm², 1,177.44 um wide (2,453 sites of
+  0.48 um) and 1,413.72 um tall (374 rows of 3.78 um)
+* surrounded by margins of 21 sites (10.08 um) and 3 rows (11.34 um), so the
+  partition outline is 1,197.60 x 1,436.40 um
+
+The die follows from the partition outline:
+
+* width: two 20.16 um margins, the 60 um west strip, two partitions with a
+  29.76 um channel (62 sites, the widest within 30 um) and the 80 um east
+  strip give 2,605.28 um, or 2,605.44 um on the site grid
+* height: 1.5 times the width on the row grid, 3,908.52 um
+* the north row stands 1,462.86 um above the south row, the last row boundary
+  that keeps the horizontal channel within 30 um (26.46 um), so the cluster is
+  2,424.96 x 2,899.26 um and each band is about 482 um tall
+
+The floorplan scripts take both outlines as settings and stop when the
+partition's abstract no longer yields the frozen die.
 
 Layers and power
 ----------------

@@ -44,6 +44,16 @@ proc overlap {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# OUTLINE
+# The core is frozen with the RTL.
+set outline [format "%.2f x %.2f um" [um [$core dx]] [um [$core dy]]]
+set frozen [format "%.2f x %.2f um" $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
+if {$outline ne $frozen} {
+  fail "core $outline, frozen outline $frozen"
+} else {
+  pass "core $outline, the frozen outline"
+}
+
 # UTILIZATION
 # Only the floorplan is held to the starting utilization, since repair adds cells later.
 set cell_area 0.0

@@ -115,6 +115,12 @@ puts [format "floorplan: bands (%.2f core - %.2f cluster) / 2 = %.2f um south an
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um, channels %.2f um (x) and %.2f um (y), strips %.2f um (west) and %.2f um (east)" \
   $die_width $die_height $core_width $core_height $channel_x $channel_y $west_strip $east_strip_width]
 
+# FROZEN OUTLINE
+set outline [format "%.2f %.2f" $die_width $die_height]
+if {$outline ne [format "%.2f %.2f" {*}$::env(DIE_SIZE)]} {
+  error "die $outline um differs from the frozen outline $::env(DIE_SIZE) um"
+}
+
 # FLOORPLAN
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

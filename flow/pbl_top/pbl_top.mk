@@ -38,6 +38,14 @@ TOP_LAST_LEVEL        := u_spec_merge/u_final_stage/ u_blank_merge/u_final_stage
 TOP_SCAN_SDC   := constraints/pbl_top_scan.sdc
 TOP_LAYOUT_SDC := $(TOP_SDC) $(TOP_SCAN_SDC)
 
+# FLOORPLAN
+# The die is frozen with the RTL. Two 20.16 um margins, the 60 um west strip,
+# two partitions of 1,197.60 um with a 29.76 um channel and the 80 um east strip
+# give 2,605.44 um on the site grid, and 1.5 times that on the row grid gives
+# 3,908.52 um. The floorplan stops if the partition's abstract no longer
+# yields this outline.
+TOP_DIE_SIZE := 2605.44 3908.52
+
 # PLACEMENT
 TOP_PLACE_DENSITY      := 0.60
 TOP_REGION_UTILIZATION := 50
@@ -62,7 +70,7 @@ TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
   RTL_FILES="$(TOP_RTL)" SDC_FILE="$(TOP_LAYOUT_SDC)" \
   MACRO_LEFS=$(TOP_PARTITION_LEF) MACRO_SLOW_LIBS=$(TOP_PARTITION_LIB) MACRO_FAST_LIBS=$(TOP_PARTITION_FAST_LIB) \
-  SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REGION_UTILIZATION=$(TOP_REGION_UTILIZATION) \
+  DIE_SIZE="$(TOP_DIE_SIZE)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REGION_UTILIZATION=$(TOP_REGION_UTILIZATION) \
   FIRST_LEVEL_NORTH="$(TOP_FIRST_LEVEL_NORTH)" FIRST_LEVEL_SOUTH="$(TOP_FIRST_LEVEL_SOUTH)" LAST_LEVEL="$(TOP_LAST_LEVEL)" \
   CTS_BUF_LIST="$(TOP_CTS_BUF_LIST)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) \
@@ -87,7 +95,7 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT) $(TOP
 	$(call top_step,SDC_FILE=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/pbl_top.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL)
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
