@@ -251,8 +251,10 @@ ci-bad-cases:
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition
 # and then on the top, and the own checks on both. Every part runs even when
-# an earlier one fails, and the target fails if any did.
-SIGNOFF_OUT := build/signoff
+# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the runs.
+SIGNOFF_OUT   := build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-stream signoff-top signoff-checks
 signoff:
@@ -263,10 +265,10 @@ signoff:
 	exit $$status
 
 signoff-stream: handoff
-	$(SIGNOFF) run signoff/pbl_stream.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream
+	$(SIGNOFF) run signoff/pbl_stream.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream
 
 signoff-top: top-flow
-	$(SIGNOFF) run signoff/pbl_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top
+	$(SIGNOFF) run signoff/pbl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top
 
 signoff-checks: CHECK_STREAM_OUT := $(SIGNOFF_OUT)/pbl_stream
 signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top

@@ -51,7 +51,7 @@ check-cases: check-flat-timing-case check-idle-power-case check-scan-case check-
 FLAT_DIR          ?= $(CHECK_DIR)/flat_timing
 FLAT_MODES        ?= func shift
 FLAT_CORNERS      ?= $(CHECK_CORNERS)
-FLAT_SDC          ?= $(TOP_SDC)
+FLAT_SDC          ?= $(TOP_SDC) $(TOP_SCAN_SDC)
 FLAT_TOP_NETLIST  ?= $(CHECK_TOP_NETLIST)
 FLAT_TOP_SPEF_DIR ?= $(CHECK_TOP_SPEF_DIR)
 
