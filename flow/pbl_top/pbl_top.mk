@@ -86,47 +86,66 @@ endef
   top-layout clean-pbl_top
 
 # STAGES
-# Each stage starts from the database of the one before it, so make restarts
+# Each stage starts from the database of the one before it. A stage reruns
+# only when the sum of its input files and settings changes, so make restarts
 # the flow from the stage whose inputs changed.
 TOP_STAGE_TCL := $(FLOW_COMMON)/stage.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_LAYOUT_SDC)
 
 top-synth: $(TOP_NETLIST)
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT) $(TOP_FLOW)/pbl_top.mk
+$(TOP_BUILD)/1_synth.sum: FORCE
+	$(call content_sum,$(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(DONT_USE_CELLS) $(TOP_KEEP_MODULES))
+$(TOP_NETLIST): $(TOP_BUILD)/1_synth.sum
 	$(call top_step,SDC_FILE=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/pbl_top.mk $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/2_floorplan.sum: $(TOP_NETLIST) FORCE
+	$(call content_sum,$(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_DIE_SIZE) $(TOP_REGION_UTILIZATION) $(TOP_FIRST_LEVEL_NORTH) $(TOP_FIRST_LEVEL_SOUTH) $(TOP_LAST_LEVEL))
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
+$(TOP_BUILD)/3_pdn.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/2_floorplan.def $(TOP_FLOW)/pdn.tcl $(TOP_STAGE_TCL),)
+$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/pdn.tcl,3_pdn)
 
 top-place: $(TOP_BUILD)/5_place.odb
-$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/3_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl
+$(TOP_BUILD)/5_place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS))
+$(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 
 top-cts: $(TOP_BUILD)/6_1_cts.odb
-$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/6_1_cts.sum: $(TOP_BUILD)/5_place.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/5_place.def $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL),$(TOP_CTS_BUF_LIST) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_MAX_SKEW) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS))
+$(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/6_1_cts.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/cts.tcl,6_1_cts)
 
 top-global-route: $(TOP_BUILD)/6_2_grt.odb
-$(TOP_BUILD)/6_2_grt.odb: $(TOP_BUILD)/6_1_cts.odb $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/6_2_grt.sum: $(TOP_BUILD)/6_1_cts.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/6_1_cts.def $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL),$(TOP_LAYER_ADJUSTMENTS) $(TOP_ANTENNA_MARGIN) $(ANTENNA_DIODE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS))
+$(TOP_BUILD)/6_2_grt.odb: $(TOP_BUILD)/6_2_grt.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/global_route.tcl,6_2_grt)
 
 top-route: $(TOP_BUILD)/6_3_route.odb
-$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_2_grt.odb $(TOP_FLOW)/route.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/6_3_route.sum: $(TOP_BUILD)/6_2_grt.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/6_2_grt.def $(TOP_FLOW)/route.tcl $(TOP_STAGE_TCL),$(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS))
+$(TOP_BUILD)/6_3_route.odb: $(TOP_BUILD)/6_3_route.sum
 	$(call top_step,$(PNR) $(PNR_ROUTE_FLAGS) $(TOP_FLOW)/route.tcl,6_3_route)
 
 top-final: $(TOP_BUILD)/6_final.odb
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_3_route.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE_TCL)
+$(TOP_BUILD)/6_final.sum: $(TOP_BUILD)/6_3_route.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/6_3_route.def $(TOP_FLOW)/finish.tcl $(TOP_STAGE_TCL),$(FILL_CELLS))
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/finish.tcl,6_final)
 
 # GDS
 # The partitions' GDS fills their cells, and the kit's GDS the standard cells.
 TOP_PARTITION_GDS ?= build/pbl_stream/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS) $(TOP_FLOW)/gds.py
+$(TOP_BUILD)/6_gds.sum: $(TOP_BUILD)/6_final.odb FORCE
+	$(call content_sum,$(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/gds.py,$(LAYER_MAP))
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.sum
 	$(call top_step,$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ \
 	  -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(TOP_PARTITION_LEF)" -rd cell_gds_files=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  -rd block_gds_files=$(TOP_PARTITION_GDS) -rd layer_map=$(LAYER_MAP),6_gds)
