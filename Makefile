@@ -140,7 +140,7 @@ $(BUILD)/reports/setup_ends.txt: $(BUILD)/5_place.odb $(FLOW)/reports.tcl $(COMM
 image: $(BUILD)/reports/$(DESIGN)_place.png
 $(BUILD)/reports/$(DESIGN)_place.png: $(BUILD)/5_place.odb $(FLOW)/image.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/5_place.def IMAGE_FILE=$@ $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_image)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/5_place.def IMAGE_FILE=$@ IMAGE_RESOLUTION=1.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_image)
 
 flow: reports image
 
@@ -188,9 +188,10 @@ $(BUILD)/$(DESIGN)_%.lib: $(BUILD)/6_final.odb $(FLOW)/views.tcl $(FLOW)/corners
 route-image: $(BUILD)/reports/$(DESIGN)_route.png
 $(BUILD)/reports/$(DESIGN)_route.png: $(BUILD)/6_final.odb $(FLOW)/image.tcl
 	@mkdir -p $(@D)
-	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
+	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=1.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
 
 handoff: gds abstract views route-image
+
 
 equivalence-final: $(BUILD)/6_final.odb
 	$(call run_logged,EQUIV_DIR=$(BUILD)/equivalence_final EQUIV_NETLIST=$(BUILD)/6_final_equiv.v $(EQUIV),8_equivalence_final)
@@ -213,6 +214,15 @@ clean-$(DESIGN):
 
 include flow/pbl_top/pbl_top.mk
 include scripts/checks.mk
+
+# DOCUMENT PICTURES
+# The README's pictures of both routed levels, drawn coarser than the reports'.
+.PHONY: doc-images
+doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_stream_route_small.png \
+	  IMAGE_RESOLUTION=3.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl > $(BUILD)/logs/doc_image.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_top_route_small.png \
+	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels, the
