@@ -227,14 +227,19 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels, the
 # partition's flow through placement with its floorplan check and
-# equivalence, the early constraint checks of both levels, and the own
-# checks on their bad cases.
+# equivalence, the early constraint checks of both levels on their
+# placements, and the own checks on their bad cases.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 
-.PHONY: ci ci-function ci-function-top ci-function-stream ci-early ci-bad-cases
-ci: ci-function ci-flow ci-early ci-bad-cases
+.PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-early ci-bad-cases
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-stream ci-layout
+
+# The layout part runs beside the function checks, one step after another.
+ci-layout:
+	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-bad-cases
 
 # The two levels' function checks run side by side, each on half the cores.
 ci-function:
@@ -246,9 +251,11 @@ ci-function-top:
 ci-function-stream:
 	$(SIGNOFF) run signoff/pbl_stream.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream
 
-ci-early: place views top-synth
+# The top is judged on its placement, where the scan outputs that its own
+# constraints name are driven.
+ci-early: place views top-place
 	$(SIGNOFF) run signoff/pbl_stream.toml --early $(BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_early
-	$(SIGNOFF) run signoff/pbl_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
+	$(SIGNOFF) run signoff/pbl_top.toml --early $(TOP_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 # Each own check must reject its bad case with its own finding, not a crash.
 ci-bad-cases:

@@ -142,15 +142,8 @@ set_false_path -hold -to $register_outputs
 
 # RESET
 # rst_n is asynchronous and reaches the flops only through the reset synchronizers
-# or their scan bypass, so one core period bounds it and hold is not checked. In
-# shift the tester drives it through the bypass and changes it at most once a
-# scan_clk period, so that period bounds it there. The layout flow keeps the core
-# period on the bypass paths too.
-if {$mode eq "shift"} {
-  set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-} else {
-  set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
-}
+# or their scan bypass, so one core period bounds it and hold is not checked.
+set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
