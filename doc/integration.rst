@@ -14,9 +14,13 @@ Hand-off views
 The Makefile builds these views from a clean checkout (the README lists the
 targets):
 
-* GDS of the merged block
-* LEF abstracts of ``pbl_top`` and ``pbl_stream``
-* Liberty timing models at the slow (1.08 V, 125 °C) and fast corners
+* GDS of the merged block (``make top-gds``)
+* LEF abstracts of ``pbl_top`` (``make top-views``) and ``pbl_stream``
+  (``make handoff``)
+* Liberty timing models of ``pbl_top`` at the slow (1.08 V, 125 °C) and fast
+  (1.32 V, -40 °C) corners in the functional mode, and of ``pbl_stream`` at
+  the slow, typical and fast corners, each written in a session with its own
+  corner alone and from the layout flow's extraction
 * the gate-level netlist and SPEF of both levels
 * SDC for the ``func`` and ``shift`` modes
 * the lane capture report at both corners

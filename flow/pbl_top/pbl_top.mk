@@ -82,7 +82,7 @@ $(TOP_ENV) $(1) > $(TOP_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(TOP_BUILD)/log
 endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-final top-gds \
-  top-image top-route-image top-tm2-spacing top-lane-capture top-lane-capture-case top-flow \
+  top-image top-route-image top-views top-tm2-spacing top-lane-capture top-lane-capture-case top-flow \
   top-layout clean-pbl_top
 
 # STAGES
@@ -150,6 +150,16 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.sum
 	  -rd "lef_files=$(TECH_LEF) $(SC_LEF) $(TOP_PARTITION_LEF)" -rd cell_gds_files=$(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	  -rd block_gds_files=$(TOP_PARTITION_GDS) -rd layer_map=$(LAYER_MAP),6_gds)
 
+# HAND-OFF VIEWS
+# The block's abstract, and its timing view at the slow and the fast corner,
+# each corner in a session of its own.
+TOP_VIEW_CORNERS := slow fast
+TOP_VIEWS := $(TOP_BUILD)/pbl_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_BUILD)/pbl_top_$(corner).lib)
+top-views: $(TOP_VIEWS)
+$(TOP_BUILD)/pbl_top_%.lib: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/views.tcl $(TOP_STAGE_TCL)
+	$(call top_step,VIEW_CORNER=$* $(PNR) $(PNR_FLAGS) $(TOP_FLOW)/views.tcl,6_view_$*)
+$(TOP_BUILD)/pbl_top.lef: $(TOP_BUILD)/pbl_top_slow.lib
+
 # PICTURES
 top-image: $(TOP_BUILD)/reports/pbl_top_place.png
 $(TOP_BUILD)/reports/pbl_top_place.png: $(TOP_BUILD)/5_place.odb $(TOP_FLOW)/image.tcl
@@ -194,7 +204,7 @@ top-lane-capture-case: tests/cases/lane_capture_bad.def tests/cases/lane_capture
 	  echo "lane capture check fails the bad case at $$corner, as it must"; \
 	done
 
-top-layout: top-gds top-route-image top-tm2-spacing
+top-layout: top-gds top-views top-route-image top-tm2-spacing
 top-flow: top-layout top-image top-lane-capture top-lane-capture-case
 
 clean-pbl_top:
