@@ -224,6 +224,7 @@ task automatic run_channel();
   automatic RxWindow other_window;
   automatic Position early;
   automatic int ready;
+  automatic bit [31:0] value;
 
   start_up();
   for (int i = 1; i <= 5; i++) sets[i] = Stimulus::make_channel(i, 3);
@@ -287,6 +288,27 @@ task automatic run_channel();
   reg_expect(stream_reg(0, LOADED_SET), 32'h100 | 5, "LOADED_SET[0]");
   reg_expect(stream_reg(2, LOADED_SET), 32'h100 | 40, "LOADED_SET[2]");
   check_counters();
+
+  // Valid reads 0 while a set is written, and stays 0 after a set that runs past its 64th word
+  send_channel(0, sets[1]);
+  while (ctl_queue[0].size() > POINTS - 8) wait_cycles(1);
+  reg_read_word(stream_reg(0, LOADED_SET), value);
+  if (value[8]) fail($sformatf("LOADED_SET[0] reads 0x%08h while a set is written, expected valid clear", value));
+  while (ctl_queue[0].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  reg_expect(stream_reg(0, LOADED_SET), 32'h100 | 1, "LOADED_SET[0] after a whole set");
+  ctl_push(0, 64'(2), 2'd1, 1'b0);
+  for (int k = 0; k < POINTS + 2; k++) ctl_push(0, sets[2].word(k % POINTS), 2'd2, k == POINTS + 1);
+  while (ctl_queue[0].size() > 0) wait_cycles(1);
+  wait_cycles(20);
+  reg_read_word(stream_reg(0, LOADED_SET), value);
+  if (value[8]) fail($sformatf("LOADED_SET[0] reads 0x%08h after a long set, expected valid clear", value));
+  reg_read_word(stream_reg(0, CTL_ERRORS), value);
+  if (value < ctl_errors_expected[0] + 1)
+    fail($sformatf("CTL_ERRORS[0] reads %0d after a long set, expected at least %0d", value,
+                   ctl_errors_expected[0] + 1));
+  ctl_errors_expected[0] = value;
+  check_counters();
 endtask
 
 // DROPS
@@ -347,6 +369,46 @@ task automatic wait_across_windows(ChannelSet loaded_set);
   while (spec_expect[0].size() > 8 || spec_current[0] != null) wait_cycles(10);
   wait_cycles(20);
 
+  load_channel(0, waiting_set);
+  wait_stream_done(0, 60000.0);
+endtask
+
+// A window of one receive window waits at the head for its set while stale positions of the next receive window
+// fill every other place of the queue. The set is loaded after a short third receive window has restarted the sample
+// count, when none of them would read as stale any more, so each must have been marked where it waited. The eight
+// windows also fill the output order while the first is still being computed.
+task automatic stale_behind_waiting();
+  automatic int lengths[$];
+  automatic ChannelSet waiting_set = Stimulus::make_channel(19, 3);
+  automatic LaneBurst first, second, third;
+  automatic RxWindow first_window, second_window, third_window;
+
+  // Complete window near the end of the first receive window
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  wait_cycles(20);
+  lengths = '{70, 70};
+  first = make_burst(lengths, '{waiting_set}, 3, 0, 0);
+  first_window = launch(0, first);
+  void'(send_position(0, first.windows[1], first_window, waiting_set, waiting_set.number, RUN));
+
+  // Seven positions, stale on arrival in the second receive window
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  wait_cycles(20);
+  lengths = '{62, 62};
+  second = make_burst(lengths, '{waiting_set}, 3, 0, 0);
+  second_window = launch(0, second);
+  wait_launched(second, 128);
+  for (int j = 0; j < 7; j++)
+    void'(send_position(0, 2 * j, second_window, waiting_set, waiting_set.number, DROP));
+  win_dropped_expected[0] += 7;
+
+  // Third receive window of 16 samples, then the set
+  while (blank_expect[0].size() > 0) wait_cycles(10);
+  wait_cycles(20);
+  lengths.delete();
+  third = make_burst(lengths, '{waiting_set}, 3, 0, 0);
+  third_window = launch(0, third);
+  while (blank_expect[0].size() > 0) wait_cycles(10);
   load_channel(0, waiting_set);
   wait_stream_done(0, 60000.0);
 endtask
@@ -431,6 +493,8 @@ task automatic run_drops();
   feed_positions(1, window, 0, 1, channel);
   wait_done(60000.0);
   wait_across_windows(channels[0]);
+  wait_done(60000.0);
+  stale_behind_waiting();
   wait_done(60000.0);
   check_counters();
   check_no_overflow();
