@@ -52,3 +52,33 @@ of the testbench enters. It stays listed as a weakness of the testbench.
 
 Coverage was 97.7% of lines and 94.2% of branches over the ten runs,
 without exclusions. The runs take about 3.9 s of simulation together.
+
+Partition survivors
+-------------------
+
+The partition's own draw, on the bench of commit 2d622ab, caught 27 of 30
+over all modules and 14 of 20 in control logic. Two checks were added in
+commit ccf41a9: the channel run reads the loaded set's valid bit while a set
+is written, after a whole set and after a set two words too long, and the
+drops run queues stale positions of a later receive window behind a window
+that waits for its set. The draw then caught 27 of 30 and 17 of 20
+(``signoff run signoff/pbl_stream.toml --only mutants``), and the top's stayed
+at 29 of 30 and 16 of 20. Mutants are planted only in ``u_stream0``, so the new
+checks run on stream 0.
+
+The six that survive were each traced by reasoning, not by a run, to a change
+that no port shows:
+
+* the drain's ``credits_used`` term and the equalizer's ``busy`` term in the
+  reconstruction clock's enable, and ``read_pending`` held at 1, change when
+  the clock stops only where another term already holds it, or only keep it
+  running
+* ``step_start`` in the blanker's present base, since seven flush steps
+  always clear it before a start step
+* a bit of stage 5's positive saturation constant on the sum output, which
+  that stage's halving keeps from ever clamping
+* ``entry_ended`` without reset, since it is read only with ``entry_valid``
+  and every push clears it
+
+They stay listed as weaknesses of the testbench, since none was shown by a
+run to be equivalent.
