@@ -108,7 +108,7 @@ run.
      - The lane receivers move to the west ends of the bands beside their pins,
        so the west strip carries only the north-south nets. The east strip
        widens to 80 um with the last merge level at mid-height. The die becomes
-       about 2,200 x 3,300 um (2,598 x 3,897 um with the partition as built).
+       about 2,200 x 3,300 um (2,605 x 3,909 um with the frozen partition outline).
      - ``runs/03_top_first_place.rst``: global route with no overflow, with
        its congestion map
    * - **SRAM inputs fail hold from registers at the macro.** The macros ask

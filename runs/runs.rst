@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something; its record is named in the last
-column. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+column. ``signoff.csv`` holds the sign-off figures of both levels, written by
+the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of commit
+669c582. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -19,4 +21,10 @@ pbl_top first placement                placement    -3.69     -133.7    n/a     
 pbl_top placement, fences and slices   placement    +0.897    0         +0.228     0         n/a    2.60 x 3.90 mm    03_top_first_place.rst
 pbl_top routed                         route        +0.133    0         +0.143     0         0      2.60 x 3.90 mm    05_top_route.rst
 testbench faults and mutants           RTL          n/a       n/a       n/a        n/a       n/a    n/a               06_bench_faults.rst
+pbl_stream RTL comparison, names       sign-off     n/a       n/a       n/a        n/a       n/a    30,812 cells      07_rtl_comparison.rst
+pbl_top crossings, offsets, scan-out   sign-off     +0.284    0         +0.149     n/a       n/a    2.61 x 3.91 mm    07_rtl_comparison.rst
+pbl_stream from one commit             sign-off     +0.927    0         +0.100     0         0      55.0% of          08_signoff_one_commit.rst
+                                                                                                    1.66 mm2
+pbl_top from one commit                sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    08_signoff_one_commit.rst
+flat timing, both levels, shift        flat         -0.707    n/a       +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -1,0 +1,38 @@
+name,figure,value
+pbl_stream,bench_idle_end_ns,155142
+pbl_stream,bench_idle_start_ns,140366
+pbl_stream,bench_latency_cycles,1104
+pbl_stream,bench_load_end_ns,130296
+pbl_stream,bench_load_start_ns,110334
+pbl_stream,bench_symbol_cycles,556
+pbl_stream,cell_area_um2,672339
+pbl_stream,core_area_um2,1.66457e+06
+pbl_stream,die_area_um2,1.72023e+06
+pbl_stream,excepted_endpoints,0
+pbl_stream,exceptions,2
+pbl_stream,hold_slack_ns,0.100047
+pbl_stream,period_ns,7.142
+pbl_stream,power_mw,40.5892
+pbl_stream,setup_slack_ns,0.927234
+pbl_stream,synth_cells,30809
+pbl_stream,timed_endpoints,27734
+pbl_stream,wire_length_um,1.64531e+06
+pbl_top,bench_idle_end_ns,155142
+pbl_top,bench_idle_start_ns,140366
+pbl_top,bench_latency_cycles,1104
+pbl_top,bench_load_end_ns,130296
+pbl_top,bench_load_start_ns,110334
+pbl_top,bench_symbol_cycles,556
+pbl_top,cell_area_um2,458201
+pbl_top,core_area_um2,9.90947e+06
+pbl_top,die_area_um2,1.01834e+07
+pbl_top,excepted_endpoints,10152
+pbl_top,exceptions,25
+pbl_top,hold_slack_ns,0.148793
+pbl_top,max_delays_ns,15.713
+pbl_top,period_ns,7.142
+pbl_top,power_mw,194.609
+pbl_top,setup_slack_ns,0.283603
+pbl_top,synth_cells,15710
+pbl_top,timed_endpoints,27455
+pbl_top,wire_length_um,3.48737e+06

@@ -14,28 +14,37 @@ partitions, each with three SRAM macros, under the top level `pbl_top`.
 
 ## Status
 
-Not signed off. Both levels reach GDS. The partition's whole sign-off run
-passes every layout, timing, deck, equivalence, power and IR check; its RTL
-comparison still fails, while the equivalence checker proves the routed
-netlist equal to the RTL. The top's whole sign-off run on its final
-layout passes slack (setup +0.252 ns, hold +0.153 ns), electrical, routing,
-antenna, power (32.1 mW) and IR (0.11%), and fails on configuration items
-(crossing list, scan-out constraints, the lane capture flops' clock offset),
-DRC markers inside a kit SRAM in the merged GDS, and LVS and levels, which
-wait on a passing partition run of the same GDS. Each miss stands in `signoff/pending` with its figure.
+Both levels are built from one commit to GDS by `make signoff`, and the
+sign-off command gives SIGNOFF PASS at both. The design is not yet signed
+off, because one of the project's own checks fails: flat timing in shift mode
+at the slow corner misses by 0.707 ns on the reset's scan bypass (see Open
+items).
 
-- Closed: the testbench and mutants at both levels, coverage, the partition's
-  layout and timing, flat timing, core_clk insertion and skew, the lane
-  window and spread, latency and throughput, idle power (as an estimate).
+![Routed top level](doc/images/pbl_top_route_small.png)
 
-- RTL freeze has not been declared. The outlines below are the current
-  ones: partition 1,197.6 x 1,436.4 um at 52% starting utilization (1.2:1),
-  die 2,597.8 x 3,897.2 um (1.5:1) with 29.8 um and 26.5 um channels.
-- Figures come from commit 68b8338 (partition sign-off run, testbench) and
-  the top's flow of commit 33c933d (top layout and its whole sign-off run,
-  flat timing, lane capture). The top's run merged partition views built
-  before the sample memory's address change of commit 09a307c, so the two
-  levels' figures are not yet from one build.
+The RTL is frozen, and with it both outlines. Later RTL changes need a reason
+from a report, a review or a failing test. The derivation is in the
+specification (Floorplan, Frozen outlines).
+
+| Outline | Size | Derivation |
+|---|---|---|
+| Partition core | 1,177.44 x 1,413.72 um | 622,323 um² of cells (flops at their scan twins' area) and 243,022 um² of macros at 52%, 1.2:1 |
+| Partition | 1,197.60 x 1,436.40 um | core with margins of 21 sites and 3 rows |
+| Die | 2,605.44 x 3,908.52 um (1.5:1) | two partitions, a 29.76 um channel, 60 um and 80 um strips and 20.16 um margins wide; 1.5 times that tall; 26.46 um between the rows |
+
+The figures below come from `make signoff` in a clean clone of commit
+669c582, where both levels give SIGNOFF PASS (run record
+`runs/08_signoff_one_commit.rst`). The same run of commit bdac78d gave the
+same figures. The commits after 669c582 add the top's hand-off views, two
+testbench checks (partition control mutants 17 of 20 caught, from 14) and
+documents, and leave both final DEFs as they were.
+
+- Closed: the sign-off command at both levels, the testbench, coverage and
+  mutants at both levels, flat timing in func, core_clk insertion and skew,
+  the lane window and spread, latency and throughput, idle power, the scan
+  shift of all 22 chains, the four-state reset check and the TopMetal2
+  spacing.
+- Open: flat timing in shift mode at the slow corner (below).
 - The tools that the project needs are listed under Building; details of the
   synthesis, layout, simulation and equivalence tools are in `tools/`.
 
@@ -43,19 +52,37 @@ wait on a passing partition run of the same GDS. Each miss stands in `signoff/pe
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 7.142 ns (140 MHz) | partition setup +0.799 ns slow, hold +0.101 ns fast, extracted, 5% OCV | partition sign-off run |
-| Flat timing over both levels | no negative slack | setup +0.253 ns slow, hold +0.107 ns fast | `make checks` on the sign-off parasitics (`runs/05_top_route.rst`) |
-| core_clk insertion, flat | at most 5.1 ns | 3.657 ns slow, 1.654 ns fast | same |
-| core_clk skew, flat | at most 0.7 ns | 0.292 ns slow, 0.138 ns fast | same |
-| Lane capture window | met at both corners | setup at least 1.076 ns, hold at least 1.412 ns | `make top-lane-capture` |
-| Clock minus data spread per lane | at most 0.3 ns | 0.108 ns slow, 0.045 ns fast | same |
+| Clock | 7.142 ns (140 MHz) | partition setup +0.927 ns slow, hold +0.100 ns fast; top setup +0.284 ns, hold +0.149 ns, both modes, extracted, 5% OCV | both levels' sign-off runs |
+| Flat timing over both levels | no negative slack | func: setup +0.327 ns slow, hold +0.100 ns fast; shift: setup -0.707 ns slow (open) | `make checks` |
+| core_clk insertion, flat | at most 5.1 ns | 3.906 ns slow, 1.776 ns fast | same |
+| core_clk skew, flat | at most 0.7 ns | 0.333 ns slow, 0.189 ns fast over 28,046 sinks | same |
+| Lane capture window | met at both corners | setup at least 1.073 ns, hold at least 1.412 ns | `make top-lane-capture` |
+| Clock minus data spread per lane | at most 0.3 ns | 0.107 ns slow, 0.045 ns fast | same |
 | Latency, last sample to first cleaned subcarrier | at most 1,200 cycles | 1,104 cycles | testbench `latency` run |
 | Throughput, symbol period | at most 560 cycles | 556 cycles | testbench `workload` run |
-| Idle standard-cell power | at most 15% of full load | 13.3% (estimate: partition and top from different builds) | `make check-idle-power` |
-| Static IR drop | 2% in a partition, 1% at the top | partition 0.05%, top 0.11% | both levels' sign-off runs |
-| Stream port delays | 3.2 ns in, 3.6 ns out | met: top slack +0.252 ns setup, +0.153 ns hold with these budgets | top sign-off run |
-| Cells, synthesis | 34,000 per partition, 20,000 top (plan 17,000 and 10,000) | 30,928 per partition, 15,725 top | partition sign-off run, top synthesis |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top router 0 violations | partition sign-off run |
+| Idle standard-cell power | at most 15% of full load | 13.41% (31.1 mW idle against 231.7 mW under load, typical corner) | `make check-idle-power` |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.054%, top 0.147% (ideal supplies at every TopMetal1 pin of the partition and every TopMetal2 pin of the top) | both levels' sign-off runs |
+| Stream port delays | 3.2 ns in, 3.6 ns out | met at the top with these budgets | top sign-off run |
+| Cells, synthesis | 34,000 per partition, 20,000 top (plan 17,000 and 10,000) | 30,809 per partition, 15,710 top; 133,543 logic cells and 167,544 placed cells over both levels | both levels' sign-off runs |
+| Power | none | partition 40.6 mW, top 194.6 mW with four partitions, workload at typical | both levels' sign-off runs |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels | both levels' sign-off runs |
+
+## Open items
+
+`signoff/pending` lists what is not met, with its figure:
+
+- Flat timing, shift mode, slow corner: setup -0.707 ns from `rst_n` through
+  the reset synchronizers' scan bypass into flops of `u_stream3`, against the
+  7.142 ns bound that the top's limits allow for a `set_max_delay`; recovery at
+  the reset pins misses by 0.289 ns. The top's route from the north pin to the
+  south-east synchronizer takes 4.56 ns and the partition's reset tree 2.6 ns.
+  The top's own run meets it, because it times the partitions by their views.
+  The next step is a budget for the top's part of that path in the layout
+  flow.
+- Partition cells are 30,809 against the planned 17,000 (under the 34,000
+  cap).
+- Mutants that survive the testbench are listed in the sign-off reports and
+  in `runs/06_bench_faults.rst`; the scores pass their bars.
 
 ## Layout of the repository
 
@@ -84,7 +111,8 @@ in `$PDK_ROOT`.
 | `make ci` | the test command run by CI (`.ci/run`): function checks of both levels, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, and the own checks on their bad cases |
 | `make handoff` | the partition to GDS, abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make doc-images` | the README's pictures of both routed levels |
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
