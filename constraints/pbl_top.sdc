@@ -36,6 +36,10 @@ if {$mode eq "func"} {
 } else {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
+
+  # The tester holds rst_n high through shift, or the bypassed synchronizers
+  # would clear the chains, and moves it only while scan_clk is stopped.
+  set_case_analysis 1 [get_ports rst_n]
 }
 
 # SHIFT DOMAINS

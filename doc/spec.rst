@@ -449,7 +449,9 @@ The block has two modes. In ``func`` every domain runs on its own clock. In
 ``shift`` mode ``scan_mode`` and ``scan_en`` are 1, ``scan_clk`` at 25 MHz drives
 every domain through a ``pbl_clk_mux`` at each clock root, the reset
 synchronizers are bypassed and every clock gate is open (the gates' test enable
-is ``scan_en``). The partition's ``core_clk`` port carries ``scan_clk`` in shift
+is ``scan_en``). ``rst_n`` is held high through shift, because through the
+bypass it would clear the chains, and it may change only while ``scan_clk`` is
+stopped. The partition's ``core_clk`` port carries ``scan_clk`` in shift
 mode and is constrained under that name.
 
 There are 22 scan chains:
