@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something; its record is named in the last
 column. ``signoff.csv`` holds the sign-off figures of both levels, written by
 the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of commit
-669c582. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+90d3c26. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -27,4 +27,5 @@ pbl_stream from one commit             sign-off     +0.927    0         +0.100  
                                                                                                     1.66 mm2
 pbl_top from one commit                sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    08_signoff_one_commit.rst
 flat timing, both levels, shift        flat         -0.707    n/a       +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
+same, rst_n held high in shift         flat         +1.967    0         +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -26,13 +26,13 @@ pbl_top,bench_symbol_cycles,556
 pbl_top,cell_area_um2,458201
 pbl_top,core_area_um2,9.90947e+06
 pbl_top,die_area_um2,1.01834e+07
-pbl_top,excepted_endpoints,10152
-pbl_top,exceptions,25
+pbl_top,excepted_endpoints,1404
+pbl_top,exceptions,26
 pbl_top,hold_slack_ns,0.148793
 pbl_top,max_delays_ns,15.713
 pbl_top,period_ns,7.142
 pbl_top,power_mw,194.609
 pbl_top,setup_slack_ns,0.283603
 pbl_top,synth_cells,15710
-pbl_top,timed_endpoints,27455
+pbl_top,timed_endpoints,23085
 pbl_top,wire_length_um,3.48737e+06

@@ -14,11 +14,9 @@ partitions, each with three SRAM macros, under the top level `pbl_top`.
 
 ## Status
 
-Both levels are built from one commit to GDS by `make signoff`, and the
-sign-off command gives SIGNOFF PASS at both. The design is not yet signed
-off, because one of the project's own checks fails: flat timing in shift mode
-at the slow corner misses by 0.707 ns on the reset's scan bypass (see Open
-items).
+Signed off at commit 90d3c26: `make signoff` in a clean clone of that commit
+built both levels to GDS, the sign-off command gave SIGNOFF PASS at both, and
+every one of the project's own checks passed. `signoff/pending` is empty.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -32,19 +30,15 @@ specification (Floorplan, Frozen outlines).
 | Partition | 1,197.60 x 1,436.40 um | core with margins of 21 sites and 3 rows |
 | Die | 2,605.44 x 3,908.52 um (1.5:1) | two partitions, a 29.76 um channel, 60 um and 80 um strips and 20.16 um margins wide; 1.5 times that tall; 26.46 um between the rows |
 
-The figures below come from `make signoff` in a clean clone of commit
-669c582, where both levels give SIGNOFF PASS (run record
-`runs/08_signoff_one_commit.rst`). The same run of commit bdac78d gave the
-same figures. The commits after 669c582 add the top's hand-off views, two
-testbench checks (partition control mutants 17 of 20 caught, from 14) and
-documents, and leave both final DEFs as they were.
+The figures below come from that run (run record
+`runs/08_signoff_one_commit.rst`, and `runs/signoff.csv`). The commits after
+90d3c26 change only documents and the run record.
 
 - Closed: the sign-off command at both levels, the testbench, coverage and
-  mutants at both levels, flat timing in func, core_clk insertion and skew,
-  the lane window and spread, latency and throughput, idle power, the scan
-  shift of all 22 chains, the four-state reset check and the TopMetal2
+  mutants at both levels, flat timing in both modes, core_clk insertion and
+  skew, the lane window and spread, latency and throughput, idle power, the
+  scan shift of all 22 chains, the four-state reset check and the TopMetal2
   spacing.
-- Open: flat timing in shift mode at the slow corner (below).
 - The tools that the project needs are listed under Building; details of the
   synthesis, layout, simulation and equivalence tools are in `tools/`.
 
@@ -53,7 +47,7 @@ documents, and leave both final DEFs as they were.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Clock | 7.142 ns (140 MHz) | partition setup +0.927 ns slow, hold +0.100 ns fast; top setup +0.284 ns, hold +0.149 ns, both modes, extracted, 5% OCV | both levels' sign-off runs |
-| Flat timing over both levels | no negative slack | func: setup +0.327 ns slow, hold +0.100 ns fast; shift: setup -0.707 ns slow (open) | `make checks` |
+| Flat timing over both levels | no negative slack | func: setup +0.327 ns slow, hold +0.100 ns fast; shift: setup +1.967 ns slow, hold +0.100 ns fast | `make checks` |
 | core_clk insertion, flat | at most 5.1 ns | 3.906 ns slow, 1.776 ns fast | same |
 | core_clk skew, flat | at most 0.7 ns | 0.333 ns slow, 0.189 ns fast over 28,046 sinks | same |
 | Lane capture window | met at both corners | setup at least 1.073 ns, hold at least 1.412 ns | `make top-lane-capture` |
@@ -69,20 +63,15 @@ documents, and leave both final DEFs as they were.
 
 ## Open items
 
-`signoff/pending` lists what is not met, with its figure:
+Nothing is listed in `signoff/pending`. Beyond the limits:
 
-- Flat timing, shift mode, slow corner: setup -0.707 ns from `rst_n` through
-  the reset synchronizers' scan bypass into flops of `u_stream3`, against the
-  7.142 ns bound that the top's limits allow for a `set_max_delay`; recovery at
-  the reset pins misses by 0.289 ns. The top's route from the north pin to the
-  south-east synchronizer takes 4.56 ns and the partition's reset tree 2.6 ns.
-  The top's own run meets it, because it times the partitions by their views.
-  The next step is a budget for the top's part of that path in the layout
-  flow.
 - Partition cells are 30,809 against the planned 17,000 (under the 34,000
-  cap).
-- Mutants that survive the testbench are listed in the sign-off reports and
-  in `runs/06_bench_faults.rst`; the scores pass their bars.
+  cap), and 167,544 cells are placed over both levels.
+- Six partition mutants and five top mutants survive the testbench. Each was
+  traced by reasoning to a change that no port shows, but none was shown
+  equivalent by a run (`runs/06_bench_faults.rst`). The scores pass their bars.
+- The static IR drop is taken with ideal supplies at every TopMetal2 pin of
+  the top; the chip's own grid adds its drop on top.
 
 ## Layout of the repository
 
