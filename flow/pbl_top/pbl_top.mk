@@ -92,13 +92,13 @@ endef
 TOP_STAGE_TCL := $(FLOW_COMMON)/stage.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/reports.tcl $(TOP_LAYOUT_SDC)
 
 top-synth: $(TOP_NETLIST)
-$(TOP_BUILD)/1_synth.sum: FORCE
+$(TOP_BUILD)/1_synth.sum: $(TOP_PARTITION_LIB) FORCE
 	$(call content_sum,$(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(DONT_USE_CELLS) $(TOP_KEEP_MODULES))
 $(TOP_NETLIST): $(TOP_BUILD)/1_synth.sum
 	$(call top_step,SDC_FILE=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
-$(TOP_BUILD)/2_floorplan.sum: $(TOP_NETLIST) FORCE
+$(TOP_BUILD)/2_floorplan.sum: $(TOP_NETLIST) $(TOP_PARTITION_LEF) FORCE
 	$(call content_sum,$(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_DIE_SIZE) $(TOP_REGION_UTILIZATION) $(TOP_FIRST_LEVEL_NORTH) $(TOP_FIRST_LEVEL_SOUTH) $(TOP_LAST_LEVEL))
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
@@ -116,7 +116,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 
 top-cts: $(TOP_BUILD)/6_1_cts.odb
-$(TOP_BUILD)/6_1_cts.sum: $(TOP_BUILD)/5_place.odb FORCE
+$(TOP_BUILD)/6_1_cts.sum: $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_FAST_LIB) FORCE
 	$(call content_sum,$(TOP_BUILD)/5_place.def $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL),$(TOP_CTS_BUF_LIST) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_MAX_SKEW) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_SIGNAL_LAYERS))
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/6_1_cts.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/cts.tcl,6_1_cts)
@@ -143,7 +143,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.sum
 # The partitions' GDS fills their cells, and the kit's GDS the standard cells.
 TOP_PARTITION_GDS ?= build/pbl_stream/6_final.gds
 top-gds: $(TOP_BUILD)/6_final.gds
-$(TOP_BUILD)/6_gds.sum: $(TOP_BUILD)/6_final.odb FORCE
+$(TOP_BUILD)/6_gds.sum: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_GDS) FORCE
 	$(call content_sum,$(TOP_BUILD)/6_final.def $(TOP_PARTITION_GDS) $(TOP_FLOW)/gds.py,$(LAYER_MAP))
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_gds.sum
 	$(call top_step,$(KLAYOUT) -zz -r $(TOP_FLOW)/gds.py -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ \
