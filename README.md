@@ -32,7 +32,8 @@ specification (Floorplan, Frozen outlines).
 
 The figures below come from that run (run record
 `runs/08_signoff_one_commit.rst`, and `runs/signoff.csv`). The commits after
-90d3c26 change only documents and the run record.
+90d3c26 change documents, the run record and one make prerequisite that
+CI's early check needs, and no input of either layout.
 
 - Closed: the sign-off command at both levels, the testbench, coverage and
   mutants at both levels, flat timing in both modes, core_clk insertion and
