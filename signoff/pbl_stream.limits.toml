@@ -21,3 +21,9 @@ name = "scan_clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# OUTLINE
+# Frozen with the RTL: 1,197.60 x 1,436.40 um (1.2:1), core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1720300

@@ -60,3 +60,9 @@ max = 560
 [[goal]]
 figure = "bench_latency_cycles"
 max = 1200
+
+# OUTLINE
+# Frozen with the RTL: 2,605.44 x 3,908.52 um (1.5:1), from the partition outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 10184000
