@@ -264,6 +264,7 @@ ci-bad-cases:
 	grep -q "failures in tests/cases/bad_floorplan.def" build/ci/bad_floorplan.log
 	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def > build/ci/bad_tm2_spacing.log 2>&1
 	grep -q "closer than 5 um" build/ci/bad_tm2_spacing.log
+	$(MAKE) --no-print-directory check-unit-size-case
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition

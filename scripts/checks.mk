@@ -38,10 +38,11 @@ corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
   $(if $(findstring slow,$(1)),$(MACRO_SLOW_LIBS),$(if $(findstring fast,$(1)),$(MACRO_FAST_LIBS),$(MACRO_TYP_LIBS)))
 
 .PHONY: checks check-cases check-flat-timing check-flat-timing-case check-idle-power check-idle-power-case \
-  check-scan check-scan-stream check-scan-top check-scan-case check-four-state check-four-state-case
+  check-scan check-scan-stream check-scan-top check-scan-case check-four-state check-four-state-case \
+  unit-size check-unit-size-case
 
 checks: check-flat-timing check-idle-power check-scan check-four-state
-check-cases: check-flat-timing-case check-idle-power-case check-scan-case check-four-state-case
+check-cases: check-flat-timing-case check-idle-power-case check-scan-case check-four-state-case check-unit-size-case
 
 # FLAT TIMING
 # One session for each mode and corner, with both levels' netlists and
@@ -197,3 +198,29 @@ check-four-state-case:
 	  echo "four-state check passed its bad case"; exit 1; fi
 	@grep -q 's_axis_tready is x' $(FOUR_STATE_DIR)/control_x_top.log
 	@echo "four-state check fails its bad case on s_axis_tready, as it must"
+
+# UNIT SIZE
+# Cells, flops and area by unit from each level's synthesized netlist, and the
+# placed cells by the layout step that added them. Every total must agree with
+# the figures of the level's sign-off report.
+SIZE_STREAM_NETLIST ?= $(NETLIST)
+SIZE_TOP_NETLIST    ?= $(TOP_NETLIST)
+
+unit_size = python3 scripts/unit_size.py synth --design $(1) --netlist $(2) --liberty $(SLOW_LIB) --figures $(4)/report.json && \
+  python3 scripts/unit_size.py placed --design $(1) --netlist $(2) --def $(3) --lef $(5) --figures $(4)/report.json
+
+unit-size:
+	@status=0; \
+	$(call unit_size,pbl_stream,$(SIZE_STREAM_NETLIST),$(CHECK_STREAM_DEF),$(CHECK_STREAM_OUT),$(CHECK_STREAM_LEFS)) || status=1; \
+	$(call unit_size,pbl_top,$(SIZE_TOP_NETLIST),$(CHECK_TOP_DEF),$(CHECK_TOP_OUT),$(CHECK_TOP_LEFS)) || status=1; \
+	exit $$status
+
+# The case is a three-cell partition netlist held against the signed-off
+# figures, so the cell count must disagree.
+check-unit-size-case:
+	@mkdir -p $(CHECK_DIR)
+	@if python3 scripts/unit_size.py synth --design pbl_stream --netlist tests/cases/unit_size_bad.v --liberty $(SLOW_LIB) \
+	  --figures tests/cases/unit_size_bad.json > $(CHECK_DIR)/unit_size_case.log 2>&1; then \
+	  echo "unit size passed its bad case"; exit 1; fi
+	@grep -q '^UNIT SIZE FAIL: synth_cells is 30,809 in the sign-off report, 3 here' $(CHECK_DIR)/unit_size_case.log
+	@echo "unit size fails its bad case on the cell count, as it must"
