@@ -265,6 +265,7 @@ ci-bad-cases:
 	! python3 scripts/check_tm2_spacing.py tests/cases/tm2_spacing_bad.def > build/ci/bad_tm2_spacing.log 2>&1
 	grep -q "closer than 5 um" build/ci/bad_tm2_spacing.log
 	$(MAKE) --no-print-directory check-unit-size-case
+	$(MAKE) --no-print-directory lane-capture-doc-case
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition

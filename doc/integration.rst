@@ -2,87 +2,392 @@
 Integration notes
 =================
 
-Palawan-PBL is delivered as one hard block, ``pbl_top``, with the four
-``pbl_stream`` partitions already placed inside it. Its ports and registers are
-specified in *Palawan-PBL interfaces*, and its clocking and floorplan in
-*Palawan-PBL specification*.
+Palawan-PBL is delivered as one hard block, ``pbl_top``, of 2,605.44 x
+3,908.52 um with the four ``pbl_stream`` partitions already placed inside it.
+Its ports and registers are specified in *Palawan-PBL interfaces*, and its
+clocking, resets and floorplan in *Palawan-PBL specification*. The block
+holds 12 SRAM macros, three in each partition, and 167,544 placed standard
+cells, 36,042 in each partition and 23,376 in the top, fill cells not counted
+(*Palawan-PBL specification*, Size). These notes add what the chip needs
+beyond those documents.
+
+Every figure below comes from the sign-off run of commit 90d3c26 (run record
+*Both levels from one commit*), from its timing, power and IR results or from
+the project's own checks on its netlists and layouts. Figures marked
+*estimate* rest on an abstract or on the SRAMs' typical models, as listed
+under Estimates. Positions are in um from the block's lower left corner,
+with the block placed R0.
 
 
-Hand-off views
-==============
+Pins
+====
 
-The Makefile builds these views from a clean checkout (the README lists the
-targets):
+Every signal pin is 0.2 um wide and 1 um deep, at the outline. The north pins
+are on Metal2 at a pitch of 1.92 um, the east and west pins on Metal3 at
+2.10 um and 4.20 um. Bit 0 of a bus is its eastmost pin on the north edge and
+its southmost pin on the east edge.
 
-* GDS of the merged block (``make top-gds``)
-* LEF abstracts of ``pbl_top`` (``make top-views``) and ``pbl_stream``
-  (``make handoff``)
-* Liberty timing models of ``pbl_top`` at the slow (1.08 V, 125 °C) and fast
-  (1.32 V, -40 °C) corners in the functional mode, and of ``pbl_stream`` at
-  the slow, typical and fast corners, each written in a session with its own
-  corner alone and from the layout flow's extraction
-* the gate-level netlist and SPEF of both levels
-* SDC for the ``func`` and ``shift`` modes
-* the lane capture report at both corners
+=====  ============================  =========  ======================
+Edge   Pins                          Layer      Position (um)
+=====  ============================  =========  ======================
+north  ``scan_in[21:0]``             Metal2     x 60.00 to 100.32
+north  ``scan_out[21:0]``            Metal2     x 102.24 to 142.56
+north  ``rst_n``, ``scan_mode``,     Metal2     x 144.48, 146.40,
+       ``scan_en``                              148.32
+north  ``reg_req``, ``reg_ack``,     Metal2     x 679.20, 681.12,
+       ``reg_write``                            683.04
+north  ``reg_addr[7:0]``             Metal2     x 684.96 to 698.40
+north  ``reg_wdata[31:0]``           Metal2     x 700.32 to 759.84
+north  ``reg_rdata[31:0]``           Metal2     x 761.76 to 821.28
+north  ``core_clk``, ``scan_clk``    Metal2     x 1,290.72, 1,294.56
+east   ``m_axis_blank_*``, 37 pins   Metal3     y 1,767.78 to 1,843.38
+east   ``m_axis_spec_*``, 69 pins    Metal3     y 1,845.48 to 1,988.28
+east   ``s_axis_*``, 71 pins         Metal3     y 1,990.38 to 2,137.38
+west   lane 0, 5 pins                Metal3     y 3,796.38 to 3,813.18
+west   lane 1, 5 pins                Metal3     y 3,633.84 to 3,650.64
+west   lane 2, 5 pins                Metal3     y 258.30 to 275.10
+west   lane 3, 5 pins                Metal3     y 95.76 to 112.56
+=====  ============================  =========  ======================
 
-Figures that rest on an abstract or a typical-only SRAM model are marked as
-estimates in the run records.
+On the east edge each stream runs from south to north as TID, TLAST, TREADY,
+TVALID and TDATA, and ``s_axis_*`` as TUSER, TDEST, TLAST, TREADY, TVALID and
+TDATA. Each lane runs from south to north as ``data[0]``, ``data[1]``,
+``clk``, ``data[2]`` and ``frame``, so its clock sits among its data pins.
+
+Keep-out
+--------
+
+The abstract obstructs every layer over the whole outline. On TopMetal2 the
+block holds only its supply straps (see Power), which end 20.16 um inside the
+east and west edges, while the outermost straps lie 35.84 um inside the north
+edge and 37.68 um inside the south edge. The TopMetal2 rule of *Palawan-PBL
+specification*, Layers and power, asks for 5 um between lines of which one is
+wider than 5 um where they run side by side for more than 50 um. A chip line
+along the north or south edge is therefore at least 35.84 um from the nearest
+strap, and a line along the east or west edge faces only strap ends, over
+10 um of run. No keep-out is needed beyond the outline, and the chip's own
+straps that join the block's at the same width and pitch keep their 15 um
+gaps.
 
 
-Clocks and reset to provide
-===========================
+Clocks
+======
+
+The chip provides ``core_clk``, the four lane clocks and ``scan_clk`` at the
+frequencies and edges given in *Palawan-PBL specification*, Clocks, resets
+and modes. The insertion figures below are from the pin to the register clock
+pins, with extracted parasitics.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 62
+   :widths: 22 18 18 42
 
-   * - Input
-     - Frequency
-     - Notes
-   * - ``core_clk``
-     - 140 MHz
-     - from the chip divider on the north edge. The block's insertion is at
-       most 5.1 ns, matched to the modem's clock.
-   * - ``lane<k>_clk``
-     - 80 MHz
-     - forwarded by the AFE with its lane on the west edge, free-running,
-       asynchronous to everything else
-   * - ``scan_clk``
-     - 25 MHz
-     - shift mode only, with ``scan_mode`` and ``scan_en`` at 1
+   * - Clock
+     - Slow (ns)
+     - Fast (ns)
+     - Source
+   * - ``core_clk``, every register of both levels
+     - 3.573 to 3.906
+     - 1.587 to 1.776
+     - flat timing check, 28,046 sinks, skew 0.333 and 0.189 ns
+   * - ``core_clk``, the top's own registers
+     - 3.454 to 3.683, mean 3.593 (estimate)
+     - 1.573 to 1.661, mean 1.612 (estimate)
+     - sign-off timing, 3,238 sinks
+   * - ``lane<k>_clk``, capture flops
+     - 0.375 to 0.377 rising, 0.471 to 0.474 falling
+     - 0.157 to 0.158 rising, 0.198 to 0.199 falling
+     - lane capture reports, every lane
+   * - ``lane<k>_clk``, every register of the lane domain
+     - 0.355 to 1.375
+     - 0.148 to 0.602
+     - sign-off timing, 281 sinks a lane
 
-``rst_n`` must be held low for at least 64 ns with every clock running.
+The chip should balance the modem's stream registers to the mean arrival of
+the top's registers (see Port budgets), which the stream ports are timed
+against. The falling-edge capture flops are measured from the falling edge at
+the pin. The lane clocks need no balancing against any other clock, because
+each lane is source-synchronous. What matters is that the chip delivers clock
+and data to the pins with the window given in *Palawan-PBL specification*,
+Lane capture. Every flop's figures are in *Palawan-PBL lane capture*.
+
+Mode pins
+---------
+
+Sign-off times each mode with these pins held by case analysis, so the chip
+and the tester must keep them constant for as long as the mode lasts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Pins
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``, ``scan_en``
+     - 0
+     - 1
+   * - ``rst_n``
+     - free
+     - 1
+   * - ``scan_in[21:0]``
+     - 0
+     - scan data
+   * - ``lane<k>_frame``, ``lane<k>_data``
+     - lane data
+     - 0
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tdest``, ``s_axis_tuser``, ``m_axis_spec_tready``,
+       ``m_axis_blank_tready``
+     - stream traffic
+     - 0
+
+``scan_clk`` is not timed in ``func``, nor ``core_clk`` and the lane clocks in
+``shift``, where the root muxes deselect them. The scan flush check ran with
+them held low.
+
+
+Reset
+=====
+
+The minimum length of ``rst_n``, and its order against the clocks, are given
+in *Palawan-PBL specification*, Resets, and the ports' behaviour during reset
+in *Palawan-PBL interfaces*, Resets at the ports. ``rst_n`` may rise at any
+time against every clock, since each domain has its own synchronizer, and its
+path from the pin is bounded as listed under Port budgets.
+
+In ``shift`` the tester holds ``rst_n`` high and changes it only while
+``scan_clk`` is stopped, as *Palawan-PBL specification*, Modes and scan,
+requires.
 
 
 Port budgets
 ============
 
-* Stream ports (``s_axis_*``, ``m_axis_*``) allow 3.2 ns of input delay and
-  3.6 ns of output delay against the mean ``core_clk`` arrival inside the
-  block. The modem's registers must meet the rest of the period.
-* Lane data and frame must be valid from 1.6 ns before to 1.6 ns after each
-  lane clock edge at the block's pins, on both edges.
-* The register port has no clock. The host keeps address, data and direction
-  stable while ``reg_req`` is high.
-* Every port is characterized for a ``sg13g2_buf_4`` driver and a 20 fF load.
+The stream ports are budgeted in *Palawan-PBL specification*, Timing budgets,
+against the mean ``core_clk`` arrival at the top's registers. The
+constraints take that mean at each corner as the clock pin of the register
+whose arrival lies nearest to it, and the SDC that the timer writes names that
+pin as ``-reference_pin``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Corner
+     - Reference (ns, estimate)
+     - Reference pin
+   * - slow
+     - 3.593
+     - ``u_lane2_rx/smp_data[3]$_DFFE_PN0P_/CLK``
+   * - typical
+     - 2.326
+     - ``u_stream1_slice/u_blk_slice/out_data[6]$_DFFE_PN0P_/CLK``
+   * - fast
+     - 1.612
+     - ``u_ctl_split/u_port_slice/out_data[31]$_DFFE_PN0P_/CLK``
+
+Measured from a ``core_clk`` edge delayed by the reference, a stream input
+must arrive at its pin within 3.2 ns (6.793 ns after the edge at the
+``core_clk`` pin at the slow corner) and hold until the delayed edge. A stream
+output is valid at its pin 3.6 ns before the next delayed edge, which leaves
+that time for the modem's wire, setup and clock skew.
+
+The constraints bound the ports that the specification gives no figure as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Ports
+     - Bound
+   * - ``rst_n``
+     - at most 7.142 ns from the pin to the reset synchronizers, no hold check
+   * - ``reg_ack``, ``reg_rdata``
+     - at most 3.571 ns from the register's clock pin to the pin, no hold
+       check, so ``reg_rdata`` is settled before ``reg_ack`` rises
+   * - ``scan_in``
+     - at most 7.142 ns from the pin to the first flop of its chain, of which
+       at most 5.0 ns up to a partition's pin
+   * - ``scan_out``
+     - at most 7.142 ns from the last flop's clock pin to the pin
+   * - every input, every output
+     - timed with a ``sg13g2_buf_4`` driver and a 20 fF load
 
 
 Power
 =====
 
-The chip power on TopMetal2 joins the block's grid. On TopMetal2, lines of which
-one is wider than 5 um and which run side by side for more than 50 um must be at
-least 5 um apart, including the chip's straps and rings next to the block. The
-block takes 3% of static IR drop per rail (2% in a partition, 1% at the top),
-measured from its own supply pins.
+The chip's TopMetal2 grid must contact the block's TopMetal2 straps, which
+are its supply pins. They run east to west across the core and are the only
+TopMetal2 shapes of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 18 24 34
+
+   * - Net
+     - Straps
+     - Width (um)
+     - Extent in x (um)
+     - Centers in y (um)
+   * - VDD
+     - 77
+     - 10
+     - 20.16 to 2,585.28
+     - 67.68 + 50k, k = 0 to 76
+   * - VSS
+     - 77
+     - 10
+     - 20.16 to 2,585.28
+     - 42.68 + 50k, k = 0 to 76
+
+The straps of the two nets alternate every 25 um with 15 um between them.
+TopMetal2 is the top layer, so the chip can reach the straps only at their
+ends. It continues them at the same width and centers across the east and
+west edges and over the 20.16 um to their ends. The block has no TopMetal2 in
+those margins, although its abstract obstructs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Load, workload at 1.2 V, typical corner
+     - Current per rail (mA)
+     - Source
+   * - four partitions, 40.59 mW each
+     - 135.3 (estimate)
+     - partition sign-off power
+   * - the top's own cells, 32.25 mW
+     - 26.9 (estimate)
+     - top sign-off power
+   * - whole block, 194.6 mW
+     - 162.2 (estimate)
+     - top sign-off power
+
+The current is the average over the workload, drawn from VDD and returned on
+VSS. No peak or transient current was analyzed.
+
+The static IR drop was taken with ideal supplies over the whole length of all
+77 straps of each net. It came to 1.77 mV on VDD and 1.36 mV on VSS at the top
+(0.147% and 0.113%, estimates), and to 0.648 mV and 0.508 mV inside a
+partition, with ideal supplies at its TopMetal1 pins. The budget of *Palawan-PBL
+specification*, Layers and power, covers the block from these pins, so the
+chip adds its own drop on top, including the drop along the straps
+themselves. A strap is 256.5 squares at the 0.0145 ohm per square that the IR
+run used, 3.72 ohm from end to end, and carries about 2.1 mA. Fed from both
+ends with an even load it drops about 1.0 mV at its middle, and fed from one
+end about 3.9 mV (estimates).
 
 
-Reading the lane capture report
-===============================
+Scan
+====
 
-The report has one table per lane and corner. For each of the lane's eight
-capture flops (four pins, rising and falling edge) it gives the clock arrival,
-the data arrival, their difference, and the setup and hold slack against the
-1.6 ns window. It closes with the spread of clock minus data over the eight
-flops. A lane is met when every slack is positive at both corners and the
-spread is at most 0.3 ns.
+The 22 chains are shifted at 25 MHz on ``scan_clk`` with the mode pins held
+as listed under Mode pins. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``,
+and every chain holds its flops uninverted. The lengths come from the scan
+check's trace of the sign-off layout, and every chain was flushed on the
+final netlist without a mismatch.
+
+=====  ========================  =====  ==================  ===================
+Chain  Logic                     Flops  ``scan_in`` x (um)  ``scan_out`` x (um)
+=====  ========================  =====  ==================  ===================
+0      ``u_stream0``             1,550  100.32              142.56
+1      ``u_stream0``             1,551  98.40               140.64
+2      ``u_stream0``             1,550  96.48               138.72
+3      ``u_stream0``             1,551  94.56               136.80
+4      ``u_stream1``             1,550  92.64               134.88
+5      ``u_stream1``             1,551  90.72               132.96
+6      ``u_stream1``             1,550  88.80               131.04
+7      ``u_stream1``             1,551  86.88               129.12
+8      ``u_stream2``             1,550  84.96               127.20
+9      ``u_stream2``             1,551  83.04               125.28
+10     ``u_stream2``             1,550  81.12               123.36
+11     ``u_stream2``             1,551  79.20               121.44
+12     ``u_stream3``             1,550  77.28               119.52
+13     ``u_stream3``             1,551  75.36               117.60
+14     ``u_stream3``             1,550  73.44               115.68
+15     ``u_stream3``             1,551  71.52               113.76
+16     lane 0 domain             281    69.60               111.84
+17     lane 1 domain             281    67.68               109.92
+18     lane 2 domain             281    65.76               108.00
+19     lane 3 domain             281    63.84               106.08
+20     top ``core_clk`` logic    1,619  61.92               104.16
+21     top ``core_clk`` logic    1,619  60.00               102.24
+=====  ========================  =====  ==================  ===================
+
+The longest chain takes 1,619 shifts, 64.8 us at 25 MHz. In shift,
+``scan_clk`` reaches the top's registers 1.805 to 8.709 ns after its pin at
+the slow corner and 0.650 to 3.217 ns at the fast corner, latest in the
+domains of lanes 2 and 3 in the south band. With the 7.142 ns bounds on
+``scan_in`` and ``scan_out`` this gives the tester's windows, taken from each
+rising edge of ``scan_clk`` at its pin:
+
+* ``scan_out`` is valid from 16 ns after a rising edge until the next rising
+  edge.
+* ``scan_in`` may change from 9 ns after a rising edge and must be stable from
+  7.2 ns before the next one.
+
+The scan flush check drives ``scan_in`` 30 ns after each rising edge and
+strobes ``scan_out`` 29 ns after it, inside both windows.
+
+
+Estimates
+=========
+
+These figures rest on an abstract or on the SRAMs' typical models:
+
+* The load currents and the power behind them. Power was run at the typical
+  corner only, with the SRAMs' power taken from the kit's typical Liberty and
+  the activity of a simulation without cell delays, so glitch power is left
+  out. The top counts each partition as the 40.59 mW of the partition's own
+  run.
+* The top's static IR drop, in which each partition draws its power as one
+  block through its TopMetal1 pins.
+* The drop along the straps, worked out by hand from one strap's resistance
+  and an even share of the current.
+* The mean ``core_clk`` arrival and the top's own insertion figures, which
+  time the partitions through their Liberty views. The flat insertion figures
+  read both levels' netlists and parasitics and are not estimates.
+
+
+Hand-off views
+==============
+
+``make handoff`` puts every view of both levels into ``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - View
+     - Corners and modes
+     - Files
+   * - GDS
+     - none
+     - ``pbl_top.gds`` (partitions, SRAMs and cells merged), ``pbl_stream.gds``
+   * - LEF abstract
+     - none
+     - ``pbl_top.lef``, ``pbl_stream.lef``
+   * - Liberty
+     - ``func`` and ``shift``, slow, typical and fast
+     - ``pbl_top_<mode>_<corner>.lib``, ``pbl_stream_<mode>_<corner>.lib``
+   * - gate-level netlist
+     - none
+     - ``pbl_top.v``, ``pbl_stream.v``
+   * - SPEF
+     - slow, typical and fast
+     - ``pbl_top_<corner>.spef``, ``pbl_stream_<corner>.spef``
+   * - SDC written by the timer
+     - ``func`` and ``shift``, slow, typical and fast
+     - ``pbl_top_<mode>_<corner>.sdc``, ``pbl_stream_<mode>_<corner>.sdc``
+   * - lane capture reports
+     - slow and fast
+     - ``lane_capture_slow.rpt``, ``lane_capture_fast.rpt``
+
+Each Liberty view is written in a session with its own corner alone, from the
+extracted parasitics of that corner. The SDC written by the timer carries the
+resolved ``-reference_pin`` of each corner, so the chip's timer needs nothing
+from the sign-off tools. *Palawan-PBL lane capture* is generated from the two
+lane capture reports.

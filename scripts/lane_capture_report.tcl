@@ -65,11 +65,31 @@ if {![llength $lanes]} {
   error "no lane clock port in $design"
 }
 
-set lines [list "Lane capture at the $corner corner, $design" "" \
-  [format "%-4s %-42s %-4s %9s %9s %9s %9s %10s" lane flop edge setup hold clock data "clk-data"]]
+set parasitics [expr {[info exists ::env(LANE_SPEF)] ? $::env(LANE_SPEF) : "estimated from placement"}]
+set lines [list "Lane capture at the $corner corner, $design" "parasitics: $parasitics" "" \
+  [format "%-4s %-42s %-4s %9s %9s %9s %9s %9s %9s %10s" lane flop edge setup hold clock data from to "clk-data"]]
 foreach lane [lsort -integer $lanes] {
   set clock [get_clocks lane${lane}_clk]
-  set half_period [expr {[get_property $clock period] / 2.0}]
+  set period [get_property $clock period]
+  set half_period [expr {$period / 2.0}]
+
+  # PIN WINDOW
+  # Both edges launch, so the latest arrival at a pin belongs to the falling
+  # edge and is taken one period back to the rising edge that captures it.
+  set opens {}
+  set closes {}
+  foreach bterm [$block getBTerms] {
+    if {![regexp "^lane${lane}_(frame|data)" [$bterm getName]]} continue
+    set port [get_ports [$bterm getName]]
+    lappend opens [expr {max([get_property $port arrival_max_rise], [get_property $port arrival_max_fall]) - $period}]
+    lappend closes [expr {min([get_property $port arrival_min_rise], [get_property $port arrival_min_fall])}]
+  }
+  if {![llength $opens]} {
+    error "lane $lane has no data or frame port in $design"
+  }
+  set window_open [tcl::mathfunc::max {*}$opens]
+  set window_close [tcl::mathfunc::min {*}$closes]
+
   set rows {}
   foreach bterm [$block getBTerms] {
     if {![regexp "^lane${lane}_(frame|data)" [$bterm getName]]} continue
@@ -95,17 +115,24 @@ foreach lane [lsort -integer $lanes] {
       set setup [get_property $data_pin slack_max]
       set hold [get_property $data_pin slack_min]
       set difference [expr {$clock_arrival - $data_delay}]
-      lappend rows [list $name $edge $setup $hold $clock_arrival $data_delay $difference]
+
+      # The data window at the D pin, in the same time frame as the clock
+      # arrival, from the edge that the flop captures on.
+      set valid_from [expr {max([get_property $data_pin arrival_max_rise], \
+        [get_property $data_pin arrival_max_fall]) - $period}]
+      set valid_to [expr {min([get_property $data_pin arrival_min_rise], [get_property $data_pin arrival_min_fall])}]
+      lappend rows [list $name $edge $setup $hold $clock_arrival $data_delay $valid_from $valid_to $difference]
     }
   }
 
   if {[llength $rows] != 8} {
     fail "lane $lane has [llength $rows] capture flops, not eight"
   }
+  lappend lines [format "lane %s: data valid at the pins from %.3f to %.3f ns of each edge" $lane $window_open $window_close]
   foreach row $rows {
-    lassign $row name edge setup hold clock_arrival data_delay difference
-    lappend lines [format "%-4s %-42s %-4s %9.3f %9.3f %9.3f %9.3f %10.3f" \
-      $lane $name $edge $setup $hold $clock_arrival $data_delay $difference]
+    lassign $row name edge setup hold clock_arrival data_delay valid_from valid_to difference
+    lappend lines [format "%-4s %-42s %-4s %9.3f %9.3f %9.3f %9.3f %9.3f %9.3f %10.3f" \
+      $lane $name $edge $setup $hold $clock_arrival $data_delay $valid_from $valid_to $difference]
     if {$setup < 0} {
       fail "lane $lane $name misses setup by [format %.3f [expr {-$setup}]] ns at $corner"
     }
@@ -113,7 +140,7 @@ foreach lane [lsort -integer $lanes] {
       fail "lane $lane $name misses hold by [format %.3f [expr {-$hold}]] ns at $corner"
     }
   }
-  set differences [lmap row $rows { lindex $row 6 }]
+  set differences [lmap row $rows { lindex $row end }]
   if {[llength $differences]} {
     set spread [expr {[tcl::mathfunc::max {*}$differences] - [tcl::mathfunc::min {*}$differences]}]
     lappend lines [format "lane %s: clock minus data spread %.3f ns (limit %.1f)" $lane $spread $spread_limit] ""

@@ -83,7 +83,7 @@ endef
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-cts top-global-route top-route top-final top-gds \
   top-image top-route-image top-views top-tm2-spacing top-lane-capture top-lane-capture-case top-flow \
-  top-layout clean-pbl_top
+  top-layout clean-pbl_top lane-capture-doc lane-capture-doc-case
 
 # STAGES
 # Each stage starts from the database of the one before it. A stage reruns
@@ -203,6 +203,29 @@ top-lane-capture-case: tests/cases/lane_capture_bad.def tests/cases/lane_capture
 	    { tail -5 $(TOP_BUILD)/logs/lane_capture_case_$$corner.log; exit 1; }; \
 	  echo "lane capture check fails the bad case at $$corner, as it must"; \
 	done
+
+# LANE CAPTURE DOCUMENT
+# The two corners' reports become doc/lane_capture.rst. The reports do not say
+# which run made the layout, so the run and its commit must be named, for example
+# make lane-capture-doc LANE_CAPTURE_RUN="sign-off run" LANE_CAPTURE_COMMIT=90d3c26
+LANE_CAPTURE_RUN    ?=
+LANE_CAPTURE_COMMIT ?=
+lane_capture_doc = python3 scripts/lane_capture_doc.py --slow $(1) --fast $(2) \
+  --run "$(LANE_CAPTURE_RUN)" --commit "$(LANE_CAPTURE_COMMIT)" --output $(3)
+
+lane-capture-doc:
+	$(call lane_capture_doc,$(TOP_BUILD)/reports/lane_capture_slow.rpt,$(TOP_BUILD)/reports/lane_capture_fast.rpt,doc/lane_capture.rst)
+
+# The case is a slow report cut off inside lane 2, which must stop the document.
+lane-capture-doc-case: LANE_CAPTURE_RUN := case
+lane-capture-doc-case: LANE_CAPTURE_COMMIT := none
+lane-capture-doc-case:
+	mkdir -p build/ci
+	if $(call lane_capture_doc,tests/cases/lane_capture_truncated.rpt,tests/cases/lane_capture_truncated.rpt,build/ci/lane_capture_case.rst) \
+	  > build/ci/lane_capture_doc_case.log 2>&1; then \
+	  echo "lane capture document was written from a truncated report"; exit 1; fi
+	grep -q 'ends inside lane 2' build/ci/lane_capture_doc_case.log || { cat build/ci/lane_capture_doc_case.log; exit 1; }
+	echo "lane capture document fails on the truncated report, as it must"
 
 top-layout: top-gds top-views top-route-image top-tm2-spacing
 top-flow: top-layout top-image top-lane-capture top-lane-capture-case
