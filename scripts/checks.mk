@@ -224,3 +224,44 @@ check-unit-size-case:
 	  echo "unit size passed its bad case"; exit 1; fi
 	@grep -q '^UNIT SIZE FAIL: synth_cells is 30,809 in the sign-off report, 3 here' $(CHECK_DIR)/unit_size_case.log
 	@echo "unit size fails its bad case on the cell count, as it must"
+
+# WORST PATHS BY CLASS
+# A report, not a check. Each level's worst setup path at the slow corner and
+# worst hold path at the fast corner, in each class of path and in both modes:
+# the partition alone, the top alone on the partition's timing views, and both
+# levels flat. The classes are defined in scripts/path_classes.tcl.
+PATHS_DIR          ?= $(CHECK_DIR)/path_classes
+PATHS_LEVELS       := stream top flat
+PATHS_MODES        := func shift
+PATHS_SETUP_CORNER := slow_1p08V_125C
+PATHS_HOLD_CORNER  := fast_1p32V_m40C
+PATHS_TOP_SDC      := $(TOP_SDC) $(TOP_SCAN_SDC)
+
+paths_view = $(if $(findstring slow,$(1)),$(TOP_PARTITION_LIB),$(TOP_PARTITION_FAST_LIB))
+paths_stream = LEVEL_LIBS="$(call corner_libs,$(1))" LEVEL_NETLISTS=$(CHECK_STREAM_NETLIST) LEVEL_TOP=pbl_stream \
+  LEVEL_TOP_SPEF=$(CHECK_STREAM_SPEF_DIR)/$(1).spef LEVEL_BLOCK= PATHS_SDC=constraints/pbl_stream.sdc
+paths_top = LEVEL_LIBS="$(call corner_libs,$(1)) $(call paths_view,$(1))" LEVEL_NETLISTS=$(CHECK_TOP_NETLIST) LEVEL_TOP=pbl_top \
+  LEVEL_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$(1).spef LEVEL_BLOCK= PATHS_SDC="$(PATHS_TOP_SDC)"
+paths_flat = LEVEL_LIBS="$(call corner_libs,$(1))" LEVEL_NETLISTS="$(CHECK_STREAM_NETLIST) $(CHECK_TOP_NETLIST)" LEVEL_TOP=pbl_top \
+  LEVEL_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$(1).spef LEVEL_BLOCK=pbl_stream LEVEL_BLOCK_SPEF=$(CHECK_STREAM_SPEF_DIR)/$(1).spef \
+  PATHS_SDC="$(PATHS_TOP_SDC)"
+
+# $(call paths_session,LEVEL,MODE,SIDE,CORNER)
+paths_session = $(call paths_$(1),$(4)) PATHS_MODE=$(2) PATHS_SIDE=$(3) PATHS_CORNER=$(4) \
+  PATHS_TABLE=$(PATHS_DIR)/$(1)_$(2)_$(3).tsv PATHS_REPORT=$(PATHS_DIR)/$(1)_$(2)_$(3).rpt \
+  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/path_classes.tcl > $(PATHS_DIR)/$(1)_$(2)_$(3).log 2>&1
+
+paths_run = $(call paths_session,$(1),$(2),$(3),$(4)) || status=1; \
+  grep -E '^(paths|Error)' $(PATHS_DIR)/$(1)_$(2)_$(3).log | sed 's/^/$(1) /' || tail -5 $(PATHS_DIR)/$(1)_$(2)_$(3).log;
+
+.PHONY: path-classes
+path-classes:
+	@mkdir -p $(PATHS_DIR)
+	@status=0; \
+	$(foreach level,$(PATHS_LEVELS),$(foreach mode,$(PATHS_MODES), \
+	$(call paths_run,$(level),$(mode),max,$(PATHS_SETUP_CORNER)) \
+	$(call paths_run,$(level),$(mode),min,$(PATHS_HOLD_CORNER)))) \
+	exit $$status
+	python3 scripts/path_classes_table.py $(PATHS_DIR) --report pbl_stream=$(CHECK_STREAM_OUT)/report.json \
+	  --report pbl_top=$(CHECK_TOP_OUT)/report.json --flat $(FLAT_DIR) > $(PATHS_DIR)/classes.rst
+	@cat $(PATHS_DIR)/classes.rst

@@ -84,7 +84,7 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 | `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
-| `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift |
+| `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift; and the report of worst paths by class |
 | `doc/` | specification, interfaces, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs written for the checks, bad cases among them |
@@ -103,6 +103,7 @@ in `$PDK_ROOT`.
 | `make top-flow` | the top level, once the partition's views exist |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make doc-images` | the README's pictures of both routed levels |
+| `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
