@@ -149,7 +149,7 @@ flow: reports image
 # into reports/summary.txt.
 ROUTE_TCL := $(COMMON_TCL) $(FLOW)/corners.tcl $(FLOW)/memory_clock.tcl $(FLOW)/stage_reports.tcl
 
-.PHONY: cts global-route route final gds views handoff route-image equivalence-final
+.PHONY: cts global-route route final gds views stream-layout route-image equivalence-final
 
 cts: $(BUILD)/6_1_cts.odb
 $(BUILD)/6_1_cts.sum: $(BUILD)/5_place.odb FORCE
@@ -190,7 +190,7 @@ $(BUILD)/reports/$(DESIGN)_route.png: $(BUILD)/6_final.odb $(FLOW)/image.tcl
 	@mkdir -p $(@D)
 	$(call run_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=1.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
 
-handoff: gds abstract views route-image
+stream-layout: gds abstract views route-image
 
 
 equivalence-final: $(BUILD)/6_final.odb
@@ -213,6 +213,7 @@ clean-$(DESIGN):
 	rm -rf $(BUILD)
 
 include flow/pbl_top/pbl_top.mk
+include flow/handoff/handoff.mk
 include scripts/checks.mk
 
 # DOCUMENT PICTURES
@@ -258,7 +259,7 @@ ci-early: place views top-place
 	$(SIGNOFF) run signoff/pbl_top.toml --early $(TOP_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_early
 
 # Each own check must reject its bad case with its own finding, not a crash.
-ci-bad-cases:
+ci-bad-cases: handoff-sdc-case
 	@mkdir -p build/ci
 	! CHECK_STAGE=floorplan CHECK_DESIGN=tests/cases/bad_floorplan.def $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > build/ci/bad_floorplan.log 2>&1
 	grep -q "failures in tests/cases/bad_floorplan.def" build/ci/bad_floorplan.log
@@ -283,7 +284,7 @@ signoff:
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-stream: handoff
+signoff-stream: stream-layout
 	$(SIGNOFF) run signoff/pbl_stream.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream
 
 signoff-top: top-flow

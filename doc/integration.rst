@@ -355,39 +355,47 @@ These figures rest on an abstract or on the SRAMs' typical models:
 Hand-off views
 ==============
 
-``make handoff`` puts every view of both levels into ``build/handoff/``.
+``make handoff`` builds every view of both levels from the routed layouts
+into ``build/handoff/``. ``<level>`` is ``pbl_top`` or ``pbl_stream``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 40
+   :widths: 36 64
 
-   * - View
-     - Corners and modes
-     - Files
-   * - GDS
-     - none
-     - ``pbl_top.gds`` (partitions, SRAMs and cells merged), ``pbl_stream.gds``
-   * - LEF abstract
-     - none
-     - ``pbl_top.lef``, ``pbl_stream.lef``
-   * - Liberty
-     - ``func`` and ``shift``, slow, typical and fast
-     - ``pbl_top_<mode>_<corner>.lib``, ``pbl_stream_<mode>_<corner>.lib``
-   * - gate-level netlist
-     - none
-     - ``pbl_top.v``, ``pbl_stream.v``
-   * - SPEF
-     - slow, typical and fast
-     - ``pbl_top_<corner>.spef``, ``pbl_stream_<corner>.spef``
-   * - SDC written by the timer
-     - ``func`` and ``shift``, slow, typical and fast
-     - ``pbl_top_<mode>_<corner>.sdc``, ``pbl_stream_<mode>_<corner>.sdc``
-   * - lane capture reports
-     - slow and fast
-     - ``lane_capture_slow.rpt``, ``lane_capture_fast.rpt``
+   * - File
+     - Use
+   * - ``pbl_top.gds``
+     - the block's layout, with its partitions, SRAMs and cells merged
+   * - ``pbl_stream.gds``
+     - the partition's layout
+   * - ``<level>.lef``
+     - abstracts for the chip's placement and routing
+   * - ``<level>.v``
+     - final netlists, without fill cells
+   * - ``<level>_slow.spef``, ``<level>_typ.spef``, ``<level>_fast.spef``
+     - parasitics extracted from the final layout as sign-off extracts them,
+       with the capacitance 12% up at the slow corner and 12% down at the fast
+   * - ``<level>_func_slow.lib``, ``<level>_func_typ.lib``, ``<level>_func_fast.lib``
+     - timing models in the functional mode, the typical one for power
+   * - ``<level>_shift_slow.lib``, ``<level>_shift_fast.lib``
+     - timing models in shift, with the ``scan_clk``, ``scan_in``,
+       ``scan_out`` and ``scan_en`` arcs
+   * - ``<level>_func_<corner>.sdc``, ``<level>_shift_<corner>.sdc``
+     - constraints of each mode and corner, written by the timer. The port
+       budgets name their resolved reference pin and arrival, and no script or
+       environment setting is needed to read them.
+   * - ``lane_capture_slow.rpt``, ``lane_capture_fast.rpt``
+     - the per-lane capture reports, which *Palawan-PBL lane capture* shows
+       as tables
 
-Each Liberty view is written in a session with its own corner alone, from the
-extracted parasitics of that corner. The SDC written by the timer carries the
-resolved ``-reference_pin`` of each corner, so the chip's timer needs nothing
-from the sign-off tools. *Palawan-PBL lane capture* is generated from the two
-lane capture reports.
+Each Liberty view is written in a session with its own mode and corner
+alone. The partition's models are timed on the layout flow's own extraction,
+which the top was built and signed off on. Every SDC is read back in OpenSTA
+against its netlist before it is kept, and must give no warning.
+
+``make handoff-readback`` times the top from these files alone. With the
+same cell Liberty as sign-off (the flow platform's, revision 0.1.3) it gave
+the sign-off run's worst setup and hold slack in both modes at both corners
+within 0.4 ps. With the kit's cell Liberty (revision 0.1.4) the top keeps
+positive slack, with up to 93 ps less setup slack at the slow corner (run
+record *Hand-off read-back*).

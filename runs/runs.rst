@@ -29,4 +29,5 @@ pbl_top from one commit                sign-off     +0.284    0         +0.149  
 flat timing, both levels, shift        flat         -0.707    n/a       +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
 same, rst_n held high in shift         flat         +1.967    0         +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
 worst paths by class, three views      timing       +0.287    n/a       +0.100     n/a       n/a    n/a               11_worst_paths.rst
+pbl_top hand-off views, read back      read-back    +0.283    0         +0.149     n/a       n/a    2.61 x 3.91 mm    12_handoff_readback.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -81,10 +81,10 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only inside the `pbl_sram_*`, `pbl_clk_*`, `pbl_sync` and `pbl_rst_sync` wrappers |
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
 | `constraints/` | SDC of both levels, func and shift modes |
-| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them |
+| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, and the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
-| `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift; and the report of worst paths by class |
+| `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
 | `doc/` | specification, interfaces, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs written for the checks, bad cases among them |
@@ -99,8 +99,10 @@ in `$PDK_ROOT`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command run by CI (`.ci/run`): function checks of both levels, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, and the own checks on their bad cases |
-| `make handoff` | the partition to GDS, abstract and timing views at three corners |
+| `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
+| `make handoff` | every view that chip integration takes, of both levels, in `build/handoff/` (see *Integration notes*) |
+| `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make doc-images` | the README's pictures of both routed levels |
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
