@@ -90,6 +90,10 @@ check-flat-timing-case:
 # the testbench and print its windows, then once for each window with its
 # switching recorded. Standard-cell power at the typical corner is weighed in
 # each window. POWER_FIGURES may name another log with the window figures.
+# The bench first writes every entry of the position queues, which have no
+# reset, and the time that stays unknown is bounded at no toggles and at each
+# pin's own rate under load. Both the ratio and the high end of its bound must
+# stay within the limit.
 POWER_DIR         ?= $(CHECK_DIR)/idle_power
 POWER_FIGURES     ?= $(POWER_DIR)/workload.log
 POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
@@ -98,7 +102,7 @@ POWER_SCOPE       := power_window_tb.bench.dut
 POWER_BENCH       := tb/pbl_model_pkg.sv tb/pbl_tb_pkg.sv tb/pbl_tb.sv tb/checks/power_window_tb.sv
 
 power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)tb $(POWER_BENCH) \
-  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=7.142
+  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=7.142 +fill_position_queues
 power_figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_FIGURES))
 
 check-idle-power:
@@ -122,18 +126,20 @@ check-idle-power:
 	  POWER_SDC="$(TOP_SDC)" POWER_SCOPE=$(POWER_SCOPE) POWER_MAX_RATIO_PCT=$(CHECK_MAX_IDLE_PCT) \
 	  POWER_LOAD_SAIF=$(POWER_DIR)/load.saif POWER_IDLE_SAIF=$(POWER_DIR)/idle.saif POWER_REPORT=$(POWER_DIR)/idle_power.rpt \
 	  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/idle_power.tcl > $(POWER_DIR)/idle_power.log 2>&1 || status=1; \
-	grep -E '^(load|idle|IDLE|Error)|driver pins annotated' $(POWER_DIR)/idle_power.log || tail -5 $(POWER_DIR)/idle_power.log; \
+	grep -E '^(load|idle|IDLE|no known|Error)|driver pins annotated' $(POWER_DIR)/idle_power.log || tail -5 $(POWER_DIR)/idle_power.log; \
+	grep -q '^IDLE POWER PASS: .*, bound ' $(POWER_DIR)/idle_power.log || status=1; \
 	exit $$status
 
-# The case's idle window lies inside the receive window, so the ratio must be
-# far over the limit.
+# The case's idle window lies inside the receive window, so the ratio and the
+# high end of its bound must both be far over the limit.
 check-idle-power-case:
 	@mkdir -p $(CHECK_DIR)
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-idle-power POWER_DIR=$(CHECK_DIR)/idle_power_case \
 	  POWER_FIGURES=tests/cases/idle_power_bad.log > $(CHECK_DIR)/idle_power_case.log 2>&1; then \
 	  echo "idle power passed its bad case"; exit 1; fi
-	@grep -q '^IDLE POWER FAIL: .* exceeds' $(CHECK_DIR)/idle_power_case.log
-	@echo "idle power fails its bad case on the ratio, as it must"
+	@grep -q '^IDLE POWER FAIL: [0-9.]*% exceeds' $(CHECK_DIR)/idle_power_case.log
+	@grep -q '^IDLE POWER FAIL: the high end of the idle ratio bound .* exceeds' $(CHECK_DIR)/idle_power_case.log
+	@echo "idle power fails its bad case on the ratio and its bound, as it must"
 
 # SCAN CHAINS
 # Each level's chains are traced in its layout, a partition being one macro

@@ -65,12 +65,40 @@ proc read_saif_nets {file} {
   return [list $duration $nets]
 }
 
-proc annotate {file} {
-  lassign [read_saif_nets $file] duration nets
+# Each window's unknown time is taken once at no toggles, which is the
+# annotation of the figure itself, and once at the pin's own toggle rate over
+# the known part of the load window, which gives the high end of its power.
+proc known_rate {net} {
+  global load_nets load_duration
+  if {![dict exists $load_nets $net]} {
+    return ""
+  }
+  lassign [dict get $load_nets $net] toggles high x_time
+  if {$x_time >= $load_duration} {
+    return ""
+  }
+  return [expr {double($toggles) / ($load_duration - $x_time)}]
+}
+
+# A pin with no known time under load can only be left out of the bound when
+# neither its driver nor any of its loads is a standard cell.
+proc reaches_cells {pin net} {
+  foreach other [concat [list $pin] [get_pins -quiet -of_objects $net]] {
+    if {[string match sg13g2_* [get_property [get_cells -of_objects $other] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc annotate {file duration nets} {
+  global unknown_pins unbounded
   set window_ns [expr {$duration / 1000.0}]
   set annotated 0
   set missing 0
   set unknown 0
+  set unknown_pins {}
+  set unbounded {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
       continue
@@ -89,13 +117,24 @@ proc annotate {file} {
     incr annotated
     if {$x_time > 0} {
       incr unknown
+      set rate [known_rate $name]
+      if {$rate ne ""} {
+        set density [expr {($toggles + $x_time * $rate) / $window_ns}]
+        lappend unknown_pins $pin $density [expr {double($high) / $duration}]
+      } elseif {[reaches_cells $pin $net]} {
+        lappend unbounded [get_full_name $pin]
+      }
     }
   }
   foreach port [all_inputs] {
     set name [get_full_name $port]
     if {[dict exists $nets $name]} {
-      lassign [dict get $nets $name] toggles high
+      lassign [dict get $nets $name] toggles high x_time
       set_power_activity -input_ports $port -density [expr {$toggles / $window_ns}] -duty [expr {double($high) / $duration}]
+      if {$x_time > 0} {
+        incr unknown
+        lappend unbounded $name
+      }
     }
   }
   puts [format "%s: %.1f ns, %d driver pins annotated, %d not in the file, %d unknown for part of the window" \
@@ -104,6 +143,14 @@ proc annotate {file} {
     error "$file does not match the netlist: $missing of [expr {$annotated + $missing}] drivers missing"
   }
   return $window_ns
+}
+
+# The pins kept by annotate are moved to their high activity.
+proc annotate_high {} {
+  global unknown_pins
+  foreach {pin density duty} $unknown_pins {
+    set_power_activity -pins $pin -density $density -duty $duty
+  }
 }
 
 # POWER
@@ -130,24 +177,61 @@ proc level_power {} {
 
 file mkdir [file dirname $report]
 set lines {}
+set failures {}
 foreach window {load idle} {
-  set window_ns [annotate [setting POWER_[string toupper $window]_SAIF]]
+  set file [setting POWER_[string toupper $window]_SAIF]
+  lassign [read_saif_nets $file] duration nets
+  if {$window eq "load"} {
+    set load_duration $duration
+    set load_nets $nets
+  }
+  set window_ns [annotate $file $duration $nets]
   set power [level_power]
   set cells($window) [tcl::mathop::+ {*}[dict values $power]]
   set levels [join [lmap {level watts} $power {format "%s %.3f" $level [expr {1e3 * $watts}]}] ", "]
   lappend lines [format "%-4s %8.1f ns %9.3f mW (%s)" $window $window_ns [expr {1e3 * $cells($window)}] $levels]
   report_power > $report.$window
+
+  # BOUND
+  set unknown($window) [expr {[llength $unknown_pins] / 3}]
+  set unbounded_pins($window) $unbounded
+  annotate_high
+  set cells_high($window) [tcl::mathop::+ {*}[dict values [level_power]]]
+  lappend lines [format "%-4s %8.1f ns %9.3f mW at most, %d unknown pins at their load rate, %d with no known rate" \
+    $window $window_ns [expr {1e3 * $cells_high($window)}] $unknown($window) [llength $unbounded]]
 }
 
 set ratio [expr {100.0 * $cells(idle) / $cells(load)}]
 lappend lines [format "idle standard-cell power is %.2f%% of full load, limit %s%%%s" $ratio $limit [estimate_note]]
+if {$ratio > $limit} {
+  lappend failures [format "%.2f%% exceeds %s%%" $ratio $limit]
+}
+
+set unbounded [lsort -unique [concat $unbounded_pins(load) $unbounded_pins(idle)]]
+if {[llength $unbounded]} {
+  foreach pin [lrange $unbounded 0 9] {
+    lappend lines "no known toggle rate under load: $pin"
+  }
+  lappend lines "idle ratio bound: not computed, [llength $unbounded] unknown pins have no known toggle rate under load"
+  lappend failures "the idle ratio bound cannot be computed"
+} else {
+  set low [expr {100.0 * $cells(idle) / $cells_high(load)}]
+  set high [expr {100.0 * $cells_high(idle) / $cells(load)}]
+  lappend lines [format "idle ratio bound: low %.2f%% high %.2f%%" $low $high]
+  if {$high > $limit} {
+    lappend failures [format "the high end of the idle ratio bound %.2f%% exceeds %s%%" $high $limit]
+  }
+}
+
 set out [open $report w]
 puts $out [join $lines \n]
 close $out
 puts [join $lines \n]
 
-if {$ratio > $limit} {
-  puts "IDLE POWER FAIL: [format %.2f $ratio]% exceeds $limit%"
+if {[llength $failures]} {
+  foreach failure $failures {
+    puts "IDLE POWER FAIL: $failure"
+  }
   exit 1
 }
-puts "IDLE POWER PASS: [format %.2f $ratio]%[estimate_note]"
+puts "IDLE POWER PASS: [format %.2f $ratio]%[estimate_note], bound [format "%.2f%% to %.2f%%" $low $high]"

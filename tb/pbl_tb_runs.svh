@@ -9,6 +9,17 @@ task automatic run_workload();
   automatic int lengths[$];
 
   start_up(12.450, 12.480);
+
+  // The position queue's entries have no reset and the workload never fills the queue, so a netlist run leaves
+  // most of them unknown. With +fill_position_queues every entry is written once and a reset then empties the queue.
+  if ($test$plusargs("fill_position_queues")) begin
+    for (int k = 0; k < STREAMS; k++) repeat (8) ctl_push(k, '0, 2'd0, 1'b1);
+    while (!ctl_idle()) wait_cycles(1);
+    wait_cycles(8);
+    reset_pulse(minimum_reset());
+    wait_cycles(8);
+  end
+
   for (int k = 1; k < STREAMS; k++) set_ctrl(k, 3 - k);
   symbol_lengths(lengths, symbols, 0);
 
