@@ -215,6 +215,7 @@ clean-$(DESIGN):
 include flow/pbl_top/pbl_top.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
+include proofs/proofs.mk
 
 # DOCUMENT PICTURES
 # The README's pictures of both routed levels, drawn coarser than the reports'.
@@ -229,7 +230,8 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 # The repository's test command: the function checks of both levels, the
 # partition's flow through placement with its floorplan check and
 # equivalence, the early constraint checks of both levels on their
-# placements, and the own checks on their bad cases.
+# placements, the own checks on their bad cases, and the mutant proofs with
+# theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
@@ -240,7 +242,7 @@ ci:
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
-	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-bad-cases
+	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-bad-cases proofs proofs-cases
 
 # The two levels' function checks run side by side, each on half the cores.
 ci-function:

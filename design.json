@@ -63,7 +63,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -94,7 +94,8 @@
       "+test=lane_reset",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

@@ -70,7 +70,8 @@
       "+test=lane_reset",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=registers"
+      "+test=registers",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

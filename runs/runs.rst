@@ -28,6 +28,7 @@ pbl_stream from one commit             sign-off     +0.927    0         +0.100  
 pbl_top from one commit                sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    08_signoff_one_commit.rst
 flat timing, both levels, shift        flat         -0.707    n/a       +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
 same, rst_n held high in shift         flat         +1.967    0         +0.100     n/a       n/a    n/a               08_signoff_one_commit.rst
+mutant survivors, scan run, proofs     RTL          n/a       n/a       n/a        n/a       n/a    n/a               09_mutant_survivors.rst
 worst paths by class, three views      timing       +0.287    n/a       +0.100     n/a       n/a    n/a               11_worst_paths.rst
 pbl_top hand-off views, read back      read-back    +0.283    0         +0.149     n/a       n/a    2.61 x 3.91 mm    12_handoff_readback.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -64,6 +64,11 @@ module pbl_tb;
     end
   end
 
+  // SCAN PINS
+  localparam real SCAN_PERIOD_NS = 40.0;
+  logic scan_clk = 1'b0;
+  logic scan_mode = 1'b0;
+
   // DUT PORTS
   logic [63:0] s_axis_tdata;
   logic        s_axis_tvalid;
@@ -135,9 +140,9 @@ module pbl_tb;
   pbl_top dut (
     .core_clk            (core_clk),
     .rst_n               (rst_n),
-    .scan_clk            (1'b0),
+    .scan_clk            (scan_clk),
     .scan_en             (1'b0),
-    .scan_mode           (1'b0),
+    .scan_mode           (scan_mode),
     .scan_in             (22'd0),
     .scan_out            (scan_out),
     .lane0_clk           (lane[0].clk),
@@ -1021,6 +1026,7 @@ module pbl_tb;
       "lane_reset": run_lane_reset();
       "resets": run_resets();
       "registers": run_registers();
+      "scan": run_scan();
       default: fail($sformatf("unknown run %s", test));
     endcase
     finish_run();

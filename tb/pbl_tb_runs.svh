@@ -955,3 +955,57 @@ task automatic run_registers();
   reg_write_word(stream_reg(2, CTL_ERRORS), 32'h0);
   check_counters();
 endtask
+
+// SCAN MODE
+// With scan_mode high every domain runs on scan_clk and rst_n bypasses the reset synchronizers, so each domain must
+// act on the first scan_clk edge after rst_n rises, not on the third. The control port shows it for the core domain,
+// and a frame mark at lane 0's first falling edge, which counts as an alignment error, for the lane domain.
+task automatic scan_edge(bit fall_mark = 0);
+  #(SCAN_PERIOD_NS / 4.0);
+  lane[0].frame = 1'b0;
+  #(SCAN_PERIOD_NS / 4.0);
+  scan_clk = 1'b1;
+  #(SCAN_PERIOD_NS / 4.0);
+  lane[0].frame = fall_mark;
+  #(SCAN_PERIOD_NS / 4.0);
+  scan_clk = 1'b0;
+endtask
+
+task automatic run_scan();
+  automatic int edges = 0;
+
+  clear_expectations();
+  scan_mode = 1'b1;
+  rst_n = 1'b0;
+  repeat (4) scan_edge();
+  port_checks = 1;
+
+  // rst_n rises halfway through a low phase, so scan_clk keeps its period.
+  #(SCAN_PERIOD_NS / 4.0);
+  rst_n = 1'b1;
+  #(SCAN_PERIOD_NS / 4.0);
+  if (s_axis_tready !== 1'b0) fail("s_axis_tready rose in scan mode before any scan_clk edge");
+  scan_clk = 1'b1;
+  #(SCAN_PERIOD_NS / 4.0);
+  lane[0].frame = 1'b1;
+  #(SCAN_PERIOD_NS / 4.0);
+  scan_clk = 1'b0;
+  edges = 1;
+  while (s_axis_tready !== 1'b1 && edges < 6) begin
+    scan_edge();
+    edges++;
+  end
+  if (edges != 1)
+    fail($sformatf("s_axis_tready rose %0d scan_clk edges after rst_n in scan mode, expected 1", edges));
+
+  // The register block answers on scan_clk alone.
+  fork
+    forever scan_edge();
+  join_none
+  #(10 * SCAN_PERIOD_NS);
+  reg_expect(REG_ID, ID_VALUE, "ID in scan mode");
+  reg_expect(REG_LANE_ALIGN_ERR, 1, "LANE_ALIGN_ERR[0] after a frame mark at the first falling edge in scan mode");
+  for (int k = 1; k < STREAMS; k++)
+    reg_expect(REG_LANE_ALIGN_ERR + k, 0, $sformatf("LANE_ALIGN_ERR[%0d] in scan mode", k));
+  reg_expect(stream_reg(1, DETECT), 32'h1830, "DETECT[1] in scan mode");
+endtask

@@ -68,9 +68,12 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 
 - Partition cells are 30,809 against the planned 17,000 (under the 34,000
   cap), and 167,544 cells are placed over both levels.
-- Six partition mutants and five top mutants survive the testbench. Each was
-  traced by reasoning to a change that no port shows, but none was shown
-  equivalent by a run (`runs/06_bench_faults.rst`). The scores pass their bars.
+- Six partition mutants and four top mutants survive the testbench, after
+  the `scan` run caught the top's scan-mode survivor. Three of the
+  partition's and one of the top's are proved to change no output
+  (`make proofs`). The other six change a clock gate's enable, the reset of
+  the equalizer's valid pipeline or a channel memory read enable, and are not
+  proved (`runs/09_mutant_survivors.rst`). The scores pass their bars.
 - The static IR drop is taken with ideal supplies at every TopMetal2 pin of
   the top; the chip's own grid adds its drop on top.
 
@@ -87,18 +90,19 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 | `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
 | `doc/` | specification, interfaces, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `proofs/` | equivalence proofs of mutants that the testbench cannot catch, with their patches |
 | `tests/cases/` | inputs written for the checks, bad cases among them |
 
 ## Building
 
 The tools the project needs are the sign-off command `signoff`, the
 synthesis, layout, simulation and equivalence tools listed in
-`tools/README.rst`, OpenROAD, KLayout and Verilator, with the IHP SG13G2 PDK
-in `$PDK_ROOT`.
+`tools/README.rst`, OpenROAD, KLayout, Verilator and Yosys with ABC, with the
+IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, and the own checks on their bad cases |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
 | `make handoff` | every view that chip integration takes, of both levels, in `build/handoff/` (see *Integration notes*) |
@@ -106,6 +110,7 @@ in `$PDK_ROOT`.
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make doc-images` | the README's pictures of both routed levels |
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
+| `make proofs` | the mutant proofs with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
