@@ -269,6 +269,7 @@ ci-bad-cases: handoff-sdc-case
 	grep -q "closer than 5 um" build/ci/bad_tm2_spacing.log
 	$(MAKE) --no-print-directory check-unit-size-case
 	$(MAKE) --no-print-directory lane-capture-doc-case
+	$(MAKE) --no-print-directory check-clock-gates-cases
 
 # SIGN-OFF
 # Every level from its sources to GDS, the sign-off command on the partition

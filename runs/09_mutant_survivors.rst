@@ -3,8 +3,10 @@ Mutant survivors
 
 The sign-off run of commit 90d3c26 left six mutants alive in the partition's
 draw and five in the top's. We answered them with a testbench check where a
-port can show the change, and with an equivalence proof where it cannot. Five
-are answered and six stay open. The RTL is unchanged.
+port can show the change, with an equivalence proof where it cannot, and with
+a clock gate check on the RTL where only a gate enable changes. Seven are
+answered, two are shown to leave their enable unchanged in the workload
+without a proof, and two stay open. The RTL is unchanged.
 
 Survivors and answers
 ---------------------
@@ -18,9 +20,10 @@ Survivors and answers
      - Answer
    * - stream 2
      - ``credits_used != 3'd0`` stuck at 0 in the drain's ``busy``
-     - Open. Not equivalent at the drain alone (``busy`` differs in frame 49
-       with its inputs free). Undecided at ``pbl_recon`` and on the partition
-       model (``proof-recon_credits``, see below)
+     - Not caught by ``check-clock-gates``, and the enable is unchanged in
+       every cycle of the workload (see below). Not equivalent at the drain
+       alone (``busy`` differs in frame 49 with its inputs free). Undecided at
+       ``pbl_recon`` and on the partition model (``proof-recon_credits``)
    * - stream 20
      - bit 0 of stage 5's positive saturation constant stuck at 0 (``top_re``)
      - Proved, ``proof-fft_stage_clamp``
@@ -34,17 +37,20 @@ Survivors and answers
        detector and blanker was undecided after 600 s
    * - stream 97
      - ``busy |= valid[i]`` stuck at 0 in the equalizer
-     - Open. Not equivalent at ``pbl_recon`` (frame 1, engine output valid is
-       then a free input). Undecided on the partition model
-       (``proof-recon_equalize_busy``)
+     - Not caught by ``check-clock-gates``, and the enable is unchanged in
+       every cycle of the workload (see below). Not equivalent at
+       ``pbl_recon`` (frame 1, engine output valid is then a free input).
+       Undecided on the partition model (``proof-recon_equalize_busy``)
    * - stream 99
      - ``read_pending`` stuck at 1
-     - Open. Holds the datapath and reconstruction clocks on, which no port shows
+     - Caught by ``check-clock-gates``. The reconstruction and datapath gates
+       stay open in the idle part of every frame
    * - top 28
      - ``head_valid || sched_busy`` inverted in the reconstruction's ``busy``
-     - Open, not attempted. The inverted term opens the gate whenever the
-       reconstruction is idle, which only a power figure shows, and closes it
-       while the scheduler alone is busy, which needs the partition model
+     - Caught by ``check-clock-gates``. The inverted term opens the gate
+       whenever the reconstruction is idle. The other half of the change,
+       which could close the gate while the scheduler alone is busy, finds
+       it open in every work cycle of the workload
    * - top 94
      - the equalizer's ``valid`` pipeline never reset
      - Open, not attempted. The specified reset of at least 8 core cycles
@@ -109,6 +115,96 @@ with mutant 99 on, from the zero start and from a random one::
     BENCH FAIL scan: register 0x08 (LANE_ALIGN_ERR[0] after a frame mark at the first falling edge
     in scan mode) reads 0x00000000, expected 0x00000001 (at 1268.7 ns)
 
+Clock gate check
+----------------
+
+``make check-clock-gates`` runs the workload on the RTL through a wrapper
+around the bench, which binds a monitor into every ``pbl_stream``. The bench
+itself may not reach into the design, so the check is one of our own and
+runs in ``make signoff`` with the others. At every ``core_clk`` edge out of
+reset, each partition's three gate enables are judged twice:
+
+* Closed in idle. A cycle is idle once no port of the top has carried a
+  control beat, a register access, a lane frame mark, a spectrum beat or a
+  blank beat for 2 us. The longest quiet spell inside a frame is 1.2 us,
+  between two spectrum windows, and every gate closes before the ports go
+  quiet. Every frame gets one idle span. The bench's own idle window of the
+  last frame must lie in one, allowing the 2 us at its start.
+* Open with work. The work is read from the units' state, not from the enable
+  terms.
+
+=========  ===========================================================
+Gate       Work
+=========  ===========================================================
+fft        an input beat offered, a frame taken and not yet fully out
+           (counted at the engine's own clock edges), an output beat
+recon      queue head valid, a sample or channel memory read in flight,
+           a scheduler slot or frame, the refill pipeline, an engine
+           output beat, any valid equalizer stage, drain credits
+           outstanding, a window record, forwarded word or spectrum beat
+           in the drain
+datapath   a sample, control beat or register access in the input
+           registers, detector samples or window, blanker window, write or
+           output beat, a window queue entry, a channel set loading, and
+           all the work of the other two gates
+=========  ===========================================================
+
+On the unchanged RTL every gate passes. Cycles are summed over the four
+partitions::
+
+    idle 38250 to 52055 ns
+    idle 89722 to 103521 ns
+    idle 141180 to 155022 ns
+    CLOCK GATE PASS datapath: closed in 23212 idle cycles, open in 59517 work cycles
+    CLOCK GATE PASS recon: closed in 23212 idle cycles, open in 52376 work cycles
+    CLOCK GATE PASS fft: closed in 23212 idle cycles, open in 45278 work cycles
+
+It also passes from four random start states of ``pbl_top`` (seeds 1 to 4),
+with the same counts. The run takes about 2 s.
+
+``make check-clock-gates-cases`` patches a copy of the RTL under
+``build/checks/clock_gates`` for each failing case in ``tests/cases`` and
+takes about 11 s, so it runs in ``ci-bad-cases``. The patches change the whole module, so
+the top's mutant 28 acts in all four partitions rather than in ``u_stream0``
+alone.
+
+===============  ==============================  ===========================================
+Case             Change                          Result
+===============  ==============================  ===========================================
+read_pending     stream 99                       fail, ``u_stream0 recon gate open in the
+                                                 idle part of a frame (at 38257.1 ns)``
+recon_busy       top 28                          fail, same line
+recon_credits    stream 2                        pass, enable unchanged
+equalize_busy    stream 97                       pass, enable unchanged
+fft_busy         ``fft_busy`` out of the         fail, ``u_stream0 fft gate closed while the
+                 engine's enable                 engine holds a frame (at 7482.2 ns)``
+drain_busy       ``drain_busy`` out of the       fail, ``u_stream0 recon gate closed while
+                 reconstruction's ``busy``       the drain has credits outstanding
+                                                 (at 35993.1 ns)``
+detect_busy      ``detect_busy`` out of the      fail, ``u_stream0 datapath gate closed while
+                 datapath enable                 the detector holds samples (at 2540.0 ns)``
+===============  ==============================  ===========================================
+
+For both mutants that are caught the bench passes, and the summary reads::
+
+    CLOCK GATE FAIL datapath: open in 23204 of 23204 idle cycles, closed in 0 of 59525 work cycles
+    CLOCK GATE FAIL recon: open in 23204 of 23204 idle cycles, closed in 0 of 52384 work cycles
+    CLOCK GATE PASS fft: closed in 23204 idle cycles, open in 45280 work cycles
+
+The last three cases also fail the bench. They are there to show the work
+half of the check failing, which neither caught mutant does.
+
+Mutants 2 and 97 remove a term that never holds the reconstruction enable on
+its own in the workload. The drain has credits outstanding in 14,215
+partition cycles, and its window record is pending in each of them, because
+a record is released only when its last beat is in the output register. The
+equalizer holds a valid stage in 34,524 cycles, and the scheduler holds a
+slot in each of them. Neither term holds the enable alone in the latency run
+either. So the enable, the gated clock and every port are unchanged in these
+runs, and the check passes on both patches (``make
+check-clock-gates-unchanged``, which is kept out of the cases). This is not a
+proof, and the two partition proofs stay undecided.
+
 Proofs
 ------
 
@@ -164,7 +260,9 @@ Scores
 
 The draw comes from the RTL, which is unchanged, so both runs judge the same
 mutants. The sign-off command counts a proved survivor as a survivor, because
-it replaces only mutants that its own proof settles.
+it replaces only mutants that its own proof settles. Its mutant runs do not
+include the clock gate check, so mutants 99 and 28 still count as survivors
+here although the check catches them.
 
 =====================  ======================  ======================
 Draw                   before                  after
@@ -241,13 +339,14 @@ Not checked
   was not run. It passed on the RTL and on the mutant netlist, from zero, all
   ones and random starts.
 
-* The clock gate enables. The testbench cannot reach inside the design, and
-  the mutant runs simulate a flattened netlist in which the gate's hierarchy
-  is gone, so an assertion that a gate is closed in the idle half of a frame
-  has no place to stand. Idle power is judged by ``make check-idle-power`` on
-  the final netlists, not per mutant.
-* The enables held open (stream 99, top 28 in part, top 111) and the
-  equalizer's valid reset (top 94) were not put to a proof. Each needs a
-  model that keeps the SRAM contents and shows that the extra clock edges or
-  the writes during reset change nothing, which the cut partition model
-  cannot show.
+* The clock gate check runs on the RTL only. The mutant runs simulate a
+  flattened netlist in which the units' hierarchy is gone, so the check is
+  not part of them, and it was not run on the synthesized or final netlists.
+  Idle power is judged by ``make check-idle-power`` on the final netlists,
+  not per mutant.
+* The check runs the workload only. Of the other bench runs, only the latency
+  run was looked at, for mutants 2 and 97.
+* The memory read held open (top 111) and the equalizer's valid reset
+  (top 94) were not put to a proof. Each needs a model that keeps the SRAM
+  contents and shows that the extra reads or the writes during reset change
+  nothing, which the cut partition model cannot show.

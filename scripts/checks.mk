@@ -38,11 +38,12 @@ corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
   $(if $(findstring slow,$(1)),$(MACRO_SLOW_LIBS),$(if $(findstring fast,$(1)),$(MACRO_FAST_LIBS),$(MACRO_TYP_LIBS)))
 
 .PHONY: checks check-cases check-flat-timing check-flat-timing-case check-idle-power check-idle-power-case \
-  check-scan check-scan-stream check-scan-top check-scan-case check-four-state check-four-state-case \
-  unit-size check-unit-size-case
+  check-clock-gates check-clock-gates-cases check-scan check-scan-stream check-scan-top check-scan-case \
+  check-four-state check-four-state-case unit-size check-unit-size-case
 
-checks: check-flat-timing check-idle-power check-scan check-four-state
-check-cases: check-flat-timing-case check-idle-power-case check-scan-case check-four-state-case check-unit-size-case
+checks: check-flat-timing check-idle-power check-clock-gates check-scan check-four-state
+check-cases: check-flat-timing-case check-idle-power-case check-clock-gates-cases check-scan-case check-four-state-case \
+  check-unit-size-case
 
 # FLAT TIMING
 # One session for each mode and corner, with both levels' netlists and
@@ -140,6 +141,77 @@ check-idle-power-case:
 	@grep -q '^IDLE POWER FAIL: [0-9.]*% exceeds' $(CHECK_DIR)/idle_power_case.log
 	@grep -q '^IDLE POWER FAIL: the high end of the idle ratio bound .* exceeds' $(CHECK_DIR)/idle_power_case.log
 	@echo "idle power fails its bad case on the ratio and its bound, as it must"
+
+# CLOCK GATES
+# The workload on the RTL, with every partition's three gate enables held
+# against its units' own state. A cycle is idle once no port of the top has
+# carried a beat, a register access or a lane frame mark for
+# CLOCK_GATE_SETTLE_NS, and every enable must then be low. The longest quiet
+# spell inside a frame of the workload is 1.2 us, between two spectrum
+# windows. The bench's own idle window must lie in an idle span, allowing the
+# settling time at its start.
+CLOCK_GATE_DIR       ?= $(CHECK_DIR)/clock_gates
+CLOCK_GATE_RTL       ?= $(RTL_FILES)
+CLOCK_GATE_LOG       ?= $(CLOCK_GATE_DIR)/workload.log
+CLOCK_GATE_SETTLE_NS := 2000
+CLOCK_GATE_BENCH     := tb/pbl_model_pkg.sv tb/pbl_tb_pkg.sv tb/pbl_tb.sv tb/checks/clock_gate_tb.sv
+
+clock_gate_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(CLOCK_GATE_RTL) $(SIM_INCLUDE)tb \
+  $(CLOCK_GATE_BENCH) $(SIM_TOP) clock_gate_tb +test=workload +period_ns=7.142 +idle_settle_ns=$(CLOCK_GATE_SETTLE_NS)
+clock_gate_figure = $$(sed -n 's/^FIGURE $(1) //p' $(CLOCK_GATE_LOG))
+
+check-clock-gates:
+	@mkdir -p $(CLOCK_GATE_DIR) $(dir $(CLOCK_GATE_LOG))
+	@status=0; $(clock_gate_sim) > $(CLOCK_GATE_LOG) 2>&1 || status=1; \
+	grep -q '^BENCH PASS' $(CLOCK_GATE_LOG) || { echo "CLOCK GATE FAIL: the workload did not pass"; status=1; }; \
+	idle_start=$(call clock_gate_figure,idle_start_ns); idle_end=$(call clock_gate_figure,idle_end_ns); \
+	if [[ "$$idle_start" =~ ^[0-9]+$$ && "$$idle_end" =~ ^[0-9]+$$ ]]; then \
+	  awk -v start=$$idle_start -v end=$$idle_end -v settle=$(CLOCK_GATE_SETTLE_NS) \
+	    '/^GATE IDLE / && $$3 <= start + settle && $$4 >= end { found = 1 } END { exit !found }' $(CLOCK_GATE_LOG) \
+	  || { echo "CLOCK GATE FAIL: the bench's idle window $$idle_start to $$idle_end ns lies in no idle span"; status=1; }; \
+	else echo "CLOCK GATE FAIL: the idle window is missing from $(CLOCK_GATE_LOG)"; status=1; fi; \
+	awk '/^GATE IDLE / { print "idle " $$3 " to " $$4 " ns" }' $(CLOCK_GATE_LOG); \
+	grep -m 6 '^CLOCK GATE FAIL: ' $(CLOCK_GATE_LOG) || true; \
+	grep -E '^CLOCK GATE (PASS|FAIL) [a-z]+:' $(CLOCK_GATE_LOG) || tail -5 $(CLOCK_GATE_LOG); \
+	[ $$(grep -c '^CLOCK GATE PASS [a-z]*:' $(CLOCK_GATE_LOG)) -eq 3 ] || status=1; \
+	exit $$status
+
+# Each case patches a copy of the RTL under CLOCK_GATE_DIR. The first five
+# must fail with the named fault in u_stream0: two surviving mutants that hold
+# the reconstruction clock open, and three enables with a busy term taken out.
+# The last two are surviving mutants whose term is never the only one holding
+# the reconstruction enable in the workload. check-clock-gates-unchanged shows
+# that the check passes on them, and stays out of the cases.
+clock_gate_read_pending_FAULT := recon gate open in the idle part of a frame
+clock_gate_recon_busy_FAULT   := recon gate open in the idle part of a frame
+clock_gate_fft_busy_FAULT     := fft gate closed while the engine holds a frame
+clock_gate_drain_busy_FAULT   := recon gate closed while the drain has credits outstanding
+clock_gate_detect_busy_FAULT  := datapath gate closed while the detector holds samples
+CLOCK_GATE_CAUGHT             := read_pending recon_busy fft_busy drain_busy detect_busy
+CLOCK_GATE_UNCHANGED          := recon_credits equalize_busy
+
+clock_gate_copy = rm -rf $(CLOCK_GATE_DIR)/$(1) && mkdir -p $(CLOCK_GATE_DIR)/$(1) && cp -r rtl $(CLOCK_GATE_DIR)/$(1)/ && \
+  { patch -s -p0 -d $(CLOCK_GATE_DIR)/$(1) < tests/cases/clock_gate_$(1)_bad.patch \
+    || { echo "tests/cases/clock_gate_$(1)_bad.patch no longer applies"; exit 1; }; }
+clock_gate_case = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-clock-gates \
+  CLOCK_GATE_RTL="$(patsubst rtl/%,$(CLOCK_GATE_DIR)/$(1)/rtl/%,$(RTL_FILES))" CLOCK_GATE_LOG=$(CLOCK_GATE_DIR)/$(1)/workload.log \
+  > $(CLOCK_GATE_DIR)/$(1).log 2>&1
+
+.PHONY: check-clock-gates-unchanged $(addprefix check-clock-gates-case-,$(CLOCK_GATE_CAUGHT) $(CLOCK_GATE_UNCHANGED))
+check-clock-gates-cases: $(addprefix check-clock-gates-case-,$(CLOCK_GATE_CAUGHT))
+check-clock-gates-unchanged: $(addprefix check-clock-gates-case-,$(CLOCK_GATE_UNCHANGED))
+
+$(addprefix check-clock-gates-case-,$(CLOCK_GATE_CAUGHT)): check-clock-gates-case-%:
+	@$(call clock_gate_copy,$*)
+	@if $(call clock_gate_case,$*); then echo "clock gate check passed its bad case $*"; exit 1; fi
+	@grep -q '^CLOCK GATE FAIL: u_stream0 $(clock_gate_$*_FAULT)' $(CLOCK_GATE_DIR)/$*/workload.log \
+	  || { echo "clock gate check fails on $* without the expected fault"; tail -8 $(CLOCK_GATE_DIR)/$*.log; exit 1; }
+	@echo "clock gate check fails on $* with u_stream0 $(clock_gate_$*_FAULT), as it must"
+
+$(addprefix check-clock-gates-case-,$(CLOCK_GATE_UNCHANGED)): check-clock-gates-case-%:
+	@$(call clock_gate_copy,$*)
+	@$(call clock_gate_case,$*) || { echo "clock gate check now fails on $*"; tail -8 $(CLOCK_GATE_DIR)/$*.log; exit 1; }
+	@echo "clock gate check passes on $*, whose enable is unchanged in the workload"
 
 # SCAN CHAINS
 # Each level's chains are traced in its layout, a partition being one macro

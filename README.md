@@ -71,9 +71,14 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 - Six partition mutants and four top mutants survive the testbench, after
   the `scan` run caught the top's scan-mode survivor. Three of the
   partition's and one of the top's are proved to change no output
-  (`make proofs`). The other six change a clock gate's enable, the reset of
-  the equalizer's valid pipeline or a channel memory read enable, and are not
-  proved (`runs/09_mutant_survivors.rst`). The scores pass their bars.
+  (`make proofs`). Four more change only a clock gate's enable. The clock
+  gate check on the RTL (`make check-clock-gates`) catches two of them, which
+  hold the reconstruction clock open in the idle part of a frame, and finds
+  the enable of the other two unchanged in every cycle of the workload,
+  which is not a proof. The last two, the reset of the equalizer's valid
+  pipeline and a channel memory read enable, are not proved
+  (`runs/09_mutant_survivors.rst`). The scores pass their bars, and they do
+  not count the clock gate check.
 - The static IR drop is taken with ideal supplies at every TopMetal2 pin of
   the top; the chip's own grid adds its drop on top.
 
