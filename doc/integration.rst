@@ -11,8 +11,8 @@ cells, 36,042 in each partition and 23,376 in the top, fill cells not counted
 (*Palawan-PBL specification*, Size). These notes add what the chip needs
 beyond those documents.
 
-Every figure below comes from the sign-off run of commit 90d3c26 (run record
-*Both levels from one commit*), from its timing, power and IR results or from
+Every figure below comes from the release run of commit 77081c4 (run record
+*Release 1.0*), from its timing, power and IR results or from
 the project's own checks on its netlists and layouts. Figures marked
 *estimate* rest on an abstract or on the SRAMs' typical models, as listed
 under Estimates. Positions are in um from the block's lower left corner,

@@ -7,8 +7,8 @@ This document is generated. ``scripts/lane_capture_doc.py`` wrote it through
 ``build/pbl_top/reports/lane_capture_slow.rpt`` and
 ``build/pbl_top/reports/lane_capture_fast.rpt``, which
 ``make top-lane-capture`` (``scripts/lane_capture_report.tcl``) wrote from
-``build/pbl_top/6_final.odb``, the layout of the sign-off run of commit
-90d3c26. Edit the scripts, not this file.
+``build/pbl_top/6_final.odb``, the layout of the release run of commit 77081c4.
+Edit the scripts, not this file.
 
 Each lane's eight capture flops are timed in the functional mode at the slow
 and the fast corner, with the extracted parasitics of each corner

@@ -4,7 +4,7 @@ Runs
 Each row is a run that decided something; its record is named in the last
 column. ``signoff.csv`` holds the sign-off figures of both levels, written by
 the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of commit
-90d3c26. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+77081c4, the release. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -31,4 +31,8 @@ same, rst_n held high in shift         flat         +1.967    0         +0.100  
 mutant survivors, scan run, proofs     RTL          n/a       n/a       n/a        n/a       n/a    n/a               09_mutant_survivors.rst
 worst paths by class, three views      timing       +0.287    n/a       +0.100     n/a       n/a    n/a               11_worst_paths.rst
 pbl_top hand-off views, read back      read-back    +0.283    0         +0.149     n/a       n/a    2.61 x 3.91 mm    12_handoff_readback.rst
+idle power, queues filled, bound       power        n/a       n/a       n/a        n/a       n/a    13.47%            10_idle_power_bound.rst
+release 1.0, pbl_stream                sign-off     +0.927    0         +0.100     0         0      55.0% of          13_release_1_0.rst
+                                                                                                    1.66 mm2
+release 1.0, pbl_top                   sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    13_release_1_0.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -14,34 +14,54 @@ partitions, each with three SRAM macros, under the top level `pbl_top`.
 
 ## Status
 
-Signed off at commit 90d3c26: `make signoff` in a clean clone of that commit
-built both levels to GDS, the sign-off command gave SIGNOFF PASS at both, and
-every one of the project's own checks passed. `signoff/pending` is empty.
+Release 1.0 is signed off at commit 77081c4. `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of that commit built both levels
+to GDS, the sign-off command gave SIGNOFF PASS at both with its release bars,
+every one of the project's own checks passed, and `make handoff` then built
+every hand-off view. `signoff/pending` is empty. A second clean run of the
+same commit with `SIGNOFF_FLAGS=--record` wrote `runs/signoff.csv`, since the
+sign-off command does not record in a release run. The figures below come
+from the release run (run record `runs/13_release_1_0.rst`). Later commits
+change documents and the record only.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
-The RTL is frozen, and with it both outlines. Later RTL changes need a reason
-from a report, a review or a failing test. The derivation is in the
-specification (Floorplan, Frozen outlines).
+The RTL is frozen, and with it both outlines, which the locked limits hold
+as die area goals. Later RTL changes need a reason from a report, a review
+or a failing test. The derivation is in the specification (Floorplan, Frozen
+outlines).
 
 | Outline | Size | Derivation |
 |---|---|---|
 | Partition core | 1,177.44 x 1,413.72 um | 622,323 um² of cells (flops at their scan twins' area) and 243,022 um² of macros at 52%, 1.2:1 |
-| Partition | 1,197.60 x 1,436.40 um | core with margins of 21 sites and 3 rows |
-| Die | 2,605.44 x 3,908.52 um (1.5:1) | two partitions, a 29.76 um channel, 60 um and 80 um strips and 20.16 um margins wide; 1.5 times that tall; 26.46 um between the rows |
+| Partition | 1,197.60 x 1,436.40 um (goal 1,720,300 um², measured 1,720,233 um²) | core with margins of 21 sites and 3 rows |
+| Die | 2,605.44 x 3,908.52 um, 1.5:1 (goal 10,184,000 um², measured 10,183,414 um²) | two partitions, a 29.76 um channel, 60 um and 80 um strips and 20.16 um margins wide; 1.5 times that tall; 26.46 um between the rows |
 
-The figures below come from that run (run record
-`runs/08_signoff_one_commit.rst`, and `runs/signoff.csv`). The commits after
-90d3c26 change documents, the run record and one make prerequisite that
-CI's early check needs, and no input of either layout.
+## Release 1.0
 
-- Closed: the sign-off command at both levels, the testbench, coverage and
-  mutants at both levels, flat timing in both modes, core_clk insertion and
-  skew, the lane window and spread, latency and throughput, idle power, the
-  scan shift of all 22 chains, the four-state reset check and the TopMetal2
-  spacing.
-- The tools that the project needs are listed under Building; details of the
-  synthesis, layout, simulation and equivalence tools are in `tools/`.
+Release 1.0 is the design at commit 77081c4. It contains:
+
+- the RTL of `pbl_top` and `pbl_stream`, the testbench, the constraints of
+  both modes, and the flow that builds both levels to GDS
+- the sign-off configurations with the locked limits, and an empty
+  `signoff/pending`
+- the hand-off views, built by `make handoff` into `build/handoff/` (GDS of
+  both levels, LEF abstracts, final netlists, SPEF at three corners, Liberty
+  in func and shift, and SDC per mode and corner written by the timer), with
+  the per-lane capture report at both corners; *Integration notes* lists
+  them and says what each is for
+- the generated per-lane capture document `doc/lane_capture.rst`
+
+To build it: clone the release commit, make `build/` (or a link in its
+place) empty, then run `make signoff SIGNOFF_FLAGS=--release` followed by
+`make handoff`. The two took 49 minutes and one minute on 15 cores in the release run.
+
+Closed at the release: every check of the sign-off command at both levels
+with its release bars, flat timing in both modes, core_clk insertion and
+skew, the lane window and spread, latency and throughput, idle power with
+its bound, the scan shift of all 22 chains, the four-state reset check, the
+TopMetal2 spacing, the clock gate check, and the read-back of the hand-off
+views. What stays open is listed under Open items.
 
 ## Targets and results
 
@@ -55,32 +75,39 @@ CI's early check needs, and no input of either layout.
 | Clock minus data spread per lane | at most 0.3 ns | 0.107 ns slow, 0.045 ns fast | same |
 | Latency, last sample to first cleaned subcarrier | at most 1,200 cycles | 1,104 cycles | testbench `latency` run |
 | Throughput, symbol period | at most 560 cycles | 556 cycles | testbench `workload` run |
-| Idle standard-cell power | at most 15% of full load | 13.41% (31.1 mW idle against 231.7 mW under load, typical corner) | `make check-idle-power` |
+| Idle standard-cell power | at most 15% of full load | 13.47%, an estimate from testbench activity (31.1 mW idle against 230.7 mW under load, typical corner); bounded 13.47% to 13.47% by the activity that stays unknown | `make check-idle-power` |
 | Static IR drop | 2% in a partition, 1% at the top | partition 0.054%, top 0.147% (ideal supplies at every TopMetal1 pin of the partition and every TopMetal2 pin of the top) | both levels' sign-off runs |
 | Stream port delays | 3.2 ns in, 3.6 ns out | met at the top with these budgets | top sign-off run |
-| Cells, synthesis | 34,000 per partition, 20,000 top (plan 17,000 and 10,000) | 30,809 per partition, 15,710 top; 133,543 logic cells and 167,544 placed cells over both levels | both levels' sign-off runs |
+| Cells, synthesis | 34,000 per partition, 20,000 top | 30,809 per partition (6,202 flops), 15,710 top (4,362 flops); 133,543 logic cells over both levels, and 167,544 placed cells without fill | both levels' sign-off runs, `make unit-size` |
 | Power | none | partition 40.6 mW, top 194.6 mW with four partitions, workload at typical | both levels' sign-off runs |
-| DRC, LVS | clean | 0 markers and LVS clean at both levels | both levels' sign-off runs |
+| DRC, LVS | clean | 0 markers and LVS clean at both levels (a release run over 10,000 cells leaves out the kit's extra rules; the record run of the same commit ran them) | both levels' sign-off runs |
+| Die area | goals 1,720,300 um² (partition), 10,184,000 um² (die) | 1,720,233 um², 10,183,414 um² | both levels' sign-off runs |
+| Hand-off read-back | sign-off's slack | within 0.4 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback` |
 
 ## Open items
 
 Nothing is listed in `signoff/pending`. Beyond the limits:
 
-- Partition cells are 30,809 against the planned 17,000 (under the 34,000
-  cap), and 167,544 cells are placed over both levels.
-- Six partition mutants and four top mutants survive the testbench, after
-  the `scan` run caught the top's scan-mode survivor. Three of the
-  partition's and one of the top's are proved to change no output
-  (`make proofs`). Four more change only a clock gate's enable. The clock
-  gate check on the RTL (`make check-clock-gates`) catches two of them, which
-  hold the reconstruction clock open in the idle part of a frame, and finds
-  the enable of the other two unchanged in every cycle of the workload,
-  which is not a proof. The last two, the reset of the equalizer's valid
-  pipeline and a channel memory read enable, are not proved
-  (`runs/09_mutant_survivors.rst`). The scores pass their bars, and they do
-  not count the clock gate check.
+- Mutants: after the `scan` run, six partition and four top mutants survive
+  the sign-off command's draw (partition 90% and 85%, top 96.7% and 85%, all
+  above the bars). Four are proved to change no output (`make proofs`), and
+  two, which hold the reconstruction clock open in the idle half of a frame,
+  are caught by the clock gate check, which the command's runs do not
+  include. Two clock enable terms are shown unchanged in every cycle of the
+  workload, and the partition-level proofs of both stay undecided after
+  600 s. The reset of the equalizer's valid pipeline and a channel memory
+  read enable held high are unproved (`runs/09_mutant_survivors.rst`).
 - The static IR drop is taken with ideal supplies at every TopMetal2 pin of
-  the top; the chip's own grid adds its drop on top.
+  the top; the chip's own grid adds its drop on top (*Integration notes*,
+  Power).
+- Power and the idle ratio are taken at the typical corner from simulation
+  without cell delays, so glitch power is not counted.
+- The partition's timing models, which the top is built and signed off on,
+  are timed on the layout flow's own extraction. Flat timing over both
+  levels' netlists and sign-off's parasitics covers them.
+- Sign-off times cells with the flow platform's Liberty (revision 0.1.3). With
+  the kit's Liberty (0.1.4) the top's hand-off views read up to 93 ps less
+  setup slack, still positive (`runs/12_handoff_readback.rst`).
 
 ## Layout of the repository
 
@@ -114,6 +141,9 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make doc-images` | the README's pictures of both routed levels |
+| `make lane-capture-doc` | `doc/lane_capture.rst` from the lane capture reports, naming the run and commit (`LANE_CAPTURE_RUN`, `LANE_CAPTURE_COMMIT`) |
+| `make unit-size` | cells, flops and area by unit and placed cells by origin, from the sign-off runs (*Palawan-PBL specification*, Size) |
+| `make check-clock-gates` | the clock gate check of the workload on the RTL; `make signoff` runs it with the other own checks |
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
 | `make proofs` | the mutant proofs with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
 
