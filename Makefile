@@ -216,6 +216,7 @@ include flow/pbl_top/pbl_top.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk
+include eco/eco.mk
 
 # DOCUMENT PICTURES
 # The README's pictures of both routed levels, drawn coarser than the reports'.
