@@ -286,6 +286,9 @@ signoff:
 	$(MAKE) --no-print-directory signoff-stream || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-stream-hang || status=1; \
+	$(MAKE) --no-print-directory signoff-top-hang || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks-hang || status=1; \
 	exit $$status
 
 signoff-stream: stream-layout
@@ -297,3 +300,21 @@ signoff-top: top-flow
 signoff-checks: CHECK_STREAM_OUT := $(SIGNOFF_OUT)/pbl_stream
 signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
 signoff-checks: checks top-lane-capture top-tm2-spacing
+
+# RELEASE 1.1 SIGN-OFF
+# The partition ECO on release 1.0's database, the released top on its
+# views, and the own checks again on the 1.1 RTL, testbench and layouts.
+# The clock gate check runs its workload with a hang time set.
+.PHONY: signoff-stream-hang signoff-top-hang signoff-checks-hang
+signoff-stream-hang: hang-layout
+	$(SIGNOFF) run signoff/pbl_stream_hang.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream_hang
+
+signoff-top-hang: top-hang-layout
+	$(SIGNOFF) run signoff/pbl_top_hang.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top_hang
+
+CHECK_HANG_TIME := 40
+signoff-checks-hang: hang-sources
+	$(MAKE) --no-print-directory -k checks top-hang-lane-capture top-hang-tm2-spacing \
+	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_hang CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_hang \
+	  CHECK_DIR=build/checks_hang CHECK_TB=$(HANG_SRC)/tb TOP_PARTITION_LEF=$(HANG_BUILD)/pbl_stream.lef \
+	  CLOCK_GATE_RTL="$(HANG_RTL_FILES)" FOUR_STATE_RTL="$(HANG_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)

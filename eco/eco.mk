@@ -38,3 +38,5 @@ $(HANG_NETLIST): $(HANG_BUILD)/1_synth.sum
 	@start=$$(date +%s); RTL_FILES="$(HANG_RTL_FILES)" NETLIST=$@ SYNTH_STAGES=$(HANG_BUILD)/synth_stages \
 	  $(SYNTH) $(SYNTH_SCRIPT) > $(HANG_BUILD)/logs/1_synth.log 2>&1 || { tail -20 $(HANG_BUILD)/logs/1_synth.log; exit 1; }; \
 	echo "hang 1_synth: $$(( $$(date +%s) - start )) s" | tee -a $(HANG_BUILD)/logs/times.txt
+include flow/pbl_stream_hang/stream_hang.mk
+include flow/pbl_top_hang/top_hang.mk

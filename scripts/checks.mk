@@ -16,7 +16,8 @@ CHECK_TOP_DEF         ?= $(CHECK_TOP_OUT)/layout/final.def
 CHECK_TOP_SPEF_DIR    ?= $(CHECK_TOP_OUT)/parasitics
 CHECK_STREAM_LEFS     ?= $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 CHECK_TOP_LEFS        ?= $(CHECK_STREAM_LEFS) $(TOP_PARTITION_LEF)
-CHECK_DIR             := build/checks
+CHECK_DIR             ?= build/checks
+CHECK_TB              ?= tb
 
 # Every tool run of these checks is stopped after half an hour, which then
 # fails its check.
@@ -100,9 +101,9 @@ POWER_FIGURES     ?= $(POWER_DIR)/workload.log
 POWER_TOP_NETLIST ?= $(CHECK_TOP_NETLIST)
 POWER_TOP_SPEF    ?= $(if $(CHECK_TOP_SPEF_DIR),$(CHECK_TOP_SPEF_DIR)/typ_1p20V_25C.spef)
 POWER_SCOPE       := power_window_tb.bench.dut
-POWER_BENCH       := tb/pbl_model_pkg.sv tb/pbl_tb_pkg.sv tb/pbl_tb.sv tb/checks/power_window_tb.sv
+POWER_BENCH       := $(CHECK_TB)/pbl_model_pkg.sv $(CHECK_TB)/pbl_tb_pkg.sv $(CHECK_TB)/pbl_tb.sv $(CHECK_TB)/checks/power_window_tb.sv
 
-power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)tb $(POWER_BENCH) \
+power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)$(CHECK_TB) $(POWER_BENCH) \
   $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=7.142 +fill_position_queues
 power_figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_FIGURES))
 
@@ -154,10 +155,11 @@ CLOCK_GATE_DIR       ?= $(CHECK_DIR)/clock_gates
 CLOCK_GATE_RTL       ?= $(RTL_FILES)
 CLOCK_GATE_LOG       ?= $(CLOCK_GATE_DIR)/workload.log
 CLOCK_GATE_SETTLE_NS := 2000
-CLOCK_GATE_BENCH     := tb/pbl_model_pkg.sv tb/pbl_tb_pkg.sv tb/pbl_tb.sv tb/checks/clock_gate_tb.sv
+CLOCK_GATE_BENCH     := $(CHECK_TB)/pbl_model_pkg.sv $(CHECK_TB)/pbl_tb_pkg.sv $(CHECK_TB)/pbl_tb.sv $(CHECK_TB)/checks/clock_gate_tb.sv
+CLOCK_GATE_ARGS      ?=
 
-clock_gate_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(CLOCK_GATE_RTL) $(SIM_INCLUDE)tb \
-  $(CLOCK_GATE_BENCH) $(SIM_TOP) clock_gate_tb +test=workload +period_ns=7.142 +idle_settle_ns=$(CLOCK_GATE_SETTLE_NS)
+clock_gate_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(CLOCK_GATE_RTL) $(SIM_INCLUDE)$(CHECK_TB) \
+  $(CLOCK_GATE_BENCH) $(SIM_TOP) clock_gate_tb +test=workload +period_ns=7.142 +idle_settle_ns=$(CLOCK_GATE_SETTLE_NS) $(CLOCK_GATE_ARGS)
 clock_gate_figure = $$(sed -n 's/^FIGURE $(1) //p' $(CLOCK_GATE_LOG))
 
 check-clock-gates:
