@@ -5,9 +5,9 @@ Design review
 Before design work the plan was checked by working concrete cases through it:
 area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Each of
-the first nine rows below is a case that broke the plan, with the fix now in
-*Palawan-PBL specification* and the run that covers it. The last four rows are
-cases that the plan as fixed already handles.
+the first nine rows of the table below is a case that broke the plan, with the
+fix now in *Palawan-PBL specification* and the run that covers it. The last
+four rows are cases that the plan as fixed already handles.
 
 Names in the last column such as ``workload`` are runs of the top-level
 testbench. The layout rows name the run records kept in runs/ and the sign-off
@@ -155,3 +155,78 @@ run.
        The partition flushes, sends TLAST and drops the positions whose
        samples never arrived.
      - ``lane_reset``
+
+
+Release 1.1
+===========
+
+Release 1.1 was reviewed the same way, with cases worked through the hang
+rule and through the ECO on 1.0's layout. Each row below, E1 to E5, is a case
+that broke the change as first planned, with the fix now in release 1.1 and
+the run that covers it. Names such as ``erased`` are runs of the testbench as
+patched for 1.1. The sign-off runs are those of the 1.1 configurations,
+``signoff/pbl_stream_hang.toml`` and ``signoff/pbl_top_hang.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 37 25
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **E1. An erased window leaves at full reliability.** A hang lets ``h``
+       cover a whole window, for example a 42-sample pulse with a hang of 22
+       or more at the reset thresholds. Every weight of the window is then 0,
+       the rounds refill every sample with their own reconstruction, and the
+       1.0 rule gives their decisions a high ``rel`` although no received
+       sample is left.
+     - high
+     - A window whose 64 weights are all 0 in its first frame is flagged in
+       its spectrum slot, and its final frame stores ``rel = 0`` on every
+       bin. Windows with most but not all samples erased keep the 1.0 rule,
+       and the specification states that limit.
+     - ``erased`` (1.1 configurations): a pulse longer than two windows with
+       a large hang, ``rel = 0`` on the erased windows and the 1.0 rule on
+       the partly erased ones
+   * - **E2. The new write-data port registers are not in 1.0's layout.** No
+       register of 1.0 read ``cfg_wdata[23:16]``, so the layout has no
+       ``cfg_wdata_q[23:16]`` behind those pins. The ECO adds eight port
+       registers, and nothing from 1.0 shows that they meet the port budget
+       or take their clock near the mean arrival.
+     - medium
+     - The eight registers are added beside their pins on the free
+       ``core_clk``, as for every partition input, and the 1.1 configuration
+       no longer lists ``cfg_wdata[23:16]`` as unread.
+     - The 1.1 partition sign-off run, its port budgets and its ``clocks``
+       check. ``registers`` (1.1 configurations): ``DETECT`` written and read
+       back with ``hang``.
+   * - **E3. Placement keep fails on the cells that the ECO replaces.** The
+       1.1 partition run holds 1.0's placement with the frozen check. The
+       cells that the ECO removes or replaces in the changed logic no longer
+       stand where 1.0 placed them, so the check fails on them.
+     - medium
+     - A sweep of the ECO's layout against 1.0's finds those cells, and they
+       are listed under the frozen check's ``except``. Every other cell keeps
+       its 1.0 place.
+     - The frozen check of the 1.1 partition sign-off run
+   * - **E4. The top cannot be signed off on 1.0's design file.** That file
+       reads the released RTL, and its build folder holds 1.0's partition
+       views. A 1.1 top run on them would not match the ECO partition's run,
+       which the levels check needs on the same GDS and RTL, and it would
+       overwrite 1.0's top.
+     - low
+     - ``pbl_top_hang`` has its own design file on the patched copies, a
+       macro entry on the ECO's partition views and its own build folder.
+     - The levels check of the 1.1 top sign-off run, and the 1.0 runs of the
+       same ``make signoff`` passing
+   * - **E5. A write of hang in mid-window does not act on the next sample.**
+       With a down counter loaded from ``hang`` at each passing sample, a new
+       value took effect only at the next load, so a write of 0 did not end a
+       running hang.
+     - low
+     - The detector counts the samples since the last pass (``since_pass``,
+       saturating at 255) and compares the count with the current ``hang`` at
+       every sample.
+     - ``hang`` (1.1 configurations), a write of ``hang`` during a hang. The
+       proof that 1.1 with ``hang`` at 0 equals 1.0 (``make proofs``).

@@ -9,6 +9,9 @@ with TVALID is never withdrawn or changed before it is taken, and every stream
 port passes through a register at its pin. The arithmetic behind the values
 below is given in *Palawan-PBL specification*, Arithmetic.
 
+Release 1.1 keeps every port and register of release 1.0 and adds the field
+``DETECT.hang``. Where the two releases differ, the release is named.
+
 
 Ports of ``pbl_top``
 ====================
@@ -410,7 +413,8 @@ in the queue.
    * - ``[39:38]``
      - 0
    * - ``[47:40]``
-     - ``rel``, reliability
+     - ``rel``, reliability, 0 on every bin of a window whose 64 weights are
+       all 0 (1.1)
    * - ``[53:48]``
      - bin ``k``
    * - ``[61:54]``
@@ -575,7 +579,8 @@ Offsets from ``0x80 + 0x20*k``. Offsets 0x0A to 0x1F read 0.
      - RW
      - 0x0000_1830
      - ``[7:0]`` ``thr_on`` (reset 3.0), ``[15:8]`` ``thr_off`` (reset 1.5), both
-       in units of 1/16
+       in units of 1/16, ``[23:16]`` ``hang`` in samples, reset 0, in 1.1
+       only (1.0 reads 0 and ignores writes), ``[31:24]`` read 0
    * - 0x02
      - ``STATUS``
      - RO, bit 8 write 1 to clear
@@ -622,6 +627,12 @@ Offsets from ``0x80 + 0x20*k``. Offsets 0x0A to 0x1F read 0.
 ``CTRL.modulation`` is taken by each window when it starts. ``CTRL.bypass`` and
 ``DETECT`` apply to the samples processed after the write, so they should be
 changed while ``STATUS[0]`` is 0 to keep one setting across a receive window.
+
+``DETECT.hang`` is the number of samples for which the pulse state stays set
+after the last sample that passed its threshold test, as specified in
+*Palawan-PBL specification*, Detector. Both releases read the same ``ID``, so
+software tells them apart by writing a nonzero ``hang`` and reading it back,
+which gives 0 in 1.0.
 
 
 Resets at the ports
@@ -705,6 +716,10 @@ Where requests meet
      - ``LOST`` stays set.
    * - ``CTRL.modulation`` written in the cycle a window starts
      - The order is free. The window takes the old or the new value.
+   * - ``DETECT.hang`` written during a hang (1.1)
+     - The new value acts on the next sample. A value at or below the samples
+       counted since the last passing sample ends the hang there, and a larger
+       one lengthens it.
    * - write 1 to ``LANE_RESET[k]`` while that soft reset is in progress
      - No further effect.
    * - blanked-sample buffer full

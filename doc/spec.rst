@@ -15,12 +15,22 @@ The block is built in IHP SG13G2 at 140 MHz (``core_clk``, 7.142 ns). The top
 level ``pbl_top`` holds the four lane receivers, the register block, the control
 split and the output merge. Four identical hardened partitions ``pbl_stream``
 (``u_stream0`` to ``u_stream3``) each serve one carrier with three SRAM macros,
-so the block has 12 macros and 167,544 placed standard cells, fill cells not
-counted. A partition synthesizes to 30,809 cells and the top's own logic to
-15,710 (see *Size*).
+so the block has 12 macros. In release 1.0 it has 167,544 placed standard
+cells, fill cells not counted, and a partition synthesizes to 30,809 cells and
+the top's own logic to 15,710 (see *Size*).
 
 Ports, stream formats and registers are specified in *Palawan-PBL
 interfaces*.
+
+Releases
+========
+
+Release 1.0 is the signed-off design. Release 1.1 adds a hang time to the
+pulse detector (``DETECT.hang``) and gives a window whose samples are all
+erased a reliability of 0. It is made as an ECO on 1.0's routed layout, and
+its RTL changes are kept as patches in ``eco/`` against the released RTL,
+which stays as it is. A rule that holds for one release only names it, and
+every other rule holds for both.
 
 
 Data flow of one stream
@@ -36,7 +46,8 @@ symbol lasts 560 cycles. One stream passes through these steps:
    asynchronous FIFO that is read in ``core_clk``.
 #. The partition numbers the samples of each receive window from 0. The pulse
    detector (``pbl_detect``) compares a short and a long sliding sum of sample
-   power against two thresholds with hysteresis.
+   power against two thresholds with hysteresis. In 1.1 it can hold its pulse
+   state for a programmed number of samples after a pulse.
 #. The blanker (``pbl_blank``) gives each sample a 4-bit weight from the
    detector state seven samples either side of it, writes the raw sample and
    its weight to the sample memory, and sends the weighted sample on the
@@ -96,6 +107,43 @@ counter counts every rising edge of ``h``.
 The long sum drops ``pw[n-64]`` as it adds ``pw[n]``. We recompute that
 trailing term from the raw sample read back on the sample memory's port A
 rather than keep 64 powers in flops.
+
+Hang time (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 the pulse state is held for ``hang`` samples after the last sample that
+passed its test, where ``hang`` is ``DETECT[23:16]`` (0 to 255 samples, reset
+0). ``pass[n]`` is the test of 1.0 above, against ``thr_on`` when
+``h[n-1] = 0`` and against ``thr_off`` when ``h[n-1] = 1``. The detector counts
+the samples since the last pass in ``a``, which saturates at 255:
+
+* ``a[n] = 0`` if ``pass[n]``, and ``a[n] = min(255, a[n-1] + 1)`` otherwise.
+* ``h[n] = 0`` for ``n < 63``, as in 1.0.
+* After that, ``h[n] = pass[n]`` if ``h[n-1] = 0``, and
+  ``h[n] = pass[n] OR (a[n-1] < hang)`` if ``h[n-1] = 1``.
+
+So ``h`` stays 1 for exactly ``hang`` samples after the last passing sample,
+and with ``hang = 0`` the pulse state is 1.0's in every sample. The window
+start clears the sums as in 1.0 and ``h`` is 0 for the first 63 samples, so a
+hang never runs into the next receive window. ``a`` is not cleared at the
+window start. It matters only while ``h = 1``, and every pulse begins with a
+passing sample, which clears it.
+
+A write of ``hang`` acts on the next sample processed, also during a hang. The
+new value is compared with the samples already counted. A value at or below
+``a``, 0 among them, ends a running hang at once, so the next sample keeps
+``h = 1`` only if it passes its test. A larger value holds ``h`` until ``a``
+reaches it. We keep ``a`` in an 8-bit register beside ``h`` rather than load a
+down counter from ``hang`` at each pass, because a loaded counter would see a
+new value only at the next pass.
+
+The blanker, its look-ahead of seven samples and the pulse counter are
+unchanged. While ``h`` is held the test is against ``thr_off``, so a pulse
+that passes within ``hang + 1`` samples of the last passing sample continues
+the held pulse, and close pulses count once in ``PULSE_COUNT``. At the reset
+thresholds a strong flat pulse holds ``h`` for at most 42 samples without a
+hang, so a hang of 22 or more lets one such pulse erase a whole 64-sample
+window (see *Erased windows*).
 
 Blanker
 -------
@@ -232,6 +280,33 @@ output beat.
 
 A window's frame starts only after every write of its previous frame has
 landed in the slot, because the next frame reads that slot in natural order.
+
+Erased windows (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A window is erased when all 64 of its weights are 0. Its first frame is then
+the FFT of zeros, and every round refills all 64 samples with its own
+reconstruction, so the rounds only confirm their own decisions. Under the
+1.0 rule the small slicer error of those decisions gives a high ``rel``,
+although no received sample is left. Release 1.0 keeps that rule.
+
+In 1.1 the final frame of an erased window stores ``rel = 0`` on every
+subcarrier. ``Z`` and the decisions are formed as in 1.0. The reconstruction
+finds an erased window from the 64 weights that ``F1`` reads on sample memory
+port B, and keeps the result as a flag per spectrum slot (four flags) until
+that slot's final frame is stored.
+
+The rule holds only for windows that are erased throughout. A window with
+most but not all of its samples erased keeps the 1.0 rule in both releases.
+Its spectrum rests on the few samples left, and its reliability can still be
+high, so ``rel`` does not mark it. The modem can find such windows from the
+weights on the blanked-sample stream.
+
+The flag does not depend on ``hang``. Without a hang a window is erased only
+where ``h`` holds for 64 samples on its own. A flat pulse does not do that at
+the reset thresholds, but a signal whose power keeps rising can, and so can a
+``thr_off`` below 16 on a steady signal after a pulse. There 1.1 gives
+``rel = 0`` where 1.0 gives the usual rule, also with ``hang = 0``.
 
 
 Memories
@@ -856,6 +931,32 @@ partition pin (1,136) make up most of the remaining 3,873.
 Over both levels the block has 4 x 36,042 + 23,376 = 167,544 placed cells,
 and 4 x 29,826 + 14,239 = 133,543 logic cells in synthesis. The fill adds
 4 x 65,867 + 179,729 = 443,197 cells that neither figure counts.
+
+Release 1.1
+-----------
+
+The tables and counts above are release 1.0's. Release 1.1 adds 28 flops to each
+partition, 112 in the four, removes none and leaves the top's logic as it is:
+
+=======================  =======================  ===========================  =====
+Unit                     Register                 Clock                        Flops
+=======================  =======================  ===========================  =====
+port logic               ``cfg_wdata_q[23:16]``   ``core_clk``, free               8
+control                  ``detect[23:16]``        ``core_clk``, free               8
+detector                 ``since_pass[7:0]``      gated datapath clock             8
+reconstruction, refill   ``slot_erased[3:0]``     gated reconstruction clock       4
+Total                                                                             28
+=======================  =======================  ===========================  =====
+
+``detect[23:16]`` holds ``DETECT.hang``, ``since_pass`` is the count ``a`` of
+the hang rule and ``slot_erased`` holds one erased flag per spectrum slot. No
+register of 1.0 read ``cfg_wdata[23:16]``, so 1.0's layout has no port
+registers behind those pins. The logic around the new flops is small: the
+compare of ``a`` with ``hang`` and the count's increment in the detector, the
+flag update in the refill and the select of ``rel`` in the equalizer.
+
+The measured cell counts of the ECO, from synthesis of the patched RTL and
+from its layout, are given in the run record of the ECO.
 
 
 ``FFT_WIDTH``
