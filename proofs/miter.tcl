@@ -1,11 +1,12 @@
 set top      $::env(PROOF_TOP)
 set original $::env(PROOF_ORIGINAL)
 set mutant   $::env(PROOF_MUTANT)
+set new_top  $::env(PROOF_NEW_TOP)
 set params   $::env(PROOF_PARAMS)
 set bad_state {}
 
-proc elaborate {files name} {
-  global top params
+proc elaborate {files top name} {
+  global params
   yosys read_slang --top $top --ignore-timing --ignore-assertions {*}$params {*}$files
   yosys hierarchy -top $top
   yosys proc
@@ -19,10 +20,14 @@ proc elaborate {files name} {
   yosys rename $top $name
 }
 
+proc ports {selection} {
+  lmap wire [yosys tee -q -s result.string select -list $selection] {lindex [split $wire /] end}
+}
+
 # BOTH COPIES
 if {[info exists ::env(PROOF_WATCH)] && $::env(PROOF_WATCH) ne ""} {
   # One copy only, with a flag that the patch adds and that must never rise.
-  elaborate $mutant $top
+  elaborate $mutant $new_top $new_top
   yosys delete -output
   yosys expose w:$::env(PROOF_WATCH)
   set bad_state -miter
@@ -36,12 +41,33 @@ if {[info exists ::env(PROOF_WATCH)] && $::env(PROOF_WATCH) ne ""} {
   yosys memory
   yosys opt_clean
 } else {
-  elaborate $original original
+  elaborate $original $top original
   yosys design -stash original
-  elaborate $mutant mutant
+  elaborate $mutant $new_top mutant
   yosys design -stash mutant
   yosys design -copy-from original -as original original
   yosys design -copy-from mutant -as mutant mutant
+
+  # ADDED PORTS
+  # A newer release may add ports. Its added inputs are held at 0, and each
+  # added output is compared with a constant 0 in the original.
+  set original_inputs  [ports original/i:*]
+  set original_outputs [ports original/o:*]
+  foreach port [ports mutant/i:*] {
+    if {$port ni $original_inputs} {
+      yosys delete -port mutant/w:$port
+      yosys connect -set $port 0 mutant
+    }
+  }
+  foreach port [ports mutant/o:*] {
+    if {$port ni $original_outputs} {
+      set width 1
+      regexp {wire width (\d+)} [yosys tee -q -s result.string dump mutant/w:$port] -> width
+      yosys add -output $port $width original
+      yosys connect -set $port 0 original
+    }
+  }
+
   yosys miter -equiv -flatten -make_assert original mutant miter
   yosys hierarchy -top miter
 }

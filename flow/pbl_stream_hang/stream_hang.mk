@@ -5,13 +5,6 @@
 HANG_FLOW := flow/pbl_stream_hang
 HANG_ENV  := BUILD_DIR=$(HANG_BUILD) STREAM_FLOW=$(FLOW) TOP_FLOW=flow/pbl_top
 
-define hang_logged
-@mkdir -p $(HANG_BUILD)/logs
-@echo "hang $(2): running, log in $(HANG_BUILD)/logs/$(2).log"
-@start=$$(date +%s); $(1) > $(HANG_BUILD)/logs/$(2).log 2>&1 || { tail -20 $(HANG_BUILD)/logs/$(2).log; exit 1; }; \
-echo "hang $(2): $$(( $$(date +%s) - start )) s" | tee -a $(HANG_BUILD)/logs/times.txt
-endef
-
 .PHONY: hang-route hang-final hang-gds hang-abstract hang-views hang-route-image hang-layout
 
 # The cells and nets that the edit changed, against release 1.0's netlist.

@@ -122,7 +122,7 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 | `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
 | `doc/` | specification, interfaces, design review and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `proofs/` | equivalence proofs of mutants that the testbench cannot catch, with their patches |
+| `proofs/` | equivalence proofs of mutants that the testbench cannot catch, with their patches, and of release 1.1 with the hang at 0 against release 1.0 |
 | `tests/cases/` | inputs written for the checks, bad cases among them |
 
 ## Building
@@ -145,7 +145,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make unit-size` | cells, flops and area by unit and placed cells by origin, from the sign-off runs (*Palawan-PBL specification*, Size) |
 | `make check-clock-gates` | the clock gate check of the workload on the RTL; `make signoff` runs it with the other own checks |
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
-| `make proofs` | the mutant proofs with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
+| `make proofs` | the mutant proofs and the proofs of release 1.1's detector and register block with the hang at 0 against release 1.0, with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
