@@ -213,10 +213,10 @@ clean-$(DESIGN):
 	rm -rf $(BUILD)
 
 include flow/pbl_top/pbl_top.mk
+include eco/eco.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk
-include eco/eco.mk
 
 # DOCUMENT PICTURES
 # The README's pictures of both routed levels, drawn coarser than the reports'.
@@ -228,18 +228,20 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# The repository's test command: the function checks of both levels, the
-# partition's flow through placement with its floorplan check and
-# equivalence, the early constraint checks of both levels on their
-# placements, the own checks on their bad cases, and the mutant proofs with
-# theirs.
+# The repository's test command: the function checks of both levels in both
+# releases, the partition's flow through placement with its floorplan check
+# and equivalence, the early constraint checks of both levels on their
+# placements, the own checks on their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
+CI_HANG      := lock,design,bench,mutants
 
-.PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-early ci-bad-cases
+.PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
+  ci-early ci-bad-cases
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function-top ci-function-stream ci-layout
+	$(MAKE) --no-print-directory hang-sources
+	$(MAKE) --no-print-directory -j 5 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang ci-layout
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -254,6 +256,13 @@ ci-function-top:
 
 ci-function-stream:
 	$(SIGNOFF) run signoff/pbl_stream.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream
+
+# Release 1.1's function checks on the patched copies.
+ci-function-top-hang: hang-sources
+	$(SIGNOFF) run signoff/pbl_top_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_hang
+
+ci-function-stream-hang: hang-sources
+	$(SIGNOFF) run signoff/pbl_stream_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_hang
 
 # The top is judged on its placement, where the scan outputs that its own
 # constraints name are driven.

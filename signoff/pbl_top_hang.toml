@@ -86,3 +86,19 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, released through a pbl_rst_sync in each domain"
+
+# RELEASE 1.0 LAYOUT
+# Release 1.1 changes only the partition, and the top keeps release 1.0's
+# routed database. The check compares its netlist with 1.0's final netlist.
+[frozen]
+start = "build/pbl_top/6_final.v"
+keep = ["ports", "netlist", "logic", "clock_tree"]
+
+# ECO GOALS
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0

@@ -1,8 +1,24 @@
 # HAND-OFF
 # Everything that chip integration takes from both levels, in one folder that
-# is built and never committed.
+# is built and never committed. make handoff builds release 1.1's files, and
+# HANDOFF_RELEASE=1.0 builds release 1.0's into a folder of their own.
+HANDOFF_RELEASE ?= 1.1
+ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF        := build/handoff
 HANDOFF_LOGS   := build/handoff_logs
+HANDOFF_STREAM := $(HANG_BUILD)
+HANDOFF_TOP    := $(TOP_HANG_BUILD)
+HANDOFF_LANES  := top-hang-lane-capture
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF        := build/handoff_1.0
+HANDOFF_LOGS   := build/handoff_1.0_logs
+HANDOFF_STREAM := $(BUILD)
+HANDOFF_TOP    := $(TOP_BUILD)
+HANDOFF_LANES  := top-lane-capture
+else
+$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+endif
+HANDOFF_STREAM_LEF := $(HANDOFF_STREAM)/pbl_stream.lef
 HANDOFF_LEVELS := pbl_stream pbl_top
 HANDOFF_MODES  := func shift
 STA            := sta
@@ -40,23 +56,23 @@ handoff: $(HANDOFF_FILES)
 
 # LAYOUTS
 # The top's GDS already holds its partitions.
-$(HANDOFF)/pbl_stream.gds: $(BUILD)/6_final.gds
-$(HANDOFF)/pbl_top.gds: $(TOP_BUILD)/6_final.gds
-$(HANDOFF)/pbl_stream.lef: $(BUILD)/pbl_stream.lef
-$(HANDOFF)/pbl_top.lef: $(TOP_BUILD)/pbl_top.lef
+$(HANDOFF)/pbl_stream.gds: $(HANDOFF_STREAM)/6_final.gds
+$(HANDOFF)/pbl_top.gds: $(HANDOFF_TOP)/6_final.gds
+$(HANDOFF)/pbl_stream.lef: $(HANDOFF_STREAM_LEF)
+$(HANDOFF)/pbl_top.lef: $(HANDOFF_TOP)/pbl_top.lef
 $(HANDOFF)/pbl_stream.gds $(HANDOFF)/pbl_top.gds $(HANDOFF)/pbl_stream.lef $(HANDOFF)/pbl_top.lef:
 	@mkdir -p $(@D)
 	cp $< $@
 
 # NETLISTS
 # Both netlists are written without fill cells by the final stage.
-$(HANDOFF)/pbl_stream.v: $(BUILD)/6_final.odb
+$(HANDOFF)/pbl_stream.v: $(HANDOFF_STREAM)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(BUILD)/6_final.v $@
+	cp $(HANDOFF_STREAM)/6_final.v $@
 
-$(HANDOFF)/pbl_top.v: $(TOP_BUILD)/6_final.odb
+$(HANDOFF)/pbl_top.v: $(HANDOFF_TOP)/6_final.odb
 	@mkdir -p $(@D)
-	cp $(TOP_BUILD)/6_final.v $@
+	cp $(HANDOFF_TOP)/6_final.v $@
 
 # PARASITICS
 # Both levels are extracted from their final DEF by OpenROAD, the extractor
@@ -68,12 +84,12 @@ RCX_FLAGS           := -exit -no_init -no_splash -threads 4
 HANDOFF_C_UNIT_slow := 1.12
 HANDOFF_C_UNIT_fast := 0.88
 
-$(HANDOFF)/pbl_stream_typ.spef: $(BUILD)/6_final.odb flow/handoff/extract.tcl $(TOP_FLOW)/corners.tcl
-	$(call handoff_step,pbl_stream_extraction,EXTRACT_DEF=$(BUILD)/6_final.def EXTRACT_SPEF=$@ \
+$(HANDOFF)/pbl_stream_typ.spef: $(HANDOFF_STREAM)/6_final.odb flow/handoff/extract.tcl $(TOP_FLOW)/corners.tcl
+	$(call handoff_step,pbl_stream_extraction,EXTRACT_DEF=$(HANDOFF_STREAM)/6_final.def EXTRACT_SPEF=$@ \
 	  $(RCX) $(RCX_FLAGS) flow/handoff/extract.tcl)
 
-$(HANDOFF)/pbl_top_typ.spef: $(TOP_BUILD)/6_final.odb $(TOP_PARTITION_LEF) flow/handoff/extract.tcl $(TOP_FLOW)/corners.tcl
-	$(call handoff_step,pbl_top_extraction,MACRO_LEFS=$(TOP_PARTITION_LEF) EXTRACT_DEF=$(TOP_BUILD)/6_final.def EXTRACT_SPEF=$@ \
+$(HANDOFF)/pbl_top_typ.spef: $(HANDOFF_TOP)/6_final.odb $(HANDOFF_STREAM_LEF) flow/handoff/extract.tcl $(TOP_FLOW)/corners.tcl
+	$(call handoff_step,pbl_top_extraction,MACRO_LEFS=$(HANDOFF_STREAM_LEF) EXTRACT_DEF=$(HANDOFF_TOP)/6_final.def EXTRACT_SPEF=$@ \
 	  $(RCX) $(RCX_FLAGS) flow/handoff/extract.tcl)
 
 spread_spef = sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(1) PF/' $< > $@.new && grep -q '^\*C_UNIT $(1) PF$$' $@.new && mv $@.new $@
@@ -83,23 +99,28 @@ $(HANDOFF)/%_fast.spef: $(HANDOFF)/%_typ.spef
 	$(call spread_spef,$(HANDOFF_C_UNIT_fast))
 
 # LANE CAPTURE
-$(HANDOFF)/lane_capture_slow.rpt $(HANDOFF)/lane_capture_fast.rpt &: top-lane-capture
+$(HANDOFF)/lane_capture_slow.rpt $(HANDOFF)/lane_capture_fast.rpt &: $(HANDOFF_LANES)
 	@mkdir -p $(HANDOFF)
-	cp $(TOP_BUILD)/reports/lane_capture_slow.rpt $(TOP_BUILD)/reports/lane_capture_fast.rpt $(HANDOFF)/
+	cp $(HANDOFF_TOP)/reports/lane_capture_slow.rpt $(HANDOFF_TOP)/reports/lane_capture_fast.rpt $(HANDOFF)/
 
 # TIMING VIEWS AND CONSTRAINTS
 # Each Liberty view and each SDC comes from a session with one mode and one
-# corner. The partition's views are timed on its flow extraction, as the views
-# that the top was built on, and are the same apart from the library name. The
-# top's views take the partition's view of the same mode.
-handoff_env_pbl_stream =
-handoff_env_pbl_top = $(TOP_ENV) MACRO_SLOW_LIBS=$(HANDOFF)/pbl_stream_$(1)_slow.lib \
+# corner. The partition's views are timed on the extraction that the top was
+# signed off on, and are the same as the layout's views apart from the library
+# name: in 1.0 the flow's extraction, in 1.1 the ECO's extraction of each
+# corner. The top's views take the partition's view of the same mode.
+handoff_env_pbl_stream = BUILD_DIR=$(HANDOFF_STREAM)
+handoff_env_pbl_top = $(TOP_ENV) BUILD_DIR=$(HANDOFF_TOP) MACRO_SLOW_LIBS=$(HANDOFF)/pbl_stream_$(1)_slow.lib \
   MACRO_TYP_LIBS=$(HANDOFF)/pbl_stream_$(1)_typ.lib MACRO_FAST_LIBS=$(HANDOFF)/pbl_stream_$(1)_fast.lib
 
-handoff_inputs_pbl_stream = $(BUILD)/6_final.odb $(COMMON_TCL)
-handoff_inputs_pbl_top = $(TOP_BUILD)/6_final.odb $(FLOW_COMMON)/stage.tcl $(TOP_LAYOUT_SDC) $(HANDOFF)/pbl_stream_$(1)_$(2).lib
+handoff_inputs_pbl_stream = $(HANDOFF_STREAM)/6_final.odb $(COMMON_TCL)
+handoff_inputs_pbl_top = $(HANDOFF_TOP)/6_final.odb $(FLOW_COMMON)/stage.tcl $(TOP_LAYOUT_SDC) $(HANDOFF)/pbl_stream_$(1)_$(2).lib
 
+ifeq ($(HANDOFF_RELEASE),1.1)
+handoff_view_spef_pbl_stream = $(HANG_BUILD)/6_final$(if $(filter typ,$(1)),,_$(1)).spef
+else
 handoff_view_spef_pbl_stream = $(BUILD)/6_final.spef
+endif
 handoff_view_spef_pbl_top = $(HANDOFF)/pbl_top_$(1).spef
 
 # The written SDC must read back in OpenSTA against the hand-off netlist with
@@ -138,8 +159,8 @@ handoff-sdc-case: tests/cases/sdc_readback_bad.v tests/cases/sdc_readback_bad.sd
 # cell Liberty alone, in each mode at the slow and fast corner, beside the
 # figures of a sign-off run of the top. READBACK_CELL_LIBS can name another
 # folder of cell Liberty, such as the one sign-off times with.
-READBACK_DIR       := build/handoff_readback
-READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/pbl_top/report.json
+READBACK_DIR       := $(HANDOFF)_readback
+READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(if $(filter 1.1,$(HANDOFF_RELEASE)),pbl_top_hang,pbl_top)/report.json
 READBACK_CELL_LIBS ?= $(KIT)/sg13g2_stdcell/lib
 READBACK_CORNERS   := slow fast
 READBACK_CORNER_slow := slow_1p08V_125C

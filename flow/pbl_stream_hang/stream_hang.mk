@@ -5,7 +5,7 @@
 HANG_FLOW := flow/pbl_stream_hang
 HANG_ENV  := BUILD_DIR=$(HANG_BUILD) STREAM_FLOW=$(FLOW) TOP_FLOW=flow/pbl_top
 
-.PHONY: hang-route hang-final hang-gds hang-abstract hang-views hang-route-image hang-layout
+.PHONY: hang-route hang-final hang-gds hang-abstract hang-views hang-route-image hang-layout hang-eco-image
 
 # The cells and nets that the edit changed, against release 1.0's netlist.
 $(HANG_BUILD)/eco/edit_cells.txt: $(HANG_BUILD)/7_1_edit.v $(BUILD)/6_final.v scripts/eco_touched.py
@@ -44,4 +44,12 @@ $(HANG_BUILD)/reports/$(DESIGN)_route.png: $(HANG_BUILD)/6_final.odb $(FLOW)/ima
 	@mkdir -p $(@D)
 	$(call hang_logged,QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(HANG_BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=1.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl,7_route_image)
 
-hang-layout: hang-gds hang-abstract hang-views hang-route-image
+hang-layout: hang-gds hang-abstract hang-views hang-route-image hang-eco-image
+
+# The ECO's added cells over the final layout, around the detector's new logic.
+hang-eco-image: $(HANG_BUILD)/reports/eco_cells_detect.png
+$(HANG_BUILD)/reports/eco_cells_detect.png: $(HANG_BUILD)/6_final.gds $(HANG_FLOW)/eco_image.py
+	@mkdir -p $(@D)
+	$(call hang_logged,$(KLAYOUT) -zz -r $(HANG_FLOW)/eco_image.py -rd gds_file=$(HANG_BUILD)/6_final.gds \
+	  -rd def_file=$(HANG_BUILD)/6_final.def -rd "lef_files=$(SC_LEF) $(MACRO_LEFS)" \
+	  -rd cells_file=$(HANG_BUILD)/eco/final_cells.txt -rd unit=u_detect -rd image_file=$@,7_eco_image)

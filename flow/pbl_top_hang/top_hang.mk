@@ -4,7 +4,7 @@
 # partition's 1.1 GDS.
 TOP_HANG_BUILD := build/pbl_top_hang
 TOP_HANG_FLOW  := flow/pbl_top_hang
-TOP_HANG_FILES := 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef
+TOP_HANG_FILES := 1_synth.v 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_slow.spef 6_final_fast.spef pbl_top.lef
 TOP_HANG_ENV    = $(TOP_ENV) BUILD_DIR=$(TOP_HANG_BUILD) TOP_FLOW=$(TOP_FLOW) \
   MACRO_LEFS=$(HANG_BUILD)/pbl_stream.lef MACRO_SLOW_LIBS=$(HANG_BUILD)/pbl_stream_slow.lib \
   MACRO_FAST_LIBS=$(HANG_BUILD)/pbl_stream_fast.lib
@@ -12,11 +12,13 @@ TOP_HANG_ENV    = $(TOP_ENV) BUILD_DIR=$(TOP_HANG_BUILD) TOP_FLOW=$(TOP_FLOW) \
 .PHONY: top-hang-copy top-hang-timing top-hang-gds top-hang-layout
 
 top-hang-copy: $(TOP_HANG_BUILD)/copy.done
-$(TOP_HANG_BUILD)/copy.sum: $(TOP_BUILD)/6_final.odb FORCE
+$(TOP_HANG_BUILD)/copy.sum: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/pbl_top.lef FORCE
 	$(call content_sum,$(addprefix $(TOP_BUILD)/,$(filter-out 6_final.odb,$(TOP_HANG_FILES))),)
 $(TOP_HANG_BUILD)/copy.done: $(TOP_HANG_BUILD)/copy.sum
 	cp $(addprefix $(TOP_BUILD)/,$(TOP_HANG_FILES)) $(TOP_HANG_BUILD)/
+	cmp $(TOP_BUILD)/6_final.def $(TOP_HANG_BUILD)/6_final.def
 	touch $@
+$(addprefix $(TOP_HANG_BUILD)/,$(TOP_HANG_FILES)): $(TOP_HANG_BUILD)/copy.done
 
 top-hang-timing: $(TOP_HANG_BUILD)/reports/6_final_hang_setup_slow.txt
 $(TOP_HANG_BUILD)/reports/6_final_hang_setup_slow.txt: $(TOP_HANG_BUILD)/copy.done $(HANG_VIEW_LIBS) $(TOP_HANG_FLOW)/timing.tcl $(TOP_STAGE_TCL)
