@@ -71,7 +71,8 @@
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
       "+test=registers",
-      "+test=scan"
+      "+test=scan",
+      "+test=hang,erased"
     ],
     "timescale": "1ns/1ps"
   },

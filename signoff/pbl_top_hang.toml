@@ -95,10 +95,17 @@ start = "build/pbl_top/6_final.v"
 keep = ["ports", "netlist", "logic", "clock_tree"]
 
 # ECO GOALS
+# The check reads no placement against a netlist, so the top's goals count
+# cells. Its DEF is release 1.0's file, compared byte for byte when it is
+# copied.
 [[goal]]
-figure = "cells_moved"
+figure = "cells_added"
 max = 0
 
 [[goal]]
-figure = "cells_added"
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
