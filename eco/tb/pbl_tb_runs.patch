@@ -1,6 +1,23 @@
 --- a/tb/pbl_tb_runs.svh
 +++ b/tb/pbl_tb_runs.svh
-@@ -785,7 +785,7 @@
+@@ -7,6 +7,7 @@
+   automatic real idle_start = 0.0;
+   automatic real idle_end = 0.0;
+   automatic int lengths[$];
++  automatic int hang_samples = 0;
+ 
+   start_up(12.450, 12.480);
+ 
+@@ -21,6 +22,8 @@
+   end
+ 
+   for (int k = 1; k < STREAMS; k++) set_ctrl(k, 3 - k);
++  if ($value$plusargs("hang=%d", hang_samples))
++    for (int k = 0; k < STREAMS; k++) write_hang(k, hang_samples);
+   symbol_lengths(lengths, symbols, 0);
+ 
+   for (int frame = 0; frame < frames; frame++) begin
+@@ -785,7 +788,7 @@
  
  function automatic bit [31:0] writable(bit [7:0] addr);
    if (addr >= 8'h80 && addr[4:0] == CTRL) return 32'h7;
@@ -9,7 +26,7 @@
    return 32'h0;
  endfunction
  
-@@ -862,7 +862,11 @@
+@@ -862,7 +865,11 @@
      reg_expect(stream_reg(k, CTRL), random & 7, "CTRL");
      random = $urandom();
      reg_write_word(stream_reg(k, DETECT), random);
@@ -22,7 +39,7 @@
      reg_write_word(stream_reg(k, CTRL), 3);
      reg_write_word(stream_reg(k, DETECT), 'h1830);
    end
-@@ -1009,3 +1013,204 @@
+@@ -1009,3 +1016,204 @@
      reg_expect(REG_LANE_ALIGN_ERR + k, 0, $sformatf("LANE_ALIGN_ERR[%0d] in scan mode", k));
    reg_expect(stream_reg(1, DETECT), 32'h1830, "DETECT[1] in scan mode");
  endtask
