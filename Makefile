@@ -282,44 +282,57 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-clock-gates-cases
 
 # SIGN-OFF
-# Every level from its sources to GDS, the sign-off command on the partition
-# and then on the top, and the own checks on both. Every part runs even when
-# an earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv from the runs.
+# Both releases from their sources to GDS, release 1.1 by the partition ECO
+# on release 1.0's database, then the sign-off command on all four
+# configurations and the own checks on both releases. The layouts are built
+# one after another first. The two releases' sign-off runs then go side by
+# side, each release's partition before its top, whose levels check reads
+# the partition's run. Every part runs even when an earlier one fails, and
+# the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from the runs.
 SIGNOFF_OUT   := build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-stream signoff-top signoff-checks
+signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) | sed 's/^/$(1): /'
+
+.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-stream signoff-top signoff-checks
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-stream || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	$(MAKE) --no-print-directory -j 2 signoff-runs-1.0 signoff-runs-1.1 || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-stream-hang || status=1; \
-	$(MAKE) --no-print-directory signoff-top-hang || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks-hang || status=1; \
 	exit $$status
 
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 1 stream-layout top-flow hang-layout top-hang-layout
+
+signoff-runs-1.0:
+	@status=0; $(call signoff_run,pbl_stream) || status=1; $(call signoff_run,pbl_top) || status=1; exit $$status
+
+signoff-runs-1.1:
+	@status=0; $(call signoff_run,pbl_stream_hang) || status=1; $(call signoff_run,pbl_top_hang) || status=1; exit $$status
+
 signoff-stream: stream-layout
-	$(SIGNOFF) run signoff/pbl_stream.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream
+	$(call signoff_run,pbl_stream)
 
 signoff-top: top-flow
-	$(SIGNOFF) run signoff/pbl_top.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top
+	$(call signoff_run,pbl_top)
 
 signoff-checks: CHECK_STREAM_OUT := $(SIGNOFF_OUT)/pbl_stream
 signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
 signoff-checks: checks top-lane-capture top-tm2-spacing
 
 # RELEASE 1.1 SIGN-OFF
-# The partition ECO on release 1.0's database, the released top on its
-# views, and the own checks again on the 1.1 RTL, testbench and layouts.
-# The clock gate check runs its workload with a hang time set.
+# Each configuration alone, and the own checks again on the 1.1 RTL,
+# testbench and layouts. The clock gate check runs its workload with a hang
+# time set.
 .PHONY: signoff-stream-hang signoff-top-hang signoff-checks-hang
 signoff-stream-hang: hang-layout
-	$(SIGNOFF) run signoff/pbl_stream_hang.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_stream_hang
+	$(call signoff_run,pbl_stream_hang)
 
 signoff-top-hang: top-hang-layout
-	$(SIGNOFF) run signoff/pbl_top_hang.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pbl_top_hang
+	$(call signoff_run,pbl_top_hang)
 
 CHECK_HANG_TIME := 40
 signoff-checks-hang: hang-sources

@@ -19,6 +19,43 @@ under Estimates. Positions are in um from the block's lower left corner,
 with the block placed R0.
 
 
+Release 1.1
+===========
+
+Release 1.1 adds the detector's hang time (``DETECT[23:16]``) and gives a
+fully erased window a reliability of 0 (*Palawan-PBL specification*,
+Releases). It is an ECO on the partition's routed layout, and the top keeps
+release 1.0's layout. For the integrator it changes the following, and
+nothing else: the pins, the LEF abstracts, the top's netlist and DEF, the
+clocks, the mode pins, the reset, the port budgets, the power straps and the
+keep-out stay as below.
+
+* Registers. ``DETECT[23:16]`` of each stream is ``hang``, 0 to 255 samples,
+  reset 0, and reads back as written. ``DETECT[31:24]`` reads 0. In 1.0 the
+  whole upper half reads 0 (*Palawan-PBL interfaces*).
+* Scan. Chains 2, 6, 10 and 14 hold 1,562 flops and chains 3, 7, 11 and 15
+  hold 1,567, against 1,550 and 1,551 in 1.0. Every other chain, the scan
+  pins and the tester's windows are unchanged, and the longest chain still
+  takes 1,619 shifts.
+* Partition Liberty. ``cfg_wdata[23:16]`` now end on registers, with setup
+  and hold arcs, and ``cfg_rdata[23:16]`` come from registers. The views are
+  timed on the ECO's extraction of each corner, with the technology LEF's via
+  resistance, where 1.0's used the flow's extraction with a tenth of it.
+* Top Liberty. It follows from the partition's views. The top's shift setup
+  slack falls from +0.862 to +0.666 ns at the slow corner, and its func slack
+  is unchanged.
+* GDS. The partition's GDS and the top's merged GDS hold the ECO's cells.
+  The partition adds 192 cells and sweeps 25, so each partition has 36,209
+  placed cells and the block 168,212.
+* Power. The top draws 195.4 mW at the typical corner (*estimate*, 194.6 mW
+  in 1.0).
+
+``make handoff`` builds release 1.1's views into ``build/handoff/``, and
+``make handoff HANDOFF_RELEASE=1.0`` builds release 1.0's into
+``build/handoff_1.0/``. The tables below give release 1.0's figures, with
+1.1's named where they differ.
+
+
 Pins
 ====
 

@@ -35,4 +35,7 @@ idle power, queues filled, bound       power        n/a       n/a       n/a     
 release 1.0, pbl_stream                sign-off     +0.927    0         +0.100     0         0      55.0% of          13_release_1_0.rst
                                                                                                     1.66 mm2
 release 1.0, pbl_top                   sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    13_release_1_0.rst
+1.1 partition ECO on 1.0's layout      sign-off     +0.801    0         +0.099     0         0      55.2% of          14_partition_eco.rst
+                                                                                                    1.66 mm2
+1.1 top on the ECO's views             sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    14_partition_eco.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================
