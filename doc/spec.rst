@@ -955,8 +955,10 @@ registers behind those pins. The logic around the new flops is small: the
 compare of ``a`` with ``hang`` and the count's increment in the detector, the
 flag update in the refill and the select of ``rel`` in the equalizer.
 
-The measured cell counts of the ECO, from synthesis of the patched RTL and
-from its layout, are given in the run record of the ECO.
+Synthesis of the patched RTL gives 31,043 cells, 234 more than 1.0's. The
+ECO reuses every old net whose function survives, adds 192 cells to the
+partition's layout and sweeps 25, so a partition has 36,209 placed cells and
+the block 168,212 (run record *Partition ECO for release 1.1*).
 
 
 ``FFT_WIDTH``

@@ -50,7 +50,7 @@ within 100 um, so three leaf buffers were added on the parents of the
 nearest full leaves. The flops were spliced into chains 2 and 3 before the
 nearest chain flop, which now hold 1,562 and 1,567 flops (1,550 and 1,551 in
 1.0). The pin registers ``cfg_wdata_q[23:16]`` sit 20 to 89 um from their
-pins, because the rows at the pins are full (DPL-9537).
+pins, because the rows at the pins are full.
 
 ``flow/pbl_stream_hang/route.tcl`` holds every start cell and every net that
 the edit did not touch, so repair sized and buffered only the new logic:
