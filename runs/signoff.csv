@@ -17,6 +17,24 @@ pbl_stream,setup_slack_ns,0.927234
 pbl_stream,synth_cells,30809
 pbl_stream,timed_endpoints,27734
 pbl_stream,wire_length_um,1.64531e+06
+pbl_stream_hang,bench_idle_end_ns,155142
+pbl_stream_hang,bench_idle_start_ns,140366
+pbl_stream_hang,bench_latency_cycles,1104
+pbl_stream_hang,bench_load_end_ns,130296
+pbl_stream_hang,bench_load_start_ns,110334
+pbl_stream_hang,bench_symbol_cycles,556
+pbl_stream_hang,cell_area_um2,675329
+pbl_stream_hang,core_area_um2,1.66457e+06
+pbl_stream_hang,die_area_um2,1.72023e+06
+pbl_stream_hang,excepted_endpoints,0
+pbl_stream_hang,exceptions,2
+pbl_stream_hang,hold_slack_ns,0.099408
+pbl_stream_hang,period_ns,7.142
+pbl_stream_hang,power_mw,40.7813
+pbl_stream_hang,setup_slack_ns,0.801478
+pbl_stream_hang,synth_cells,31043
+pbl_stream_hang,timed_endpoints,27902
+pbl_stream_hang,wire_length_um,1.66437e+06
 pbl_top,bench_idle_end_ns,155142
 pbl_top,bench_idle_start_ns,140366
 pbl_top,bench_latency_cycles,1104
@@ -36,3 +54,22 @@ pbl_top,setup_slack_ns,0.283603
 pbl_top,synth_cells,15710
 pbl_top,timed_endpoints,23085
 pbl_top,wire_length_um,3.48737e+06
+pbl_top_hang,bench_idle_end_ns,155142
+pbl_top_hang,bench_idle_start_ns,140366
+pbl_top_hang,bench_latency_cycles,1104
+pbl_top_hang,bench_load_end_ns,130296
+pbl_top_hang,bench_load_start_ns,110334
+pbl_top_hang,bench_symbol_cycles,556
+pbl_top_hang,cell_area_um2,458201
+pbl_top_hang,core_area_um2,9.90947e+06
+pbl_top_hang,die_area_um2,1.01834e+07
+pbl_top_hang,excepted_endpoints,1404
+pbl_top_hang,exceptions,26
+pbl_top_hang,hold_slack_ns,0.148793
+pbl_top_hang,max_delays_ns,15.713
+pbl_top_hang,period_ns,7.142
+pbl_top_hang,power_mw,32.2521
+pbl_top_hang,setup_slack_ns,0.283603
+pbl_top_hang,synth_cells,15710
+pbl_top_hang,timed_endpoints,23149
+pbl_top_hang,wire_length_um,3.48737e+06
