@@ -68,7 +68,7 @@ pbl_top_hang,exceptions,26
 pbl_top_hang,hold_slack_ns,0.148793
 pbl_top_hang,max_delays_ns,15.713
 pbl_top_hang,period_ns,7.142
-pbl_top_hang,power_mw,32.2521
+pbl_top_hang,power_mw,195.377
 pbl_top_hang,setup_slack_ns,0.283603
 pbl_top_hang,synth_cells,15710
 pbl_top_hang,timed_endpoints,23149
