@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is a run that decided something; its record is named in the last
-column. ``signoff.csv`` holds the sign-off figures of both levels, written by
-the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of commit
-77081c4, the release. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+column. ``signoff.csv`` holds the sign-off figures of all four configurations, written
+by the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of
+commit 8cc74ce, whose release 1.0 rows equal those of 77081c4. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -38,4 +38,7 @@ release 1.0, pbl_top                   sign-off     +0.284    0         +0.149  
 1.1 partition ECO on 1.0's layout      sign-off     +0.801    0         +0.099     0         0      55.2% of          14_partition_eco.rst
                                                                                                     1.66 mm2
 1.1 top on the ECO's views             sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    14_partition_eco.rst
+release 1.1, pbl_stream_hang           sign-off     +0.801    0         +0.099     0         0      55.2% of          15_release_1_1.rst
+                                                                                                    1.66 mm2
+release 1.1, pbl_top_hang              sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    15_release_1_1.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

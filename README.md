@@ -18,18 +18,19 @@ Release 1.0 is signed off at commit 77081c4. `make signoff
 SIGNOFF_FLAGS=--release` in a clean clone of that commit built both levels
 to GDS, the sign-off command gave SIGNOFF PASS at both with its release bars,
 every one of the project's own checks passed, and `make handoff` then built
-every hand-off view. `signoff/pending` is empty. A second clean run of the
-same commit with `SIGNOFF_FLAGS=--record` wrote `runs/signoff.csv`, since the
-sign-off command does not record in a release run. The figures below come
-from the release run (run record `runs/13_release_1_0.rst`). Later commits
-change documents and the record only.
+every hand-off view (run record `runs/13_release_1_0.rst`).
+
+Release 1.1 adds a programmable hang time to the pulse detector and gives a
+fully erased window a reliability of 0. It is made as an ECO on release 1.0's
+routed partition, and the top keeps 1.0's routed database. Release 1.1 is not yet signed off: in the release run of commit 88a0ce9's content the partition `pbl_stream_hang` gave SIGNOFF PASS with its release bars and every own check of both releases passed, but the release run of the 1.1 top had not finished when this commit was made (run record `runs/15_release_1_1.rst`). The record run of both releases gave SIGNOFF PASS at all four configurations.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
-The RTL is frozen, and with it both outlines, which the locked limits hold
-as die area goals. Later RTL changes need a reason from a report, a review
-or a failing test. The derivation is in the specification (Floorplan, Frozen
-outlines).
+The RTL in `rtl/` is locked at release 1.0, and with it both outlines, which
+the locked limits hold as die area goals. Release 1.1's RTL, model and
+testbench changes are patches in `eco/`, which make applies to copies under
+`build/hang_src/`. The derivation of the outlines is in the specification
+(Floorplan, Frozen outlines).
 
 | Outline | Size | Derivation |
 |---|---|---|
@@ -55,6 +56,8 @@ Release 1.0 is the design at commit 77081c4. It contains:
 To build it: clone the release commit, make `build/` (or a link in its
 place) empty, then run `make signoff SIGNOFF_FLAGS=--release` followed by
 `make handoff`. The two took 49 minutes and one minute on 15 cores in the release run.
+From a later checkout, `make signoff` builds and signs off release 1.0 beside
+1.1, and `make handoff HANDOFF_RELEASE=1.0` builds 1.0's views.
 
 Closed at the release: every check of the sign-off command at both levels
 with its release bars, flat timing in both modes, core_clk insertion and
@@ -63,7 +66,53 @@ its bound, the scan shift of all 22 chains, the four-state reset check, the
 TopMetal2 spacing, the clock gate check, and the read-back of the hand-off
 views. What stays open is listed under Open items.
 
-## Targets and results
+## Release 1.1
+
+Release 1.1 is release 1.0 with the detector's hang time (`DETECT[23:16]`)
+and the erased-window rule (*Palawan-PBL specification*, Releases). It adds:
+
+- the RTL, model and testbench patches in `eco/`, with the `hang,erased`
+  bench run and the design files `designs/pbl_stream_hang.json` and
+  `designs/pbl_top_hang.json`
+- the partition ECO (`make hang-layout`): `scripts/eco_patch.py` finds the
+  new and changed registers against 1.0's final netlist and copies their
+  cones, and the stages in `flow/pbl_stream_hang/` edit, repair, route,
+  finish and extract 1.0's routed partition into `build/pbl_stream_hang/`
+- the top on the 1.1 partition (`make top-hang-layout`), which keeps 1.0's
+  routed database in `build/pbl_top_hang/` and merges the 1.1 partition GDS
+- the sign-off configurations `signoff/pbl_stream_hang.toml` and
+  `signoff/pbl_top_hang.toml`, with the locked limits, a `[frozen]` table
+  against 1.0's final layout and netlist, and the ECO's goals
+- the proofs that 1.1's detector with the hang at 0, and its register block
+  with the hang held at 0, equal 1.0's (`make proofs`)
+
+`make signoff` builds both releases from a clean checkout and signs off all
+four configurations with the own checks of both releases; `make handoff`
+builds 1.1's views. The figures below come from the release and record runs (run record `runs/15_release_1_1.rst`); the ECO's figures are in `runs/14_partition_eco.rst`.
+
+![Cells added by the ECO around the detector](runs/images/eco_cells_detect.png)
+
+| Target | Limit | Release 1.1 | Run |
+|---|---|---|---|
+| Start cells moved | goal 0 | 0 | partition sign-off run, frozen |
+| Cells added | goal at most 360 (1% of 36,042), top 0 | 192 added, 25 swept, 0 resized, 399 nets rerouted; top 0 added, removed or resized | both 1.1 sign-off runs, frozen |
+| Clock | 7.142 ns (140 MHz) | partition setup +0.801 ns slow, hold +0.099 ns fast, shift setup +19.656 ns; top setup +0.284 ns, hold +0.149 ns, shift setup +0.666 ns | both 1.1 sign-off runs |
+| Flat timing over both levels | no negative slack | func: setup +0.325 ns slow, hold +0.099 ns fast; shift: setup +1.964 ns slow, hold +0.099 ns fast | `make signoff-checks-hang` |
+| core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.908 ns slow, 1.777 ns fast; skew 0.334 ns slow, 0.189 ns fast over 28,158 sinks | same |
+| Lane capture and spread | window met, at most 0.3 ns | setup at least 1.073 ns, hold at least 1.412 ns; spread 0.107 ns slow, 0.045 ns fast | same |
+| Latency and symbol period | at most 1,200 and 560 cycles | 1,104 and 556 cycles | testbench, 1.1 |
+| Idle standard-cell power | at most 15% of full load | 13.57% (31.4 mW idle against 231.3 mW, typical corner), bounded 13.57% to 13.57% | `make signoff-checks-hang` |
+| Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 in the workload | same |
+| Scan | every chain flushed | 4 partition and 22 top chains, the partition's chains 2 and 3 now 1,562 and 1,567 flops | same |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.056%, top 0.147% | both 1.1 sign-off runs |
+| Cells | 34,000 per partition, 20,000 top in synthesis | 31,043 per partition, 15,710 top; 36,209 placed per partition, 168,212 in the block | same |
+| Power | none | partition 40.8 mW, top 195.4 mW, typical | same |
+| Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 93.3% / 85%; top 97.6% / 94.3%, 96.7% / 85% | same |
+| DRC, LVS | clean | 0 markers, LVS clean at both levels | same |
+| Hand-off read-back | sign-off's slack | within 0.4 ps in both modes at both corners with sign-off's cell Liberty, against the record run's pbl_top_hang | `make handoff-readback` |
+
+## Targets and results, release 1.0
+
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,12 +151,37 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
   Power).
 - Power and the idle ratio are taken at the typical corner from simulation
   without cell delays, so glitch power is not counted.
-- The partition's timing models, which the top is built and signed off on,
-  are timed on the layout flow's own extraction. Flat timing over both
-  levels' netlists and sign-off's parasitics covers them.
+- Release 1.0's partition timing models, which its top is built and signed
+  off on, are timed on the layout flow's own extraction. Flat timing over
+  both levels' netlists and sign-off's parasitics covers them. Release 1.1's
+  models are timed on the ECO's extraction as sign-off reads it.
 - Sign-off times cells with the flow platform's Liberty (revision 0.1.3). With
   the kit's Liberty (0.1.4) the top's hand-off views read up to 93 ps less
   setup slack, still positive (`runs/12_handoff_readback.rst`).
+
+Release 1.1 adds these:
+
+- The top's `[frozen]` table compares its ports, netlist, logic and clock
+  tree with 1.0's final netlist. The sign-off command refuses a start that is
+  the final layout itself, and the top's layout is 1.0's unchanged, so its
+  placement, pins and wires are held instead by a byte comparison of the DEF
+  when it is copied (`make top-hang-copy`).
+- The proofs cover 1.1's detector with the hang at 0 and its register block
+  with the hang held at 0, not the whole partition. The hang's wiring in the
+  partition and the erased-window rule rest on the testbench. With the hang
+  at 0, 1.1 still differs from 1.0 on a window that is erased throughout,
+  as the specification states.
+- The testbench places the first sample on which a `hang` write acts only
+  within about 15 candidates, since that sample is not visible at the ports.
+  A write that takes effect one sample late would not be seen.
+- The mutant draws of 1.1 leave release 1.0's survivors and none in the new
+  logic (partition 2, 23, 90, 97 and 99; top 28, 94, 110 and 111), answered
+  as in 1.0. Faults planted by hand in the new logic were each seen to fail
+  the bench, but are not kept as cases.
+- The ECO placed the `slot_erased` logic beside its flops, 411 um from the
+  weight register it reads, which took 0.126 ns from the partition's worst
+  setup slack (still +0.801 ns). The pin registers of `cfg_wdata[23:16]` sit
+  up to 89 um from their pins (`runs/14_partition_eco.rst`).
 
 ## Layout of the repository
 
@@ -115,8 +189,9 @@ Nothing is listed in `signoff/pending`. Beyond the limits:
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only inside the `pbl_sram_*`, `pbl_clk_*`, `pbl_sync` and `pbl_rst_sync` wrappers |
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
+| `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO |
 | `constraints/` | SDC of both levels, func and shift modes |
-| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, and the hand-off views |
+| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, and the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
@@ -134,12 +209,15 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in both releases, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
-| `make handoff` | every view that chip integration takes, of both levels, in `build/handoff/` (see *Integration notes*) |
+| `make handoff` | every view that chip integration takes, of both levels of release 1.1, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` (see *Integration notes*) |
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both releases from a clean checkout to GDS, then the sign-off command on all four configurations and the own checks of both releases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make hang-layout` | release 1.1's partition by ECO on 1.0's routed database, into `build/pbl_stream_hang/`, with its views and pictures |
+| `make top-hang-layout` | the top on the 1.1 partition's views, with the merged GDS, in `build/pbl_top_hang/` |
+| `make signoff-checks-hang` | the own checks on release 1.1's RTL, testbench and sign-off runs |
 | `make doc-images` | the README's pictures of both routed levels |
 | `make lane-capture-doc` | `doc/lane_capture.rst` from the lane capture reports, naming the run and commit (`LANE_CAPTURE_RUN`, `LANE_CAPTURE_COMMIT`) |
 | `make unit-size` | cells, flops and area by unit and placed cells by origin, from the sign-off runs (*Palawan-PBL specification*, Size) |
