@@ -22,7 +22,13 @@ every hand-off view (run record `runs/13_release_1_0.rst`).
 
 Release 1.1 adds a programmable hang time to the pulse detector and gives a
 fully erased window a reliability of 0. It is made as an ECO on release 1.0's
-routed partition, and the top keeps 1.0's routed database. Release 1.1 is not yet signed off: in the release run of commit 88a0ce9's content the partition `pbl_stream_hang` gave SIGNOFF PASS with its release bars and every own check of both releases passed, but the release run of the 1.1 top had not finished when this commit was made (run record `runs/15_release_1_1.rst`). The record run of both releases gave SIGNOFF PASS at all four configurations.
+routed partition, and the top keeps 1.0's routed database. Release 1.1 is not yet signed off. The clean record run of
+commit 8cc74ce gave SIGNOFF PASS at all four configurations, with every own
+check of both releases passing. In the clean release run of dffd799 (the same
+design, with the record) `pbl_stream`, `pbl_top` and `pbl_stream_hang` gave
+SIGNOFF PASS with the release bars, and the release run of `pbl_top_hang`
+had not finished when this was written (run record
+`runs/15_release_1_1.rst`).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
