@@ -22,13 +22,14 @@ every hand-off view (run record `runs/13_release_1_0.rst`).
 
 Release 1.1 adds a programmable hang time to the pulse detector and gives a
 fully erased window a reliability of 0. It is made as an ECO on release 1.0's
-routed partition, and the top keeps 1.0's routed database. Release 1.1 is not yet signed off. The clean record run of
-commit 8cc74ce gave SIGNOFF PASS at all four configurations, with every own
-check of both releases passing. In the clean release run of dffd799 (the same
-design, with the record) `pbl_stream`, `pbl_top` and `pbl_stream_hang` gave
-SIGNOFF PASS with the release bars, and the release run of `pbl_top_hang`
-had not finished when this was written (run record
-`runs/15_release_1_1.rst`).
+routed partition, and the top keeps 1.0's routed database. Release 1.1 is signed off at commit 88a0ce9. In clean clones
+every configuration gave SIGNOFF PASS with the release bars: `pbl_stream`,
+`pbl_top` and `pbl_stream_hang` in `make signoff SIGNOFF_FLAGS=--release` of
+dffd799, which differs from 88a0ce9 only in one row of the record, and
+`pbl_top_hang` in a release run of its own at 88a0ce9, after that row was
+corrected. The clean record run of 8cc74ce, the same design, gave SIGNOFF
+PASS at all four configurations with every own check of both releases
+passing. `signoff/pending` is empty (run record `runs/15_release_1_1.rst`).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
