@@ -95,7 +95,10 @@ and the erased-window rule (*Palawan-PBL specification*, Releases). It adds:
 
 `make signoff` builds both releases from a clean checkout and signs off all
 four configurations with the own checks of both releases; `make handoff`
-builds 1.1's views. The figures below come from the release and record runs (run record `runs/15_release_1_1.rst`); the ECO's figures are in `runs/14_partition_eco.rst`.
+builds 1.1's views. The figures below come from the release runs, and
+those of the own checks from the record run (run record
+`runs/15_release_1_1.rst`); the ECO's figures are in
+`runs/14_partition_eco.rst`.
 
 ![Cells added by the ECO around the detector](runs/images/eco_cells_detect.png)
 
