@@ -6,15 +6,21 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # CLOCK
+# The core period is the 140 MHz grade's unless CORE_PERIOD_NS gives another
+# speed grade's. Setup uncertainty is 3% of it, rounded up to the picosecond.
 # In shift mode the top's clock mux puts scan_clk on the partition's core_clk port.
+set core_period 7.142
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 if {$mode eq "shift"} {
   set clock_name scan_clk
   set period 40.0
   set setup_uncertainty 1.2
 } else {
   set clock_name core_clk
-  set period 7.142
-  set setup_uncertainty 0.215
+  set period $core_period
+  set setup_uncertainty [expr {ceil(30.0 * $core_period) / 1000.0}]
 }
 create_clock -name $clock_name -period $period [get_ports core_clk]
 set_clock_uncertainty -setup $setup_uncertainty [get_clocks $clock_name]
@@ -45,11 +51,13 @@ set_load 0.020 [all_outputs]
 # PORT BUDGETS
 # The top launches every input and captures every output within 40% of the
 # period, counted from the mean clock arrival at this partition's registers.
+# No input changes earlier than 1.4% of the core period after that arrival,
+# to the half picosecond, in both modes.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock_name]
 set input_max [expr {0.4 * $period}]
 set output_max [expr {0.4 * $period}]
-set input_min 0.1
+set input_min [expr {round(28.0 * $core_period) / 2000.0}]
 set output_min 0.0
 
 # RESET

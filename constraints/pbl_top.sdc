@@ -7,9 +7,16 @@ if {!$layout_flow} {
 }
 
 # CLOCKS
+# The core period is the 140 MHz grade's unless CORE_PERIOD_NS gives another
+# speed grade's. Setup uncertainty is 3% of it, rounded up to the picosecond.
+# Every bound of one core period below follows it.
+set core_period 7.142
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 if {$mode eq "func"} {
-  create_clock -name core_clk -period 7.142 [get_ports core_clk]
-  set_clock_uncertainty -setup 0.215 [get_clocks core_clk]
+  create_clock -name core_clk -period $core_period [get_ports core_clk]
+  set_clock_uncertainty -setup [expr {ceil(30.0 * $core_period) / 1000.0}] [get_clocks core_clk]
   set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
   foreach lane {0 1 2 3} {
     create_clock -name lane${lane}_clk -period 12.5 [get_ports lane${lane}_clk]
@@ -99,8 +106,8 @@ if {$mode eq "func"} {
   # synchronized) or a two-flop synchronizer. One core period bounds each path,
   # so pointer bits and words settle within a read cycle, and hold is not checked.
   foreach lane {0 1 2 3} {
-    set_max_delay 7.142 -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
-    set_max_delay 7.142 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
     set_false_path -hold -from [get_clocks lane${lane}_clk] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks lane${lane}_clk]
   }
@@ -129,7 +136,7 @@ if {$mode eq "func"} {
 
   # The port registers keep shifting, but nothing samples the stream outputs in
   # shift and they have no budget there. One core period bounds them, without hold.
-  set_max_delay 7.142 -ignore_clock_latency -to $stream_outputs
+  set_max_delay $core_period -ignore_clock_latency -to $stream_outputs
   set_false_path -hold -to $stream_outputs
 }
 
@@ -139,19 +146,19 @@ if {$mode eq "func"} {
 # rises, and they are sampled two core cycles after the synchronizer sees reg_req,
 # so one core period bounds them all and hold is not checked.
 set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_max_delay 7.142 -ignore_clock_latency -from $register_inputs
+set_max_delay $core_period -ignore_clock_latency -from $register_inputs
 set_false_path -hold -from $register_inputs
 
 # reg_rdata is registered a cycle before reg_ack, and the host samples it once it
 # sees reg_ack. Half a core period on both keeps the data ahead of the acknowledge.
 set register_outputs [get_ports {reg_ack reg_rdata[*]}]
-set_max_delay 3.571 -ignore_clock_latency -to $register_outputs
+set_max_delay [expr {$core_period / 2.0}] -ignore_clock_latency -to $register_outputs
 set_false_path -hold -to $register_outputs
 
 # RESET
 # rst_n is asynchronous and reaches the flops only through the reset synchronizers
 # or their scan bypass, so one core period bounds it and hold is not checked.
-set_max_delay 7.142 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # SCAN PORTS
@@ -162,7 +169,7 @@ if {$mode eq "func" && !$layout_flow} {
 } else {
   # The specification gives scan_in no budget. Each bit feeds the first flop of
   # its chain and is bounded by one core period, as the other unclocked inputs are.
-  set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
   set_false_path -hold -from [get_ports {scan_in[*]}]
 
   # A partition's view times its scan inputs against its own clock pin, which a
@@ -176,6 +183,6 @@ if {$mode eq "func" && !$layout_flow} {
 # mux and reset bypass. One core period bounds them, without hold, as sign-off
 # holds them constant in both modes.
 if {$layout_flow} {
-  set_max_delay 7.142 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
   set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }

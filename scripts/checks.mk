@@ -23,6 +23,11 @@ CHECK_TB              ?= tb
 # fails its check.
 CHECK_TIMEOUT := timeout 1800
 
+# PERIOD
+# The workloads of the idle power and clock gate checks run at the core period
+# of the grade under check.
+CHECK_PERIOD_NS ?= 7.142
+
 # LIMITS
 CHECK_MAX_INSERTION_NS := 5.1
 CHECK_MAX_SKEW_NS      := 0.7
@@ -104,7 +109,7 @@ POWER_SCOPE       := power_window_tb.bench.dut
 POWER_BENCH       := $(CHECK_TB)/pbl_model_pkg.sv $(CHECK_TB)/pbl_tb_pkg.sv $(CHECK_TB)/pbl_tb.sv $(CHECK_TB)/checks/power_window_tb.sv
 
 power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)$(CHECK_TB) $(POWER_BENCH) \
-  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=7.142 +fill_position_queues
+  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=$(CHECK_PERIOD_NS) +fill_position_queues
 power_figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_FIGURES))
 
 check-idle-power:
@@ -159,7 +164,7 @@ CLOCK_GATE_BENCH     := $(CHECK_TB)/pbl_model_pkg.sv $(CHECK_TB)/pbl_tb_pkg.sv $
 CLOCK_GATE_ARGS      ?=
 
 clock_gate_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(CLOCK_GATE_RTL) $(SIM_INCLUDE)$(CHECK_TB) \
-  $(CLOCK_GATE_BENCH) $(SIM_TOP) clock_gate_tb +test=workload +period_ns=7.142 +idle_settle_ns=$(CLOCK_GATE_SETTLE_NS) $(CLOCK_GATE_ARGS)
+  $(CLOCK_GATE_BENCH) $(SIM_TOP) clock_gate_tb +test=workload +period_ns=$(CHECK_PERIOD_NS) +idle_settle_ns=$(CLOCK_GATE_SETTLE_NS) $(CLOCK_GATE_ARGS)
 clock_gate_figure = $$(sed -n 's/^FIGURE $(1) //p' $(CLOCK_GATE_LOG))
 
 check-clock-gates:
