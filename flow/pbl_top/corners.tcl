@@ -21,6 +21,18 @@ proc read_built_constraints {} {
   set_propagated_clock [all_clocks]
 }
 
+# HOLD REPAIR
+# Where HOLD_SETUP_MARGIN is given, hold repair leaves every path at least that
+# much setup slack, so that its delay cells never take setup that the routed
+# wires will still need.
+proc repair_hold {} {
+  set guard {}
+  if {[info exists ::env(HOLD_SETUP_MARGIN)] && $::env(HOLD_SETUP_MARGIN) ne ""} {
+    set guard [list -setup_margin $::env(HOLD_SETUP_MARGIN)]
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$guard
+}
+
 proc open_corner_stage {name} {
   read_corner_libraries
   read_db $::env(BUILD_DIR)/$name.odb

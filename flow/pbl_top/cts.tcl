@@ -66,7 +66,7 @@ estimate_parasitics -placement
 # synthesized one for the equivalence checker.
 repair_design
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 
 # DETAILED PLACEMENT
 detailed_placement

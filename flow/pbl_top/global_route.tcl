@@ -88,9 +88,9 @@ route_without_overflow $reports/6_2_congestion.rpt
 # overflow as well.
 estimate_parasitics -global_routing
 repair_design
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold
 detailed_placement
 check_placement
 route_without_overflow $reports/6_2_congestion_repaired.rpt

@@ -39,7 +39,7 @@ if {$setup_slack < $::env(SETUP_SLACK_MARGIN) || $hold_slack < 0} {
   set before [net_pins]
   global_route -start_incremental
   repair_timing -setup -skip_pin_swap -setup_margin $::env(SETUP_SLACK_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_hold
   detailed_placement
   check_placement
   set rerouted 0
