@@ -28,6 +28,8 @@ CELL_GDS               := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach
 LAYER_MAP              := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 # DESIGN
+# CORE_PERIOD_NS is left unset for the 140 MHz grade, whose period the
+# constraints hold, and set by a speed grade's make.
 export DESIGN
 export BUILD_DIR      := $(BUILD)
 export FLOW_COMMON    := flow/common
@@ -103,7 +105,7 @@ FORCE:
 # STAGES
 synth: $(NETLIST)
 $(BUILD)/1_synth.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES))
+	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) $(CORE_PERIOD_NS))
 $(NETLIST): $(BUILD)/1_synth.sum
 	$(call run_logged,$(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
@@ -214,6 +216,7 @@ clean-$(DESIGN):
 
 include flow/pbl_top/pbl_top.mk
 include eco/eco.mk
+include grade/grade.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk
@@ -228,20 +231,23 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# The repository's test command: the function checks of both levels in both
-# releases, the partition's flow through placement with its floorplan check
-# and equivalence, the early constraint checks of both levels on their
-# placements, the own checks on their bad cases, and the proofs with theirs.
+# The repository's test command: the function checks of both levels in each
+# release and grade, the partition's flow through placement with its floorplan
+# check and equivalence at both periods, the early constraint checks of both
+# levels and of the 160 MHz partition on their placements, the own checks on
+# their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_HANG      := lock,design,bench,mutants
+CI_GRADE     := lock,design,bench
 
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-  ci-early ci-bad-cases
+  ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-early ci-bad-cases
 ci:
-	$(MAKE) --no-print-directory hang-sources
-	$(MAKE) --no-print-directory -j 5 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang ci-layout
+	$(MAKE) --no-print-directory hang-sources grade-sources
+	$(MAKE) --no-print-directory -j 8 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
+	  ci-function-top-160 ci-function-stream-160 ci-layout ci-layout-160
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -264,6 +270,19 @@ ci-function-top-hang: hang-sources
 ci-function-stream-hang: hang-sources
 	$(SIGNOFF) run signoff/pbl_stream_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_hang
 
+# The 160 MHz grade's function checks. Its RTL is release 1.1's, whose mutants
+# run above, so the grade runs the bench alone.
+ci-function-top-160: grade-sources
+	$(SIGNOFF) run signoff/pbl_top_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_160
+
+ci-function-stream-160: grade-sources
+	$(SIGNOFF) run signoff/pbl_stream_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160
+
+# The grade's partition through placement at 6.25 ns, with its early checks.
+ci-layout-160: grade-place
+	$(GRADE_MAKE) check-floorplan equivalence
+	$(SIGNOFF) run signoff/pbl_stream_160.toml --early $(GRADE_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160_early
+
 # The top is judged on its placement, where the scan outputs that its own
 # constraints name are driven.
 ci-early: place views top-place
@@ -282,30 +301,42 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-clock-gates-cases
 
 # SIGN-OFF
-# Both releases from their sources to GDS, release 1.1 by the partition ECO
-# on release 1.0's database, then the sign-off command on all four
-# configurations and the own checks on both releases. The layouts are built
-# one after another first. The two releases' sign-off runs then go side by
-# side, each release's partition before its top, whose levels check reads
-# the partition's run. Every part runs even when an earlier one fails, and
-# the target fails if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# from the runs.
-SIGNOFF_OUT   := build/signoff
-SIGNOFF_FLAGS ?=
+# Every release from its sources to GDS: release 1.0, release 1.1 by the
+# partition ECO on release 1.0's database, and the 160 MHz grade of release
+# 1.2 laid out anew. The layouts are built one after another first, and 1.0's
+# and 1.1's final DEF and netlists are compared with the sums in runs/. The
+# releases' sign-off runs then go side by side, each release's partition
+# before its top, whose levels check reads the partition's run, and the own
+# checks of each release follow. SIGNOFF_RELEASES asks for a subset, for
+# example make signoff SIGNOFF_RELEASES=1.2. Every part runs even when an
+# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv from the runs.
+SIGNOFF_OUT      := build/signoff
+SIGNOFF_FLAGS    ?=
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) | sed 's/^/$(1): /'
 
-.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-stream signoff-top signoff-checks
+.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-stream signoff-top \
+  signoff-checks signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 layouts-1.0 layouts-1.1 layouts-1.2
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -j 2 signoff-runs-1.0 signoff-runs-1.1 || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks-hang || status=1; \
+	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-runs-,$(SIGNOFF_RELEASES)) || status=1; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  $(MAKE) --no-print-directory -k signoff-checks-$$release || status=1; done; \
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j 1 stream-layout top-flow hang-layout top-hang-layout
+	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(SIGNOFF_RELEASES))
+
+layouts-1.0: stream-layout top-flow
+	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.0
+
+layouts-1.1: hang-layout top-hang-layout
+	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.1
+
+layouts-1.2: grade-flow
 
 signoff-runs-1.0:
 	@status=0; $(call signoff_run,pbl_stream) || status=1; $(call signoff_run,pbl_top) || status=1; exit $$status
@@ -313,21 +344,45 @@ signoff-runs-1.0:
 signoff-runs-1.1:
 	@status=0; $(call signoff_run,pbl_stream_hang) || status=1; $(call signoff_run,pbl_top_hang) || status=1; exit $$status
 
+signoff-runs-1.2:
+	@status=0; $(call signoff_run,pbl_stream_160) || status=1; $(call signoff_run,pbl_top_160) || status=1; exit $$status
+
 signoff-stream: stream-layout
 	$(call signoff_run,pbl_stream)
 
 signoff-top: top-flow
 	$(call signoff_run,pbl_top)
 
+signoff-checks-1.0: signoff-checks
 signoff-checks: CHECK_STREAM_OUT := $(SIGNOFF_OUT)/pbl_stream
 signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
 signoff-checks: checks top-lane-capture top-tm2-spacing
+
+# RELEASED LAYOUTS
+# Releases 1.0 and 1.1 must rebuild byte for byte whatever the later grades
+# add to the flow and constraints. runs/release_layouts.sha1 holds the sums of
+# their final DEF and netlists, written by make release-layout-sums-update
+# from a build of the released commits.
+RELEASE_LAYOUTS     ?= 1.0 1.1
+RELEASE_FILES_1.0   := $(BUILD)/6_final.def $(BUILD)/6_final.v build/pbl_top/6_final.def build/pbl_top/6_final.v
+RELEASE_FILES_1.1   := build/pbl_stream_hang/6_final.def build/pbl_stream_hang/6_final.v \
+  build/pbl_top_hang/6_final.def build/pbl_top_hang/6_final.v
+RELEASE_SUMS        := runs/release_layouts.sha1
+
+.PHONY: release-layout-sums release-layout-sums-update
+release-layout-sums:
+	@grep -F -f <(printf '%s\n' $(foreach release,$(RELEASE_LAYOUTS),$(RELEASE_FILES_$(release)))) $(RELEASE_SUMS) | sha1sum -c - \
+	  || { echo "RELEASE LAYOUT FAIL: release $(RELEASE_LAYOUTS) no longer rebuilds byte for byte"; exit 1; }
+
+release-layout-sums-update:
+	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) > $(RELEASE_SUMS)
 
 # RELEASE 1.1 SIGN-OFF
 # Each configuration alone, and the own checks again on the 1.1 RTL,
 # testbench and layouts. The clock gate check runs its workload with a hang
 # time set.
 .PHONY: signoff-stream-hang signoff-top-hang signoff-checks-hang
+signoff-checks-1.1: signoff-checks-hang
 signoff-stream-hang: hang-layout
 	$(call signoff_run,pbl_stream_hang)
 
