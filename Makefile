@@ -223,11 +223,13 @@ include proofs/proofs.mk
 
 # DOCUMENT PICTURES
 # The README's pictures of both routed levels, drawn coarser than the reports'.
+# A speed grade's pictures carry its name (DOC_IMAGE_GRADE).
+DOC_IMAGE_GRADE ?=
 .PHONY: doc-images
 doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_stream_route_small.png \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_stream$(DOC_IMAGE_GRADE)_route_small.png \
 	  IMAGE_RESOLUTION=3.0 $(IMAGE) $(IMAGE_FLAGS) $(FLOW)/image.tcl > $(BUILD)/logs/doc_image.log 2>&1
-	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_top_route_small.png \
+	QT_QPA_PLATFORM=offscreen $(TOP_ENV) IMAGE_DEF=$(TOP_BUILD)/6_final.def IMAGE_FILE=doc/images/pbl_top$(DOC_IMAGE_GRADE)_route_small.png \
 	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION

@@ -42,7 +42,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory CORE_PERIOD_NS=$(GRADE_PERIOD_NS) \
   $(GRADE_SETTINGS)
 
 # LAYOUTS
-.PHONY: grade-place grade-layout grade-top-place grade-top-layout grade-flow
+.PHONY: grade-place grade-layout grade-top-place grade-top-layout grade-flow grade-doc-images
 grade-place: grade-sources
 	$(GRADE_MAKE) place
 
@@ -56,6 +56,9 @@ grade-top-layout: grade-layout
 	$(GRADE_MAKE) top-flow
 
 grade-flow: grade-top-layout
+
+grade-doc-images: grade-flow
+	$(GRADE_MAKE) doc-images DOC_IMAGE_GRADE=_160
 
 # SIGN-OFF
 # Each configuration alone, and the own checks on the grade's RTL, release
@@ -81,3 +84,15 @@ signoff-checks-1.2: grade-sources
 grade-path-classes: grade-sources
 	$(GRADE_MAKE) path-classes CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_160 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_160 \
 	  CHECK_DIR=build/checks_160
+
+# HAND-OFF
+# The grade's hand-off files go to build/handoff_1.2, beside 1.1's.
+.PHONY: handoff-1.2 handoff-readback-1.2 grade-lane-capture
+handoff-1.2: grade-flow
+	$(GRADE_MAKE) handoff HANDOFF_RELEASE=1.2
+
+handoff-readback-1.2: handoff-1.2
+	$(GRADE_MAKE) handoff-readback HANDOFF_RELEASE=1.2
+
+grade-lane-capture: grade-sources
+	$(GRADE_MAKE) top-lane-capture

@@ -1,9 +1,18 @@
 # HAND-OFF
 # Everything that chip integration takes from both levels, in one folder that
 # is built and never committed. make handoff builds release 1.1's files, and
-# HANDOFF_RELEASE=1.0 builds release 1.0's into a folder of their own.
+# HANDOFF_RELEASE=1.0 builds release 1.0's into a folder of their own. The
+# 160 MHz grade's files come from make handoff-1.2, which builds the grade's
+# layouts first and then runs HANDOFF_RELEASE=1.2 at the grade's period.
 HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF        := build/handoff_1.2
+HANDOFF_LOGS   := build/handoff_1.2_logs
+HANDOFF_STREAM := $(GRADE_BUILD)
+HANDOFF_TOP    := $(GRADE_TOP_BUILD)
+HANDOFF_LANES  := grade-lane-capture
+export CORE_PERIOD_NS := $(GRADE_PERIOD_NS)
+else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF        := build/handoff
 HANDOFF_LOGS   := build/handoff_logs
 HANDOFF_STREAM := $(HANG_BUILD)
@@ -16,7 +25,7 @@ HANDOFF_STREAM := $(BUILD)
 HANDOFF_TOP    := $(TOP_BUILD)
 HANDOFF_LANES  := top-lane-capture
 else
-$(error HANDOFF_RELEASE is 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_STREAM_LEF := $(HANDOFF_STREAM)/pbl_stream.lef
 HANDOFF_LEVELS := pbl_stream pbl_top
@@ -107,8 +116,9 @@ $(HANDOFF)/lane_capture_slow.rpt $(HANDOFF)/lane_capture_fast.rpt &: $(HANDOFF_L
 # Each Liberty view and each SDC comes from a session with one mode and one
 # corner. The partition's views are timed on the extraction that the top was
 # signed off on, and are the same as the layout's views apart from the library
-# name: in 1.0 the flow's extraction, in 1.1 the ECO's extraction of each
-# corner. The top's views take the partition's view of the same mode.
+# name: in 1.0 and the 160 MHz grade the flow's extraction, in 1.1 the ECO's
+# extraction of each corner. The top's views take the partition's view of the
+# same mode.
 handoff_env_pbl_stream = BUILD_DIR=$(HANDOFF_STREAM)
 handoff_env_pbl_top = $(TOP_ENV) BUILD_DIR=$(HANDOFF_TOP) MACRO_SLOW_LIBS=$(HANDOFF)/pbl_stream_$(1)_slow.lib \
   MACRO_TYP_LIBS=$(HANDOFF)/pbl_stream_$(1)_typ.lib MACRO_FAST_LIBS=$(HANDOFF)/pbl_stream_$(1)_fast.lib
@@ -119,7 +129,7 @@ handoff_inputs_pbl_top = $(HANDOFF_TOP)/6_final.odb $(FLOW_COMMON)/stage.tcl $(T
 ifeq ($(HANDOFF_RELEASE),1.1)
 handoff_view_spef_pbl_stream = $(HANG_BUILD)/6_final$(if $(filter typ,$(1)),,_$(1)).spef
 else
-handoff_view_spef_pbl_stream = $(BUILD)/6_final.spef
+handoff_view_spef_pbl_stream = $(HANDOFF_STREAM)/6_final.spef
 endif
 handoff_view_spef_pbl_top = $(HANDOFF)/pbl_top_$(1).spef
 
@@ -160,7 +170,10 @@ handoff-sdc-case: tests/cases/sdc_readback_bad.v tests/cases/sdc_readback_bad.sd
 # figures of a sign-off run of the top. READBACK_CELL_LIBS can name another
 # folder of cell Liberty, such as the one sign-off times with.
 READBACK_DIR       := $(HANDOFF)_readback
-READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(if $(filter 1.1,$(HANDOFF_RELEASE)),pbl_top_hang,pbl_top)/report.json
+READBACK_TOP_RUN_1.0 := pbl_top
+READBACK_TOP_RUN_1.1 := pbl_top_hang
+READBACK_TOP_RUN_1.2 := pbl_top_160
+READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(READBACK_TOP_RUN_$(HANDOFF_RELEASE))/report.json
 READBACK_CELL_LIBS ?= $(KIT)/sg13g2_stdcell/lib
 READBACK_CORNERS   := slow fast
 READBACK_CORNER_slow := slow_1p08V_125C
