@@ -17,6 +17,24 @@ pbl_stream,setup_slack_ns,0.927234
 pbl_stream,synth_cells,30809
 pbl_stream,timed_endpoints,27734
 pbl_stream,wire_length_um,1.64531e+06
+pbl_stream_160,bench_idle_end_ns,154235
+pbl_stream_160,bench_idle_start_ns,138510
+pbl_stream_160,bench_latency_cycles,1192
+pbl_stream_160,bench_load_end_ns,129385
+pbl_stream_160,bench_load_start_ns,109423
+pbl_stream_160,bench_symbol_cycles,626
+pbl_stream_160,cell_area_um2,675247
+pbl_stream_160,core_area_um2,1.66457e+06
+pbl_stream_160,die_area_um2,1.72023e+06
+pbl_stream_160,excepted_endpoints,0
+pbl_stream_160,exceptions,2
+pbl_stream_160,hold_slack_ns,0.094594
+pbl_stream_160,period_ns,6.25
+pbl_stream_160,power_mw,44.2457
+pbl_stream_160,setup_slack_ns,0.548715
+pbl_stream_160,synth_cells,31259
+pbl_stream_160,timed_endpoints,27902
+pbl_stream_160,wire_length_um,1.6442e+06
 pbl_stream_hang,bench_idle_end_ns,155142
 pbl_stream_hang,bench_idle_start_ns,140366
 pbl_stream_hang,bench_latency_cycles,1104
@@ -54,6 +72,25 @@ pbl_top,setup_slack_ns,0.283603
 pbl_top,synth_cells,15710
 pbl_top,timed_endpoints,23085
 pbl_top,wire_length_um,3.48737e+06
+pbl_top_160,bench_idle_end_ns,154235
+pbl_top_160,bench_idle_start_ns,138510
+pbl_top_160,bench_latency_cycles,1192
+pbl_top_160,bench_load_end_ns,129385
+pbl_top_160,bench_load_start_ns,109423
+pbl_top_160,bench_symbol_cycles,626
+pbl_top_160,cell_area_um2,466999
+pbl_top_160,core_area_um2,9.90947e+06
+pbl_top_160,die_area_um2,1.01834e+07
+pbl_top_160,excepted_endpoints,1404
+pbl_top_160,exceptions,26
+pbl_top_160,hold_slack_ns,0.13835
+pbl_top_160,max_delays_ns,14.375
+pbl_top_160,period_ns,6.25
+pbl_top_160,power_mw,212.652
+pbl_top_160,setup_slack_ns,0.222075
+pbl_top_160,synth_cells,15678
+pbl_top_160,timed_endpoints,23149
+pbl_top_160,wire_length_um,3.49059e+06
 pbl_top_hang,bench_idle_end_ns,155142
 pbl_top_hang,bench_idle_start_ns,140366
 pbl_top_hang,bench_latency_cycles,1104
