@@ -230,3 +230,67 @@ patched for 1.1. The sign-off runs are those of the 1.1 configurations,
        every sample.
      - ``hang`` (1.1 configurations), a write of ``hang`` during a hang. The
        proof that 1.1 with ``hang`` at 0 equals 1.0 (``make proofs``).
+
+
+Release 1.2, speed grade 160 MHz
+================================
+
+The 160 MHz grade was reviewed the same way, against the class-by-class timing
+of 1.0's layouts and the specification's budgets, with cases worked at the
+limits and at mode changes. Each row below, F1 to F4, is a case that broke the
+grade as first planned, with the fix and the run that covers it. The sign-off
+runs are those of ``signoff/pbl_stream_160.toml`` and
+``signoff/pbl_top_160.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **F1. The top's scan outputs miss one core period.** The worst
+       ``scan_out`` path of 1.0's layout takes 6.281 ns (3.272 ns inside
+       ``u_stream2`` and about 3.0 ns of top wire to the north edge) against
+       a bound of one period without uncertainty, -0.031 ns at 6.25 ns in
+       both modes. The locked bound of 6.25 ns rules out a longer one in
+       shift.
+     - medium
+     - The bound follows the period, and the grade's top is laid out anew
+       at 6.25 ns, so repair works on the ``scan_out`` nets with the rest.
+     - The 160 MHz top sign-off run in both modes, and the flat timing check
+       in shift (run record *Speed grade 160 MHz, timing by class*)
+   * - **F2. The grade's figures must come from runs at 160 MHz.** At
+       7.142 ns the bench counts seven cycles a sample, so the symbol
+       figure, the look-ahead in the latency and the idle ratio's activity
+       are 140 MHz figures. At 6.25 ns the core clock is twice the nominal
+       lane period, so the latency run sees one crossing phase only.
+     - medium
+     - The grade's design files give 6.25 ns, which the sign-off command
+       passes to every bench run, and the idle power and clock gate checks
+       take the grade's period. The latency budget has a 160 MHz column
+       with one cycle for the worst crossing phase.
+     - The 160 MHz sign-off runs with the goals ``bench_symbol_cycles`` at
+       most 640 and ``bench_latency_cycles`` at most 1,200, the grade's idle
+       power and clock gate checks, the specification's latency budget
+   * - **F3. The grade's patches on 1.1's copy would change 1.1's
+       rebuild.** A patch of the grade applied to the copy that 1.1's ECO
+       synthesizes would bring new registers into 1.1's database, whose DEF
+       and netlist would then no longer rebuild.
+     - medium
+     - The grade's sources are a copy of their own (``rtl/``, 1.1's patches,
+       then the grade's), and 1.1's copy keeps 1.1's patches only. The
+       timing by class called for no patch of the grade.
+     - The byte comparison of 1.0's and 1.1's final DEF and netlists of both
+       levels in ``make signoff`` (run record *Released layouts rebuilt*)
+   * - **F4. The partition estimates come from 1.0's logic.** 1.1 adds a
+       gate behind the detector's threshold compare, worth 0.1 to 0.2 ns at
+       the slow corner, which could leave the detector under the flow's
+       0.1 ns margin at 6.25 ns.
+     - low
+     - Release 1.1 was synthesized and laid out at 6.25 ns and timed by
+       class before any change. A stage would go in only where that report
+       showed the need, and it showed none (detector +0.661 ns).
+     - The class-by-class timing run of the grade (run record *Speed grade
+       160 MHz, timing by class*)

@@ -107,6 +107,43 @@ straps that join the block's at the same width and pitch keep their 15 um
 gaps.
 
 
+Speed grade 160 MHz (release 1.2)
+==================================
+
+Release 1.2 adds a 160 MHz grade of release 1.1 (*Palawan-PBL
+specification*, Speed grade 160 MHz). It is a layout of its own, built by
+the same scripts at 6.25 ns, with the outline, pins, pin order, keep-out and
+power straps of the tables below. Its functions, registers and cycle counts
+are release 1.1's. The figures of the grade in these notes come from its
+sign-off runs and own checks (run record *Release 1.2*). For the integrator
+the grade changes the following:
+
+* Clock. ``core_clk`` runs at 160 MHz. The bounds of one core period in the
+  constraints become 6.25 ns (``rst_n``, ``scan_in``, ``scan_out``, the
+  register port inputs, the lane crossings) and those of half a period
+  3.125 ns (``reg_ack``, ``reg_rdata``). The stream ports keep 3.2 ns in and
+  3.6 ns out against the mean ``core_clk`` arrival.
+* Insertion. ``core_clk`` reaches every register of both levels 3.619 to
+  3.953 ns after its pin at the slow corner and 1.633 to 1.796 ns at the fast
+  corner, with a skew of 0.333 and 0.163 ns over 28,158 sinks (flat timing
+  check). The top's own registers have a mean arrival of 3.667 ns at the
+  slow corner and 1.658 ns at the fast corner (*estimate*, sign-off timing),
+  which the stream ports are timed against.
+* Layout and views. The partition and the top are new layouts: 36,344 placed
+  cells in each partition and 24,034 in the top, 169,410 in the block. Every
+  hand-off file is the grade's own, in ``build/handoff_1.2/`` from
+  ``make handoff-1.2``.
+* Power. The block draws 212.7 mW at the typical corner on the workload at
+  160 MHz (*estimate*), 177.0 mW of it in the partitions. The static IR drop
+  at the top is 2.47 mV on VDD (0.206%, *estimate*).
+* Latency. A window alone takes about 1,099 cycles, and a window that follows
+  another by exactly one symbol waits behind its last frames, 1,192 cycles
+  in the latency run (*Palawan-PBL specification*, Latency budget).
+
+The scan chains, the tester's windows and the lane capture of the grade are
+given in their own sections below, beside release 1.0's.
+
+
 Clocks
 ======
 
@@ -146,7 +183,11 @@ against. The falling-edge capture flops are measured from the falling edge at
 the pin. The lane clocks need no balancing against any other clock, because
 each lane is source-synchronous. What matters is that the chip delivers clock
 and data to the pins with the window given in *Palawan-PBL specification*,
-Lane capture. Every flop's figures are in *Palawan-PBL lane capture*.
+Lane capture. Every flop's figures are in *Palawan-PBL lane capture*. In the
+160 MHz grade every capture flop keeps at least 1.077 ns of setup and
+1.414 ns of hold, with a clock minus data spread of at most 0.105 ns at the
+slow corner and 0.044 ns at the fast corner (lane capture check of the
+grade's layout).
 
 Mode pins
 ---------
@@ -368,6 +409,15 @@ rising edge of ``scan_clk`` at its pin:
 
 The scan flush check drives ``scan_in`` 30 ns after each rising edge and
 strobes ``scan_out`` 29 ns after it, inside both windows.
+
+In the 160 MHz grade chains 0 to 15 hold 1,557 flops (even chains) and 1,558
+(odd chains), and chains 16 to 21 are as above, so the longest still takes
+1,619 shifts. ``scan_clk`` reaches the top's registers 1.626 to 6.906 ns
+after its pin at the slow corner and 0.587 to 2.574 ns at the fast corner
+(sign-off timing of the grade's top). With its 6.25 ns bounds, ``scan_out``
+is valid from 14 ns after a rising edge until the next one, and ``scan_in``
+may change from 7 ns after a rising edge and must be stable from 6.3 ns
+before the next one. The flush check's times lie inside these windows too.
 
 
 Estimates

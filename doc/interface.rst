@@ -10,7 +10,11 @@ port passes through a register at its pin. The arithmetic behind the values
 below is given in *Palawan-PBL specification*, Arithmetic.
 
 Release 1.1 keeps every port and register of release 1.0 and adds the field
-``DETECT.hang``. Where the two releases differ, the release is named.
+``DETECT.hang``. Where the two releases differ, the release is named. Release
+1.2's 160 MHz grade is release 1.1 with ``core_clk`` at 6.25 ns. Its ports,
+registers, handshakes and every count given in cycles are release 1.1's, so
+the register port acknowledges in the same number of ``core_clk`` cycles,
+each 6.25 ns long, and a sample arrives every eight cycles instead of seven.
 
 
 Ports of ``pbl_top``
@@ -114,7 +118,7 @@ Ports of ``pbl_top``
      - in
      - 1
      - north
-     - 140 MHz from the chip divider
+     - 140 MHz from the chip divider, 160 MHz in the 160 MHz grade
    * - ``rst_n``
      - in
      - 1

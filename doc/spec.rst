@@ -29,8 +29,11 @@ Release 1.0 is the signed-off design. Release 1.1 adds a hang time to the
 pulse detector (``DETECT.hang``) and gives a window whose samples are all
 erased a reliability of 0. It is made as an ECO on 1.0's routed layout, and
 its RTL changes are kept as patches in ``eco/`` against the released RTL,
-which stays as it is. A rule that holds for one release only names it, and
-every other rule holds for both.
+which stays as it is. Release 1.2 adds a second speed grade, release 1.1's
+function with ``core_clk`` at 160 MHz (6.25 ns), laid out anew on the same
+floorplan (see *Speed grade 160 MHz*). The 140 MHz grade keeps release 1.1's
+layouts. A rule that holds for one release or grade only names it, and every
+other rule holds for all of them.
 
 
 Data flow of one stream
@@ -413,30 +416,65 @@ edge that launches the last beat of sample ``p+63`` to the first
 ``m_axis_spec_tvalid`` of that window, with one stream active and the output
 always ready. One step of the chain is a frame of 64 cycles, 4 cycles of memory
 read and refill, at most 78 cycles of engine latency, at most 10 cycles of
-reconstruction pipeline and at most 4 cycles of turnaround, 160 in all.
+reconstruction pipeline and at most 4 cycles of turnaround, 160 in all. The
+limit stays 1,200 cycles in the 160 MHz grade (7.5 us), and the steps that
+are counted in samples or in lane clock cycles take more core cycles there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 75 25
+   :widths: 60 20 20
 
    * - Step, uncontended
-     - Core cycles
+     - 140 MHz
+     - 160 MHz
    * - capture, word assembly, FIFO, synchronizer, transport to the partition
      - 16
+     - 18
    * - detector look-ahead (8 samples) and blanker
      - 64
+     - 72
    * - scheduler start
+     - 4
      - 4
    * - six dependent steps of 160
      - 960
+     - 960
    * - last FFT to its first result, equalize, slot write, drain and format
+     - 94
      - 94
    * - merge and port registers
      - 8
-   * - total
+     - 8
+   * - total, one window alone
      - 1,146
+     - 1,156
+   * - wait behind the previous window's last frames, back-to-back windows
+     - 0
+     - 92
+   * - total, back-to-back windows
+     - 1,146
+     - 1,248
 
-This leaves 54 cycles. A further reserve exists if it is needed: a bit-reversed
+At 160 MHz the look-ahead of eight samples takes 64 cycles instead of 56.
+The capture step holds about 25 ns of lane-side time, four core cycles
+instead of three and a half, and one more cycle is allowed for the worst
+phase of a lane clock edge against ``core_clk`` at the FIFO's pointer
+synchronizer. At 6.25 ns the core clock is exactly twice the nominal lane
+frequency, so the latency run, whose lanes run at exactly 12.5 ns, sees one
+phase only and can read up to one cycle below the budget's worst case.
+
+A window's chain overlaps the next window's, and the engine serves the older
+window first. At 140 MHz consecutive windows of a back-to-back burst start
+560 cycles apart, three and a half steps, and their frames fall between each
+other's. At 160 MHz they start 640 cycles apart, exactly four steps, so the
+later window's first frames wait behind the earlier window's last ones. The
+wait is a measured figure, 92 cycles in the latency run, and not derived.
+
+The steps are upper bounds and the run reads less. At 140 MHz this leaves
+54 cycles of the budget. At 160 MHz the bounds of the steps and the measured
+wait add up to more than 1,200 cycles, so the grade rests on the latency
+run: one window alone takes about 1,099 cycles, a back-to-back window 1,192,
+and the worst crossing phase one more, 7 cycles under the limit. A further reserve exists if it is needed: a bit-reversed
 frame can be read back in natural order from 50 cycles after its first write,
 which would save about 13 cycles a step.
 
@@ -445,7 +483,7 @@ latency, as defined above, over the latency run (limit 1,200).
 ``FIGURE symbol_cycles N`` comes from the sustained workload run with all four
 streams active and is the largest over the streams of the mean number of core
 cycles between the first beats of consecutive cleaned symbols, rounded to the
-nearest cycle (limit 560).
+nearest cycle (limit 560 at 140 MHz and 640 at 160 MHz).
 
 Output load
 -----------
@@ -453,6 +491,60 @@ Output load
 The merges arbitrate beat by beat, so the blanked-sample port carries 320 beats
 and the spectrum port 256 beats of every 560 cycles at full load.
 
+
+Speed grade 160 MHz
+===================
+
+The 160 MHz grade runs release 1.1's RTL with ``core_clk`` at 6.25 ns from
+the same chip divider. Its levels are ``pbl_stream_160`` and ``pbl_top_160``,
+with the floorplan, clocks, modes, ports, units, memories and chains of the
+140 MHz grade. The sample rate does not change, so a sample takes eight core
+cycles and a symbol 640. These items change with the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - 140 MHz
+     - 160 MHz
+   * - ``core_clk`` period, setup uncertainty (3%)
+     - 7.142 ns, 0.215 ns
+     - 6.25 ns, 0.188 ns
+   * - stream ports, from the mean ``core_clk`` arrival
+     - 3.2 ns in, 3.6 ns out
+     - the same, leaving 2.86 ns and 2.46 ns inside
+   * - bound on register port inputs, resets, scan ports and lane crossings
+     - 7.142 ns
+     - 6.25 ns
+   * - bound on register port outputs (half a period)
+     - 3.571 ns
+     - 3.125 ns
+   * - partition port budgets (40% of the period)
+     - 2.857 ns
+     - 2.5 ns
+   * - symbol period (80 samples at 20 Msample/s, 4.0 us)
+     - 560 cycles
+     - 640 cycles
+   * - engine busy, idle per symbol
+     - 448, 112 cycles
+     - 448, 192 cycles
+   * - latency limit
+     - 1,200 cycles (8.57 us)
+     - 1,200 cycles (7.5 us)
+
+Hold uncertainty, OCV, corners, the lane clocks and their window, the lane
+spread, ``scan_clk``, insertion and skew, the idle ratio, the IR drop budgets
+and both outlines are the same in both grades. Every port, register, reset and
+mode behaves as in release 1.1, and every rule of this specification that is
+given in cycles holds in both grades. At full load the blanked-sample port
+carries 320 beats and the spectrum port 256 beats of every 640 cycles, and the
+drain has at least 256 free cycles of spectrum memory port B in 640.
+
+The class-by-class timing of release 1.1 at 6.25 ns showed no path that needs
+a pipeline stage, so the grade adds no RTL change. Its latency in cycles
+differs from release 1.1's by the steps counted in samples and by the wait
+of back-to-back windows (see *Latency budget*).
 
 Clocks, resets and modes
 ========================
@@ -498,7 +590,8 @@ qualified by a reset valid bit, and the port registers of the SRAM wrappers,
 have none.
 
 ``rst_n`` must be held low for at least 64 ns with every clock running. This
-covers 8 ``core_clk`` periods (57.1 ns) and 4 lane clock periods (50 ns). The
+covers 8 ``core_clk`` periods (57.1 ns, 50 ns in the 160 MHz grade) and 4 lane
+clock periods (50 ns). The
 clocks must run because the registers without reset, among them the SRAM
 request registers, are cleared by clocking in the idle values that the reset
 state drives, and the lane FIFO's synchronizers must settle on the cleared
