@@ -2,9 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something; its record is named in the last
-column. ``signoff.csv`` holds the sign-off figures of all four configurations, written
-by the sign-off command from ``make signoff SIGNOFF_FLAGS=--record`` of
-commit 8cc74ce, whose release 1.0 rows equal those of 77081c4. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+column. ``signoff.csv`` holds the sign-off figures of all six configurations, written
+by the sign-off command. The rows of releases 1.0 and 1.1 come from
+``make signoff SIGNOFF_FLAGS=--record`` of commit 8cc74ce, whose release 1.0
+rows equal those of 77081c4, and those of the 160 MHz grade from ``--record``
+runs of both grade configurations on the layouts of c40669a, committed in
+78437db. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -41,4 +44,18 @@ release 1.0, pbl_top                   sign-off     +0.284    0         +0.149  
 release 1.1, pbl_stream_hang           sign-off     +0.801    0         +0.099     0         0      55.2% of          15_release_1_1.rst
                                                                                                     1.66 mm2
 release 1.1, pbl_top_hang              sign-off     +0.284    0         +0.149     0         0      2.61 x 3.91 mm    15_release_1_1.rst
+160 MHz first layouts, pbl_stream      timing       +0.528    0         +0.102     0         n/a    55.2% of          16_grade_160_classes.rst
+                                                                                                    1.66 mm2
+160 MHz first layouts, pbl_top         timing       +0.344    0         +0.113     0         n/a    2.61 x 3.91 mm    16_grade_160_classes.rst
+160 MHz partition, input budget        timing       +0.549    0         +0.095     0         n/a    55.2% of          16_grade_160_classes.rst
+scaled                                                                                              1.66 mm2
+160 MHz top, hold repair unguarded     route        +0.020    0         +0.130     0         n/a    2.61 x 3.91 mm    16_grade_160_classes.rst
+160 MHz top, hold repair keeps 0.3 ns  route        +0.064    0         +0.130     0         n/a    2.61 x 3.91 mm    16_grade_160_classes.rst
+160 MHz top, hold repair keeps 0.5 ns  route        +0.099    0         +0.130     0         n/a    2.61 x 3.91 mm    16_grade_160_classes.rst
+1.0 and 1.1 layouts rebuilt, 3 times   layouts      n/a       n/a       n/a        n/a       n/a    n/a               17_released_layouts.rst
+latency at 160 MHz, by period, window  RTL          n/a       n/a       n/a        n/a       n/a    1,192 cycles      18_grade_160_latency.rst
+release 1.2, pbl_stream_160            sign-off     +0.549    0         +0.095     0         0      55.2% of          19_release_1_2.rst
+                                                                                                    1.66 mm2
+release 1.2, pbl_top_160               sign-off     +0.222    0         +0.138     0         0      2.61 x 3.91 mm    19_release_1_2.rst
+release 1.2, flat, func and shift      flat         +0.222    n/a       +0.095     n/a       n/a    n/a               19_release_1_2.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -8,7 +8,8 @@ soft-blanked, and rebuilt by three rounds of ICI reconstruction through a
 decision and a reliability for every subcarrier, and the blanked samples.
 
 It is built in IHP SG13G2 at 140 MHz as four hardened `pbl_stream`
-partitions, each with three SRAM macros, under the top level `pbl_top`.
+partitions, each with three SRAM macros, under the top level `pbl_top`, and
+in a second speed grade at 160 MHz (release 1.2).
 
 ![Routed pbl_stream partition](doc/images/pbl_stream_route_small.png)
 
@@ -30,6 +31,14 @@ dffd799, which differs from 88a0ce9 only in one row of the record, and
 corrected. The clean record run of 8cc74ce, the same design, gave SIGNOFF
 PASS at all four configurations with every own check of both releases
 passing. `signoff/pending` is empty (run record `runs/15_release_1_1.rst`).
+
+Release 1.2 adds a 160 MHz speed grade of release 1.1, laid out anew at
+6.25 ns with the same flow, floorplan and RTL, as `pbl_stream_160` and
+`pbl_top_160`. Both configurations gave SIGNOFF PASS in their record runs,
+with every own check of the grade passing, and releases 1.0 and 1.1 still
+rebuild byte for byte and gave SIGNOFF PASS in a release run from the same
+flow. The state of the grade's release run is in the release 1.2 section
+below.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -121,6 +130,60 @@ those of the own checks from the record run (run record
 | DRC, LVS | clean | 0 markers, LVS clean at both levels | same |
 | Hand-off read-back | sign-off's slack | within 0.4 ps in both modes at both corners with sign-off's cell Liberty, against the record run's pbl_top_hang | `make handoff-readback` |
 
+## Release 1.2
+
+Release 1.2 is the 160 MHz speed grade of release 1.1: the same function,
+registers and cycle counts, with `core_clk` at 6.25 ns (*Palawan-PBL
+specification*, Speed grade 160 MHz). It adds:
+
+- the grade's make rules in `grade/`: its sources in `build/grade_src/`
+  (`rtl/`, then 1.1's patches, then the grade's own, of which there are
+  none), and both levels built by the released flow at 6.25 ns into
+  `build/pbl_stream_160/` and `build/pbl_top_160/`
+- the core period as a parameter of the constraints and own checks
+  (`CORE_PERIOD_NS`, `CHECK_PERIOD_NS`), and a hold repair at the top that
+  keeps 0.5 ns of setup (`TOP_HOLD_SETUP_MARGIN`, unset for 1.0), each with
+  1.0's value as default; 1.0's and 1.1's final DEF and netlists rebuild byte
+  for byte, and `make signoff` checks them against `runs/release_layouts.sha1`
+- the design files `designs/pbl_stream_160.json` and `designs/pbl_top_160.json`
+  (6.25 ns for every bench run) and the configurations
+  `signoff/pbl_stream_160.toml` and `signoff/pbl_top_160.toml` with the
+  locked 160 MHz limits
+- the grade's hand-off views (`make handoff-1.2`), the layout pictures below,
+  and the run records `runs/16_grade_160_classes.rst` (timing by class),
+  `runs/17_released_layouts.rst`, `runs/18_grade_160_latency.rst` and
+  `runs/19_release_1_2.rst`
+
+Timed by class at 6.25 ns, release 1.1 needed no pipeline stage, so the
+grade's RTL is 1.1's. The figures below come from the grade's record runs of
+the layouts of c40669a and from `make signoff-checks-1.2` on them (run
+record `runs/19_release_1_2.rst`).
+
+![Routed pbl_stream_160](doc/images/pbl_stream_160_route_small.png)
+![Routed pbl_top_160](doc/images/pbl_top_160_route_small.png)
+
+| Target at 160 MHz | Limit | Release 1.2 | Run |
+|---|---|---|---|
+| Clock | 6.25 ns (160 MHz), uncertainty 0.188 ns | partition setup +0.549 ns slow, hold +0.095 ns fast, shift setup +19.925 ns; top setup +0.222 ns, hold +0.138 ns, shift setup +0.551 ns | both grade sign-off runs |
+| Bounds in the constraints | none above 6.25 ns | 6.25 ns (one period), 3.125 ns (register outputs), 5.0 ns (`scan_in` to a partition pin) | top sign-off run, sdc |
+| Flat timing over both levels | no negative slack | func: setup +0.222 ns slow, hold +0.095 ns fast; shift: setup +1.083 ns slow, hold +0.095 ns fast | `make signoff-checks-1.2` |
+| core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.953 ns slow, 1.796 ns fast; skew 0.333 ns slow, 0.163 ns fast over 28,158 sinks | same |
+| Lane capture and spread | window met, at most 0.3 ns | setup at least 1.077 ns, hold at least 1.414 ns; spread 0.105 ns slow, 0.044 ns fast | same |
+| Latency | at most 1,200 cycles | 1,192 cycles (back-to-back windows; a window alone about 1,099) | testbench at 6.25 ns |
+| Symbol period | at most 640 cycles | 626 cycles | testbench at 6.25 ns |
+| Idle standard-cell power | at most 15% of full load | 13.71% (34.8 mW idle against 254.0 mW, typical corner, 160 MHz activity), bounded 13.71% to 13.71% | `make signoff-checks-1.2` |
+| Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 in the workload at 6.25 ns | same |
+| Scan | every chain flushed | 4 partition and 22 top chains, partition chains of 1,557 and 1,558 flops | same |
+| Four-state reset | no unknown control output | pass on the grade's RTL | same |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 of 154 shapes closer | same |
+| Clock-path slew | where the SDC limits it | the SDC sets no clock-path limit; every clock pin meets the Liberty limit (electrical) | both grade sign-off runs |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.063%, top 0.206% | both grade sign-off runs |
+| Cells | 34,000 per partition, 20,000 top in synthesis | 31,259 per partition, 15,678 top; 36,344 placed per partition, 24,034 in the top, 169,410 in the block | same |
+| Power | none | partition 44.2 mW, top 212.7 mW, typical, workload at 160 MHz | same |
+| Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 93.3% / 85%; top 97.6% / 94.3%, 96.7% / 80% | same |
+| DRC, LVS | clean | 0 markers, LVS clean at both levels | same |
+| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.2` |
+
 ## Targets and results, release 1.0
 
 
@@ -193,6 +256,30 @@ Release 1.1 adds these:
   setup slack (still +0.801 ns). The pin registers of `cfg_wdata[23:16]` sit
   up to 89 um from their pins (`runs/14_partition_eco.rst`).
 
+Release 1.2 adds these:
+
+- The latency of the 160 MHz grade is 1,192 cycles in the latency run,
+  8 under the limit. Consecutive windows of a back-to-back burst start
+  exactly four engine steps apart at 6.25 ns, so the later window's first
+  frames wait behind the earlier one's last (92 cycles). The upper bounds of
+  the budget's steps plus that wait exceed 1,200, so the grade rests on the
+  measured figure, and a core clock 1.6% faster would miss by one cycle
+  (`runs/18_grade_160_latency.rst`).
+- The four-state reset check runs the locked check bench, whose clock is
+  fixed at 7.142 ns, on the grade's RTL. It is a simulation without delays,
+  so the period sets only its time scale, but it did not run at 6.25 ns.
+- The top's read-back, stream slices and split and merge nets lead the
+  grade at +0.222 to +0.408 ns. Their drivers and repeaters are left to the
+  flow's repair; a bound on wire length was tried and added nothing.
+- With the kit's cell Liberty in place of sign-off's, the grade's hand-off
+  views read up to 88 ps less setup slack, still positive, as in release 1.0.
+- The grade's mutant draws are 1.1's and leave 1.1's survivors (partition
+  2, 23, 90, 97 and 99; top 28, 94, 110 and 111) and one more at the top,
+  93: in lane 3's FIFO it writes one bit of one entry on every lane cycle.
+  1.1's `lane_reset` run catches it at 7.142 ns, and no run catches it at
+  6.25 ns. The testbench is held at release 1.1's content for this release,
+  so no run was added for it, and the cause was not traced.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -200,6 +287,7 @@ Release 1.1 adds these:
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only inside the `pbl_sram_*`, `pbl_clk_*`, `pbl_sync` and `pbl_rst_sync` wrappers |
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
 | `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO |
+| `grade/` | the 160 MHz grade of release 1.2: the make rules that copy its sources, build both levels at 6.25 ns with the released flow, sign them off and write their hand-off views |
 | `constraints/` | SDC of both levels, func and shift modes |
 | `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, and the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
@@ -219,12 +307,16 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in both releases, the partition's flow through placement with its floorplan check and equivalence, the early constraint checks of both levels, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in every release and grade, the partition's flow through placement with its floorplan check and equivalence at 7.142 and 6.25 ns, the early constraint checks of both levels and of the 160 MHz partition, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
 | `make handoff` | every view that chip integration takes, of both levels of release 1.1, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` (see *Integration notes*) |
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
-| `make signoff` | both releases from a clean checkout to GDS, then the sign-off command on all four configurations and the own checks of both releases; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | releases 1.0, 1.1 and the 160 MHz grade from a clean checkout to GDS, the byte comparison of 1.0's and 1.1's layouts, then the sign-off command on all six configurations and the own checks of each release; `SIGNOFF_RELEASES=1.2` (or any list of 1.0, 1.1, 1.2) asks for a subset, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make grade-flow` | both levels of the 160 MHz grade at 6.25 ns into `build/pbl_stream_160/` and `build/pbl_top_160/` |
+| `make signoff-checks-1.2` | the own checks on the grade's layouts and sign-off runs, with the workloads at 6.25 ns |
+| `make handoff-1.2` | the grade's hand-off views in `build/handoff_1.2/`; `make handoff-readback-1.2` times them against the grade's top sign-off run |
+| `make grade-path-classes` | the grade's worst paths by class from its sign-off runs |
 | `make hang-layout` | release 1.1's partition by ECO on 1.0's routed database, into `build/pbl_stream_hang/`, with its views and pictures |
 | `make top-hang-layout` | the top on the 1.1 partition's views, with the merged GDS, in `build/pbl_top_hang/` |
 | `make signoff-checks-hang` | the own checks on release 1.1's RTL, testbench and sign-off runs |
@@ -237,3 +329,10 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
+
+CI runs `make ci` in about 20 minutes. It leaves out the layout past global
+placement, the sign-off checks on layouts (timing, power, IR, DRC, LVS and the
+rest), gate-level simulation, the own checks on the sign-off runs, and the
+hand-off views; `make signoff` and `make handoff` run those. Mutants run on
+1.0's and 1.1's RTL and not on the 160 MHz grade's, which equals 1.1's, and
+coverage on 1.0's.
