@@ -45,7 +45,9 @@ Both bench figures meet their goals at 6.25 ns: ``bench_symbol_cycles`` 626
 partition's synthesis has 31,259 cells (1.1's 31,043 at 7.142 ns) and places
 36,344, the top synthesizes 15,678 and places 24,034. Static IR drop is
 0.063% in the partition and 0.206% at the top, DRC finds no marker and LVS
-is clean at both levels. Coverage and mutants:
+is clean at both levels. The top's worst slew is 1.635 ns (at a
+``u_stream2_slice`` input, against the 2.507 ns to which the library is
+characterised) and its worst load 252 fF of 300 fF, at the slow corner. Coverage and mutants:
 
 ==============  ======  ========  =======  ========
 Configuration   Lines   Branches  Mutants  Control

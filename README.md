@@ -176,6 +176,7 @@ record `runs/19_release_1_2.rst`).
 | Scan | every chain flushed | 4 partition and 22 top chains, partition chains of 1,557 and 1,558 flops | same |
 | Four-state reset | no unknown control output | pass on the grade's RTL | same |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 of 154 shapes closer | same |
+| Slew and load on the top's nets | within the library's characterised range | worst slew 1.635 ns of 2.507 ns (`u_stream2_slice` input), worst load 252 fF of 300 fF, slow corner | top grade sign-off run, electrical |
 | Clock-path slew | where the SDC limits it | the SDC sets no clock-path limit; every clock pin meets the Liberty limit (electrical) | both grade sign-off runs |
 | Static IR drop | 2% in a partition, 1% at the top | partition 0.063%, top 0.206% | both grade sign-off runs |
 | Cells | 34,000 per partition, 20,000 top in synthesis | 31,259 per partition, 15,678 top; 36,344 placed per partition, 24,034 in the top, 169,410 in the block | same |
