@@ -23,13 +23,50 @@ runs were made, each on 15 cores with ``SIGNOFF_JOBS`` of 4 or 6:
 Between eceb867, 78437db and 508d1b1 only documents, the tools' table and the
 grade's record rows changed, so every run above judged the same layouts.
 
-Sign-off command
-----------------
+The clean record run of 508d1b1 gave SIGNOFF PASS at ``pbl_stream_160`` and
+wrote the same rows as the working copy's record (``git diff`` of
+``runs/signoff.csv`` empty). Its ``pbl_top_160`` run had not finished when
+this record was written, so the top's rows rest on the working copy's record
+run and on the release run, whose record check held the top within 2% of
+them.
+
+Releases 1.0 and 1.1 from the same flow
+---------------------------------------
+
+The clean clone of eceb867 built 1.0's and 1.1's layouts, which matched
+``runs/release_layouts.sha1`` in all eight files, and ended with exit 0
+after 10,080 s. Every configuration gave SIGNOFF PASS with the release bars
+and its record within 2%::
+
+    pbl_stream: SIGNOFF PASS pbl_stream: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    pbl_stream_hang: SIGNOFF PASS pbl_stream_hang: 30 passed; not applicable: lock, rebuilt, levels, faults
+    pbl_top: SIGNOFF PASS pbl_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    pbl_top_hang: SIGNOFF PASS pbl_top_hang: 31 passed; not applicable: lock, rebuilt, faults
+
+Every own check of both releases passed (flat timing, insertion and skew,
+idle power 13.47% and 13.57%, clock gates, scan, four-state, lane capture,
+TopMetal2 spacing), and ``make handoff`` then built 1.1's views in 61 s. The
+lock check is not applicable in a clone outside the project's own folder.
+
+Sign-off command, 160 MHz grade
+-------------------------------
 
 Grade record runs, working copy::
 
     SIGNOFF PASS pbl_stream_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS pbl_top_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Grade release run, clean clone of 78437db, with the release bars, the levels
+check of the top on the partition's run and the record within 2%::
+
+    pbl_stream_160: PASS  record       20 of 20 items passed, 0 s
+    pbl_stream_160: SIGNOFF PASS pbl_stream_160: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    pbl_top_160: PASS  levels       1 of 1 items passed, 0 s
+    pbl_top_160: PASS  goals        3 of 3 items passed, 0 s
+    pbl_top_160: PASS  record       21 of 21 items passed, 0 s
+    pbl_top_160: SIGNOFF PASS pbl_top_160: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Its figures equal those of the record runs, which the table below gives.
 
 ==============  =======================  ======================  ==============
 Configuration   Setup, slow (ns)         Hold, fast (ns)         Power (mW)
@@ -64,7 +101,9 @@ catches at 7.142 ns and no run of the bench catches at 6.25 ns.
 Own checks
 ----------
 
-``make signoff-checks-1.2`` on the record runs passed every check::
+``make signoff-checks-1.2`` passed every check, on the record runs and again
+in the release run of 78437db (exit 0 after 9,676 s for the grade's layouts,
+both sign-off runs and the own checks), with the same figures::
 
     FLAT TIMING PASS: func slow_1p08V_125C  (setup +0.222, hold +0.298)
     FLAT TIMING PASS: func fast_1p32V_m40C  (setup +1.177, hold +0.095)
@@ -86,6 +125,8 @@ The idle power and clock gate workloads ran at 6.25 ns (load 254.0 mW, idle
 so there is no clock slew check of the project's own, and the sign-off
 command's electrical check found every clock pin within the Liberty limit.
 
-The grade's hand-off views read back within 0.1 ps of the top's sign-off in
-both modes at both corners with sign-off's cell Liberty, and up to 88 ps
-less setup with the kit's (``make handoff-readback-1.2``).
+``make handoff-1.2`` in the release clone built the grade's 34 files in 66 s.
+Its views read back within 0.1 ps of the top's sign-off in both modes at
+both corners with sign-off's cell Liberty (working copy), and up to 88 ps
+less setup with the kit's (release clone and working copy,
+``make handoff-readback-1.2``).

@@ -34,11 +34,15 @@ passing. `signoff/pending` is empty (run record `runs/15_release_1_1.rst`).
 
 Release 1.2 adds a 160 MHz speed grade of release 1.1, laid out anew at
 6.25 ns with the same flow, floorplan and RTL, as `pbl_stream_160` and
-`pbl_top_160`. Both configurations gave SIGNOFF PASS in their record runs,
-with every own check of the grade passing, and releases 1.0 and 1.1 still
-rebuild byte for byte and gave SIGNOFF PASS in a release run from the same
-flow. The state of the grade's release run is in the release 1.2 section
-below.
+`pbl_top_160`. It is signed off at commit 78437db: in a clean clone,
+`make signoff SIGNOFF_RELEASES=1.2 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+at both configurations with every own check of the grade passing, and
+`make handoff-1.2` built its views. Releases 1.0 and 1.1 still rebuild byte
+for byte from the same flow, and `make signoff SIGNOFF_RELEASES="1.0 1.1"
+SIGNOFF_FLAGS=--release` of eceb867, which differs from 78437db in documents
+and record rows only, gave SIGNOFF PASS at all four of their configurations
+with every own check passing (run record `runs/19_release_1_2.rst`).
+`signoff/pending` is empty. Later commits change documents only.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -155,9 +159,9 @@ specification*, Speed grade 160 MHz). It adds:
   `runs/19_release_1_2.rst`
 
 Timed by class at 6.25 ns, release 1.1 needed no pipeline stage, so the
-grade's RTL is 1.1's. The figures below come from the grade's record runs of
-the layouts of c40669a and from `make signoff-checks-1.2` on them (run
-record `runs/19_release_1_2.rst`).
+grade's RTL is 1.1's. The figures below come from the grade's release run of
+78437db, whose sign-off figures and own checks equal those of the record runs
+of the same layouts (run record `runs/19_release_1_2.rst`).
 
 ![Routed pbl_stream_160](doc/images/pbl_stream_160_route_small.png)
 ![Routed pbl_top_160](doc/images/pbl_top_160_route_small.png)
@@ -183,7 +187,7 @@ record `runs/19_release_1_2.rst`).
 | Power | none | partition 44.2 mW, top 212.7 mW, typical, workload at 160 MHz | same |
 | Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 93.3% / 85%; top 97.6% / 94.3%, 96.7% / 80% | same |
 | DRC, LVS | clean | 0 markers, LVS clean at both levels | same |
-| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.2` |
+| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.2`, working copy |
 
 ## Targets and results, release 1.0
 
