@@ -24,11 +24,9 @@ Between eceb867, 78437db and 508d1b1 only documents, the tools' table and the
 grade's record rows changed, so every run above judged the same layouts.
 
 The clean record run of 508d1b1 gave SIGNOFF PASS at ``pbl_stream_160`` and
-wrote the same rows as the working copy's record (``git diff`` of
-``runs/signoff.csv`` empty). Its ``pbl_top_160`` run had not finished when
-this record was written, so the top's rows rest on the working copy's record
-run and on the release run, whose record check held the top within 2% of
-them.
+``pbl_top_160`` and wrote the same rows as the working copy's record
+(``git diff`` of ``runs/signoff.csv`` empty in that clone). Its own checks
+were still running when this record was written.
 
 Releases 1.0 and 1.1 from the same flow
 ---------------------------------------
