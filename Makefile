@@ -217,6 +217,7 @@ clean-$(DESIGN):
 include flow/pbl_top/pbl_top.mk
 include eco/eco.mk
 include grade/grade.mk
+include rel13/rel13.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk

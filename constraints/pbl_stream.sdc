@@ -32,6 +32,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# DESIGN RULES
+# A speed grade may limit the transition on data nets and on clock paths
+# (MAX_DATA_TRANSITION_NS, MAX_CLOCK_TRANSITION_NS). Without them only
+# Liberty's limits hold.
+if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
+  set_max_transition $::env(MAX_DATA_TRANSITION_NS) [current_design]
+}
+if {[info exists ::env(MAX_CLOCK_TRANSITION_NS)] && $::env(MAX_CLOCK_TRANSITION_NS) ne ""} {
+  set_max_transition -clock_path $::env(MAX_CLOCK_TRANSITION_NS) [all_clocks]
+}
+
 # TEST CONTROLS
 set test_value [expr {$mode eq "shift" ? 1 : 0}]
 # scan_mode is held low in func and high in shift.

@@ -1,0 +1,91 @@
+# RELEASE 1.3
+# Release 1.3 is the 160 MHz grade laid out anew with its latency bounded,
+# spare cells, a revision register and transition limits. Its sources are a
+# copy of their own: rtl/ and tb/, then release 1.1's patches, then 1.3's in
+# rel13/rtl and rel13/tb. New files in those folders join the copy as they
+# are. Releases 1.0 to 1.2 keep their sources and settings.
+REL13_PERIOD_NS   := 6.25
+REL13_SRC         := build/src_13
+REL13_RTL_PATCHES := $(sort $(wildcard rel13/rtl/*.patch))
+REL13_TB_PATCHES  := $(sort $(wildcard rel13/tb/*.patch))
+REL13_RTL_NEW     := $(sort $(wildcard rel13/rtl/*.sv))
+REL13_TB_NEW      := $(sort $(wildcard rel13/tb/*.sv rel13/tb/*.svh))
+REL13_RTL_FILES   := $(patsubst rtl/%,$(REL13_SRC)/rtl/%,$(RTL_FILES)) $(patsubst rel13/rtl/%,$(REL13_SRC)/rtl/%,$(REL13_RTL_NEW))
+REL13_BUILD       := build/pbl_stream_13
+REL13_TOP_BUILD   := build/pbl_top_13
+
+.PHONY: rel13-sources
+rel13-sources: $(REL13_SRC)/sources.done
+
+$(REL13_SRC)/sources.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(HANG_TB_FILES) $(HANG_PATCHES) $(REL13_RTL_PATCHES) $(REL13_TB_PATCHES) $(REL13_RTL_NEW) $(REL13_TB_NEW),)
+
+$(REL13_SRC)/sources.done: $(REL13_SRC)/sources.sum
+	rm -rf $(REL13_SRC)/rtl $(REL13_SRC)/tb
+	cp -r rtl tb $(REL13_SRC)/
+	@for patch in $(HANG_PATCHES) $(REL13_RTL_PATCHES) $(REL13_TB_PATCHES); do \
+	  patch -s -p1 -d $(REL13_SRC) < $$patch || { echo "$$patch does not apply"; exit 1; }; done
+	@for file in $(REL13_RTL_NEW) $(REL13_TB_NEW); do cp $$file $(REL13_SRC)/$${file#rel13/}; done
+	@touch $@
+
+# SETTINGS
+# Hold repair at the top keeps 0.5 ns of setup, as for release 1.2. The
+# transition limits reach the constraints, and through them synthesis, layout
+# and sign-off. Spare cells and the clock trunks are built by the layout
+# scripts where their settings are given.
+REL13_SETTINGS := TOP_HOLD_SETUP_MARGIN=0.5 MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5 \
+  SPARE_GROUP_PITCH=150 CLOCK_TRUNKS=1
+
+REL13_MAKE = $(MAKE) --no-print-directory CORE_PERIOD_NS=$(REL13_PERIOD_NS) \
+  BUILD=$(REL13_BUILD) RTL_FILES="$(REL13_RTL_FILES)" \
+  TOP_BUILD=$(REL13_TOP_BUILD) TOP_RTL="$(filter-out %/pbl_stream.sv,$(REL13_RTL_FILES))" \
+  TOP_PARTITION_LEF=$(REL13_BUILD)/pbl_stream.lef TOP_PARTITION_LIB=$(REL13_BUILD)/pbl_stream_slow.lib \
+  TOP_PARTITION_FAST_LIB=$(REL13_BUILD)/pbl_stream_fast.lib TOP_PARTITION_GDS=$(REL13_BUILD)/6_final.gds \
+  $(REL13_SETTINGS)
+
+# LAYOUTS
+.PHONY: rel13-place rel13-layout rel13-top-place rel13-top-layout rel13-flow rel13-doc-images
+rel13-place: rel13-sources
+	$(REL13_MAKE) place
+
+rel13-layout: rel13-sources
+	$(REL13_MAKE) stream-layout
+
+rel13-top-place: rel13-layout
+	$(REL13_MAKE) top-place
+
+rel13-top-layout: rel13-layout
+	$(REL13_MAKE) top-flow
+
+rel13-flow: rel13-top-layout
+
+rel13-doc-images: rel13-flow
+	$(REL13_MAKE) doc-images DOC_IMAGE_GRADE=_13
+
+# SIGN-OFF
+.PHONY: signoff-stream-13 signoff-top-13 signoff-checks-1.3
+signoff-stream-13: rel13-layout
+	$(call signoff_run,pbl_stream_13)
+
+signoff-top-13: rel13-top-layout
+	$(call signoff_run,pbl_top_13)
+
+signoff-checks-1.3: rel13-sources
+	$(REL13_MAKE) -k checks top-lane-capture top-tm2-spacing \
+	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_13 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_13 \
+	  CHECK_DIR=build/checks_13 CHECK_TB=$(REL13_SRC)/tb CHECK_PERIOD_NS=$(REL13_PERIOD_NS) \
+	  CLOCK_GATE_RTL="$(REL13_RTL_FILES)" FOUR_STATE_RTL="$(REL13_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)
+
+# TIMING BY CLASS
+.PHONY: rel13-path-classes
+rel13-path-classes: rel13-sources
+	$(REL13_MAKE) path-classes CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_13 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_13 \
+	  CHECK_DIR=build/checks_13
+
+# HAND-OFF
+.PHONY: handoff-1.3 handoff-readback-1.3
+handoff-1.3: rel13-flow
+	$(REL13_MAKE) handoff HANDOFF_RELEASE=1.3
+
+handoff-readback-1.3: handoff-1.3
+	$(REL13_MAKE) handoff-readback HANDOFF_RELEASE=1.3
