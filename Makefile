@@ -380,6 +380,41 @@ release-layout-sums:
 release-layout-sums-update:
 	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) > $(RELEASE_SUMS)
 
+# RELEASED CONSTRAINTS
+# The constraints that sign-off reads for releases 1.0 to 1.2 must stay the
+# same whatever later releases add to them. Each configuration's files are read
+# in each mode with its settings on its final layout and written back out, and
+# runs/release_constraints.sha1 holds the sums of what release 1.2's commit
+# wrote, made by make release-constraint-sums-update.
+RELEASE_SDC_DIR     := build/release_constraints
+RELEASE_SDC_SUMS    := runs/release_constraints.sha1
+RELEASE_SDC_CONFIGS := pbl_stream pbl_top pbl_stream_hang pbl_top_hang pbl_stream_160 pbl_top_160
+RELEASE_SDC_MODES   := func shift
+release_sdc_build_pbl_stream      := $(BUILD)
+release_sdc_build_pbl_top         := build/pbl_top
+release_sdc_build_pbl_stream_hang := build/pbl_stream_hang
+release_sdc_build_pbl_top_hang    := build/pbl_top_hang
+release_sdc_build_pbl_stream_160  := build/pbl_stream_160
+release_sdc_build_pbl_top_160     := build/pbl_top_160
+release_sdc_env = BUILD_DIR=$(release_sdc_build_$(1)) CORE_PERIOD_NS=$(if $(filter %_160,$(1)),$(GRADE_PERIOD_NS)) \
+  $(if $(filter pbl_top%,$(1)),SDC_FILE="$(TOP_LAYOUT_SDC)" \
+  MACRO_SLOW_LIBS=$(release_sdc_build_$(subst pbl_top,pbl_stream,$(1)))/pbl_stream_slow.lib)
+RELEASE_SDC_FILES   := $(foreach config,$(RELEASE_SDC_CONFIGS),$(foreach mode,$(RELEASE_SDC_MODES),$(RELEASE_SDC_DIR)/$(config)_$(mode).sdc))
+
+.PHONY: release-constraint-files release-constraint-sums release-constraint-sums-update
+release-constraint-files:
+	@mkdir -p $(RELEASE_SDC_DIR)
+	@$(foreach config,$(RELEASE_SDC_CONFIGS),$(foreach mode,$(RELEASE_SDC_MODES),\
+	  $(call release_sdc_env,$(config)) SUM_MODE=$(mode) SUM_FILE=$(RELEASE_SDC_DIR)/$(config)_$(mode).sdc \
+	  $(PNR) $(PNR_FLAGS) scripts/constraint_sums.tcl > $(RELEASE_SDC_DIR)/$(config)_$(mode).log 2>&1 \
+	  || { tail -5 $(RELEASE_SDC_DIR)/$(config)_$(mode).log; exit 1; };))
+
+release-constraint-sums: release-constraint-files
+	@sed 's#  build/release_constraints/#  $(RELEASE_SDC_DIR)/#' $(RELEASE_SDC_SUMS) | sha1sum -c - || { echo "RELEASE CONSTRAINTS FAIL: sign-off reads other constraints for releases 1.0 to 1.2"; exit 1; }
+
+release-constraint-sums-update: release-constraint-files
+	sha1sum $(RELEASE_SDC_FILES) > $(RELEASE_SDC_SUMS)
+
 # RELEASE 1.1 SIGN-OFF
 # Each configuration alone, and the own checks again on the 1.1 RTL,
 # testbench and layouts. The clock gate check runs its workload with a hang
