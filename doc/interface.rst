@@ -545,6 +545,13 @@ Global registers
      - RO
      - 0
      - ``[3:0]`` receive window open, ``[7:4]`` soft reset in progress
+   * - 0x03
+     - ``REVISION``
+     - RO
+     - 0x0000_0103
+     - release 1.3 and later: ``[15:8]`` major and ``[7:0]`` minor release
+       number, 0x0103 in release 1.3. Each bit is set by metal alone (see
+       *Palawan-PBL specification*, *Release 1.3*)
    * - 0x04 + k
      - ``LANE_OVERFLOW[k]``
      - RO, write clears
@@ -556,7 +563,7 @@ Global registers
      - 0
      - ``[15:0]`` partial words discarded at a frame mark
 
-Addresses 0x03, 0x0C to 0x7F read 0.
+Addresses 0x0C to 0x7F read 0, and so does 0x03 in releases 1.0 to 1.2.
 
 Stream registers
 ----------------

@@ -32,8 +32,11 @@ its RTL changes are kept as patches in ``eco/`` against the released RTL,
 which stays as it is. Release 1.2 adds a second speed grade, release 1.1's
 function with ``core_clk`` at 160 MHz (6.25 ns), laid out anew on the same
 floorplan (see *Speed grade 160 MHz*). The 140 MHz grade keeps release 1.1's
-layouts. A rule that holds for one release or grade only names it, and every
-other rule holds for all of them.
+layouts. Release 1.3 is the 160 MHz grade laid out anew with its latency held
+within the limit by the budget's bounds, a revision register, spare cells for
+changes on metal alone and transition limits on every net (see *Release 1.3*).
+Releases 1.0 to 1.2 keep their layouts. A rule that holds for one release or
+grade only names it, and every other rule holds for all of them.
 
 
 Data flow of one stream
@@ -545,6 +548,99 @@ The class-by-class timing of release 1.1 at 6.25 ns showed no path that needs
 a pipeline stage, so the grade adds no RTL change. Its latency in cycles
 differs from release 1.1's by the steps counted in samples and by the wait
 of back-to-back windows (see *Latency budget*).
+
+Release 1.3
+===========
+
+Release 1.3 runs the 160 MHz grade's function at 6.25 ns with four changes.
+Its levels are ``pbl_stream_13`` and ``pbl_top_13``, with the floorplan,
+frozen outlines, clocks, modes, ports, units, memories and chains of the
+160 MHz grade. Its sources are release 1.1's with 1.3's patches.
+
+Reorder read
+------------
+
+In releases 1.0 to 1.2 the engine input reads a slot back in natural order once
+the frame before has written its last bit-reversed result there. In release 1.3
+the read starts 50 cycles after that frame's first result is written. Result
+``j`` of a frame is written ``j`` cycles after the first and lands at address
+``bitrev6(j)``, and the read of address ``a`` comes ``50 + a`` cycles after
+the first write. ``bitrev6(j) >= j - 49`` holds for every ``j``, so every
+address is read at least one cycle after its write. The last read still ends
+before the next frame writes its first result into the slot, and the engine
+keeps 448 busy cycles in every 640. Each of the six dependent steps is about
+13 cycles shorter (see *Latency budget*).
+
+Revision register
+-----------------
+
+Global address 0x03 is ``REVISION`` (read only): ``[15:8]`` the major and
+``[7:0]`` the minor release number, 0x0103 in release 1.3 (see *Palawan-PBL
+interfaces*, *Global registers*). It reads 0 in releases 1.0 to 1.2. Each bit
+comes from a cell pair of its own, a tie-high and a tie-low cell that are kept
+through synthesis and layout, with the bit's net on one of them. The read-back
+takes the 16 nets as signals, so a new value is a change of metal alone: a
+bit's net moves to the other cell of its pair.
+
+Spare cells
+-----------
+
+Both levels carry spare cells for later changes on metal alone. They are placed
+after global placement in groups on a regular grid over the standard-cell area,
+so that every standard-cell row lies within 150 um of a group, in the
+partition's core and in the top's strips and bands alike, all inside the frozen
+outlines. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Cell
+     - Count
+     - Use
+   * - inverter
+     - 2
+     - inversion, buffering
+   * - two-input NAND and NOR
+     - 2 each
+     - small logic
+   * - AOI21 and OAI21
+     - 1 each
+     - gating and set terms
+   * - two-input multiplexer
+     - 1
+     - select, hold
+   * - buffer
+     - 1
+     - repeater
+   * - scan flop with reset
+     - 1
+     - state
+
+The gates' inputs are tied, their outputs are open, and they are fixed and
+kept. A spare flop is clocked by the clock tree of the domain in which it
+stands, its data input is tied and it is stitched into its region's scan
+chain, so that a change that uses it keeps full scan. The count follows from
+the grid, about 1.3% of a partition's placed cells and about 3% of the top's,
+whose bands and strips are long and narrow. The measured counts are given in
+*Size*.
+
+Design rules
+------------
+
+Release 1.3 limits the transition to 1.0 ns on every data net and to 0.5 ns
+on every clock path, in both modes and at every corner. The clock paths include
+the nets that run from the clock pins to the clock muxes, which are built as
+clocks with repeaters placed along the strips:
+
+* the ``scan_clk`` trunk from its pin on the north edge to the five root
+  muxes, a clock path in ``shift``,
+* ``core_clk`` and each lane clock from their pins to their root muxes, clock
+  paths in ``func``.
+
+The top's long nets (register read-back, stream slices, control split and
+output merge, and ``scan_out``) have drivers sized for their wire and
+repeaters on the upper layers, so that they meet the data limit.
 
 Clocks, resets and modes
 ========================
