@@ -305,33 +305,36 @@ ci-bad-cases: handoff-sdc-case
 
 # SIGN-OFF
 # Every release from its sources to GDS: release 1.0, release 1.1 by the
-# partition ECO on release 1.0's database, and the 160 MHz grade of release
-# 1.2 laid out anew. The layouts are built one after another first, and 1.0's
-# and 1.1's final DEF and netlists are compared with the sums in runs/. The
-# releases' sign-off runs then go side by side, each release's partition
+# partition ECO on release 1.0's database, the 160 MHz grade of release 1.2 and
+# release 1.3, both laid out anew. The layouts are built one after another
+# first, and 1.0's to 1.2's final DEF and netlists are compared with the sums
+# in runs/, and with all three, the constraints that sign-off reads for them.
+# The releases' sign-off runs then go side by side, each release's partition
 # before its top, whose levels check reads the partition's run, and the own
 # checks of each release follow. SIGNOFF_RELEASES asks for a subset, for
-# example make signoff SIGNOFF_RELEASES=1.2. Every part runs even when an
+# example make signoff SIGNOFF_RELEASES=1.3. Every part runs even when an
 # earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv from the runs.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
+SIGNOFF_CHAINS   ?= 3
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) | sed 's/^/$(1): /'
 
-.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-stream signoff-top \
-  signoff-checks signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 layouts-1.0 layouts-1.1 layouts-1.2
+.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-runs-1.3 signoff-stream signoff-top \
+  signoff-checks signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
-	$(MAKE) --no-print-directory -j 3 $(addprefix signoff-runs-,$(SIGNOFF_RELEASES)) || status=1; \
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CHAINS) $(addprefix signoff-runs-,$(SIGNOFF_RELEASES)) || status=1; \
 	for release in $(SIGNOFF_RELEASES); do \
 	  $(MAKE) --no-print-directory -k signoff-checks-$$release || status=1; done; \
 	exit $$status
 
 signoff-layouts:
 	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(SIGNOFF_RELEASES))
+	$(if $(filter 3,$(words $(filter 1.0 1.1 1.2,$(SIGNOFF_RELEASES)))),$(MAKE) --no-print-directory release-constraint-sums)
 
 layouts-1.0: stream-layout top-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.0
@@ -340,6 +343,9 @@ layouts-1.1: hang-layout top-hang-layout
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.1
 
 layouts-1.2: grade-flow
+	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.2
+
+layouts-1.3: rel13-flow
 
 signoff-runs-1.0:
 	@status=0; $(call signoff_run,pbl_stream) || status=1; $(call signoff_run,pbl_top) || status=1; exit $$status
@@ -349,6 +355,9 @@ signoff-runs-1.1:
 
 signoff-runs-1.2:
 	@status=0; $(call signoff_run,pbl_stream_160) || status=1; $(call signoff_run,pbl_top_160) || status=1; exit $$status
+
+signoff-runs-1.3:
+	@status=0; $(call signoff_run,pbl_stream_13) || status=1; $(call signoff_run,pbl_top_13) || status=1; exit $$status
 
 signoff-stream: stream-layout
 	$(call signoff_run,pbl_stream)
@@ -366,10 +375,12 @@ signoff-checks: checks top-lane-capture top-tm2-spacing
 # add to the flow and constraints. runs/release_layouts.sha1 holds the sums of
 # their final DEF and netlists, written by make release-layout-sums-update
 # from a build of the released commits.
-RELEASE_LAYOUTS     ?= 1.0 1.1
+RELEASE_LAYOUTS     ?= 1.0 1.1 1.2
 RELEASE_FILES_1.0   := $(BUILD)/6_final.def $(BUILD)/6_final.v build/pbl_top/6_final.def build/pbl_top/6_final.v
 RELEASE_FILES_1.1   := build/pbl_stream_hang/6_final.def build/pbl_stream_hang/6_final.v \
   build/pbl_top_hang/6_final.def build/pbl_top_hang/6_final.v
+RELEASE_FILES_1.2   := build/pbl_stream_160/6_final.def build/pbl_stream_160/6_final.v \
+  build/pbl_top_160/6_final.def build/pbl_top_160/6_final.v
 RELEASE_SUMS        := runs/release_layouts.sha1
 
 .PHONY: release-layout-sums release-layout-sums-update
@@ -378,7 +389,7 @@ release-layout-sums:
 	  || { echo "RELEASE LAYOUT FAIL: release $(RELEASE_LAYOUTS) no longer rebuilds byte for byte"; exit 1; }
 
 release-layout-sums-update:
-	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) > $(RELEASE_SUMS)
+	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) > $(RELEASE_SUMS)
 
 # RELEASED CONSTRAINTS
 # The constraints that sign-off reads for releases 1.0 to 1.2 must stay the
