@@ -302,6 +302,7 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-unit-size-case
 	$(MAKE) --no-print-directory lane-capture-doc-case
 	$(MAKE) --no-print-directory check-clock-gates-cases
+	$(MAKE) --no-print-directory check-clock-slew-case
 
 # SIGN-OFF
 # Every release from its sources to GDS: release 1.0, release 1.1 by the

@@ -71,7 +71,7 @@ signoff-top-13: rel13-top-layout
 	$(call signoff_run,pbl_top_13)
 
 signoff-checks-1.3: rel13-sources
-	$(REL13_MAKE) -k checks top-lane-capture top-tm2-spacing \
+	$(REL13_MAKE) -k checks clock-slew top-lane-capture top-tm2-spacing \
 	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_13 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_13 \
 	  CHECK_DIR=build/checks_13 CHECK_TB=$(REL13_SRC)/tb CHECK_PERIOD_NS=$(REL13_PERIOD_NS) \
 	  CLOCK_GATE_RTL="$(REL13_RTL_FILES)" FOUR_STATE_RTL="$(REL13_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)

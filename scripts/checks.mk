@@ -49,7 +49,7 @@ corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
 
 checks: check-flat-timing check-idle-power check-clock-gates check-scan check-four-state
 check-cases: check-flat-timing-case check-idle-power-case check-clock-gates-cases check-scan-case check-four-state-case \
-  check-unit-size-case
+  check-unit-size-case check-clock-slew-case
 
 # FLAT TIMING
 # One session for each mode and corner, with both levels' netlists and
@@ -309,6 +309,55 @@ check-unit-size-case:
 	  echo "unit size passed its bad case"; exit 1; fi
 	@grep -q '^UNIT SIZE FAIL: synth_cells is 30,809 in the sign-off report, 3 here' $(CHECK_DIR)/unit_size_case.log
 	@echo "unit size fails its bad case on the cell count, as it must"
+
+# CLOCK SLEW
+# The constraints' limit on clock-path transitions, read at every pin that
+# carries a clock (ports, trunks, buffers, gates, muxes, clock pins) of each
+# level alone, as sign-off times it: each mode and corner in a session of its
+# own, on sign-off's netlists and parasitics. The top reads the partition by
+# its timing view of the corner. The limit is MAX_CLOCK_TRANSITION_NS, which
+# the constraints read.
+SLEW_DIR     ?= $(CHECK_DIR)/clock_slew
+SLEW_LEVELS  ?= stream top
+SLEW_MODES   ?= func shift
+SLEW_CORNERS ?= $(CHECK_CORNERS)
+
+slew_view = $(if $(findstring slow,$(1)),$(TOP_PARTITION_LIB),$(if $(findstring fast,$(1)),$(TOP_PARTITION_FAST_LIB),$(subst _slow.lib,_typ.lib,$(TOP_PARTITION_LIB))))
+slew_stream = LEVEL_LIBS="$(call corner_libs,$(1))" LEVEL_NETLISTS=$(CHECK_STREAM_NETLIST) LEVEL_TOP=pbl_stream \
+  LEVEL_TOP_SPEF=$(CHECK_STREAM_SPEF_DIR)/$(1).spef SLEW_SDC=constraints/pbl_stream.sdc
+slew_top = LEVEL_LIBS="$(call corner_libs,$(1)) $(call slew_view,$(1))" LEVEL_NETLISTS=$(CHECK_TOP_NETLIST) LEVEL_TOP=pbl_top \
+  LEVEL_TOP_SPEF=$(CHECK_TOP_SPEF_DIR)/$(1).spef SLEW_SDC="$(TOP_SDC) $(TOP_SCAN_SDC)"
+slew_case = LEVEL_LIBS="$(call corner_libs,$(1))" LEVEL_NETLISTS=tests/cases/clock_slew_bad.v LEVEL_TOP=clock_slew_bad \
+  LEVEL_TOP_SPEF=tests/cases/clock_slew_bad.spef SLEW_SDC=tests/cases/clock_slew_bad.sdc
+
+# $(call slew_session,LEVEL,MODE,CORNER)
+slew_session = $(call slew_$(1),$(3)) LEVEL_BLOCK= SLEW_LEVEL=$(1) SLEW_MODE=$(2) SLEW_CORNER=$(3) \
+  SLEW_REPORT=$(SLEW_DIR)/$(1)_$(2)_$(3).rpt $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/clock_slew.tcl \
+  > $(SLEW_DIR)/$(1)_$(2)_$(3).log 2>&1
+
+.PHONY: clock-slew check-clock-slew-case
+clock-slew:
+	@mkdir -p $(SLEW_DIR)
+	@status=0; \
+	$(foreach level,$(SLEW_LEVELS),$(foreach mode,$(SLEW_MODES),$(foreach corner,$(SLEW_CORNERS), \
+	$(call slew_session,$(level),$(mode),$(corner)) || status=1; \
+	grep -E '^(clock slew|FAIL|Error)' $(SLEW_DIR)/$(level)_$(mode)_$(corner).log || tail -5 $(SLEW_DIR)/$(level)_$(mode)_$(corner).log;))) \
+	exit $$status
+
+# The case's eight flops hang on a minimum-size buffer 2.5 mm away. Its
+# parasitics are the extraction of its layout, clock_slew_bad.def, routed on
+# Metal2 and Metal3, so the flops' clock pins must be far over release 1.3's
+# limit of 0.5 ns at both corners.
+check-clock-slew-case:
+	@mkdir -p $(CHECK_DIR)
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock-slew SLEW_DIR=$(CHECK_DIR)/clock_slew_case SLEW_LEVELS=case \
+	  SLEW_MODES=func SLEW_CORNERS="slow_1p08V_125C fast_1p32V_m40C" MAX_CLOCK_TRANSITION_NS=0.5 \
+	  > $(CHECK_DIR)/clock_slew_case.log 2>&1; then \
+	  echo "clock slew passed its bad case"; exit 1; fi
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  grep -q "^FAIL case func $$corner: [0-9.]* ns at u_far_flop[0-7]/CLK" $(CHECK_DIR)/clock_slew_case.log || \
+	  { echo "clock slew fails its bad case at $$corner without the far flops"; tail -8 $(CHECK_DIR)/clock_slew_case.log; exit 1; }; done
+	@echo "clock slew fails its bad case on the far flops' clock pins, as it must"
 
 # WORST PATHS BY CLASS
 # A report, not a check. Each level's worst setup path at the slow corner and

@@ -46,6 +46,11 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# CLOCK TRUNKS
+if {[info exists ::env(CLOCK_TRUNKS)] && $::env(CLOCK_TRUNKS) ne ""} {
+  source [file dirname [info script]]/trunks.tcl
+}
+
 # TREE
 # Liberty limits fanout to 8 on IHP, clock pins included, so leaf clusters stay
 # at 8. The skew bound keeps the builder from trading skew for slack. The

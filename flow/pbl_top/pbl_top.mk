@@ -58,6 +58,16 @@ TOP_SETUP_MARGIN     := 0.1
 TOP_HOLD_MARGIN      := 0.1
 TOP_HOLD_SETUP_MARGIN :=
 
+# CLOCK TRUNKS
+# Where CLOCK_TRUNKS is set, the nets from the clock ports to the root muxes
+# are built as clocks. Repeaters stand 400 um apart and are sized for 0.3 ns
+# at the slow corner on placement's wire estimate, which leaves room below a
+# clock transition limit of 0.5 ns for the routed wires.
+CLOCK_TRUNKS         ?=
+TOP_TRUNK_BUFFERS    := sg13g2_buf_8 sg13g2_buf_16
+TOP_TRUNK_PITCH      := 400
+TOP_TRUNK_MAX_SLEW   := 0.3
+
 # ROUTING
 # Signals stop at TopMetal1, since TopMetal2 carries the chip supply. The top
 # fills a sixth of its tracks, but the gcells along the partitions' edges are
@@ -74,6 +84,7 @@ TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   DIE_SIZE="$(TOP_DIE_SIZE)" SIGNAL_LAYERS=$(TOP_SIGNAL_LAYERS) PLACE_DENSITY=$(TOP_PLACE_DENSITY) REGION_UTILIZATION=$(TOP_REGION_UTILIZATION) \
   FIRST_LEVEL_NORTH="$(TOP_FIRST_LEVEL_NORTH)" FIRST_LEVEL_SOUTH="$(TOP_FIRST_LEVEL_SOUTH)" LAST_LEVEL="$(TOP_LAST_LEVEL)" \
   CTS_BUF_LIST="$(TOP_CTS_BUF_LIST)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
+  TRUNK_BUFFERS="$(TOP_TRUNK_BUFFERS)" TRUNK_PITCH=$(TOP_TRUNK_PITCH) TRUNK_MAX_SLEW=$(TOP_TRUNK_MAX_SLEW) \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
   ROUTING_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
 
@@ -118,7 +129,7 @@ $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 
 top-cts: $(TOP_BUILD)/6_1_cts.odb
 $(TOP_BUILD)/6_1_cts.sum: $(TOP_BUILD)/5_place.odb $(TOP_PARTITION_FAST_LIB) FORCE
-	$(call content_sum,$(TOP_BUILD)/5_place.def $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL),$(TOP_CTS_BUF_LIST) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_MAX_SKEW) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS))
+	$(call content_sum,$(TOP_BUILD)/5_place.def $(TOP_PARTITION_FAST_LIB) $(TOP_FLOW)/cts.tcl $(if $(CLOCK_TRUNKS),$(TOP_FLOW)/trunks.tcl) $(TOP_STAGE_TCL),$(TOP_CTS_BUF_LIST) $(TOP_CTS_CLUSTER_SIZE) $(TOP_CTS_MAX_SKEW) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(if $(CLOCK_TRUNKS),$(CLOCK_TRUNKS) $(TOP_TRUNK_BUFFERS) $(TOP_TRUNK_PITCH) $(TOP_TRUNK_MAX_SLEW)))
 $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/6_1_cts.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/cts.tcl,6_1_cts)
 
