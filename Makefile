@@ -57,6 +57,9 @@ export SIGNAL_LAYERS     := Metal2-Metal5
 # PLACEMENT
 export PLACE_DENSITY := 0.65
 export SCAN_CHAINS   := 4
+# With a data transition limit, constant nets get local tie cells.
+export TIE_MAX_PINS  := 8
+export TIE_SPAN      := 40
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too. Each SRAM clock pin
@@ -74,6 +77,9 @@ export HOLD_SLACK_MARGIN  := 0.1
 export ROUTING_LAYER_ADJUSTMENTS := Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export ANTENNA_DIODE             := sg13g2_antennanp
 export ANTENNA_MARGIN            := 10
+# With a data transition limit, global routes are repaired with this margin (%),
+# since the routed wires of long nets came out a third above their estimate.
+export ROUTE_SLEW_MARGIN         := 40
 export FILL_CELLS                := sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # VIEWS
@@ -105,7 +111,7 @@ FORCE:
 # STAGES
 synth: $(NETLIST)
 $(BUILD)/1_synth.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) $(CORE_PERIOD_NS))
+	$(call content_sum,$(RTL_FILES) $(SDC_FILE) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(MACRO_SLOW_LIBS) $(DONT_USE_CELLS) $(SYNTH_KEEP_MODULES) $(CORE_PERIOD_NS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS))
 $(NETLIST): $(BUILD)/1_synth.sum
 	$(call run_logged,$(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
@@ -123,7 +129,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
 
 place: $(BUILD)/5_place.odb
 $(BUILD)/5_place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$(BUILD)/3_pdn.def $(COMMON_TCL) $(FLOW)/place.tcl $(FLOW)/scan.tcl,$(PLACE_DENSITY) $(SCAN_CHAINS))
+	$(call content_sum,$(BUILD)/3_pdn.def $(COMMON_TCL) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(PLACE_DENSITY) $(SCAN_CHAINS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/place.tcl,5_place)
 
@@ -155,13 +161,13 @@ ROUTE_TCL := $(COMMON_TCL) $(FLOW)/corners.tcl $(FLOW)/memory_clock.tcl $(FLOW)/
 
 cts: $(BUILD)/6_1_cts.odb
 $(BUILD)/6_1_cts.sum: $(BUILD)/5_place.odb FORCE
-	$(call content_sum,$(BUILD)/5_place.def $(ROUTE_TCL) $(FLOW)/cts.tcl,$(FAST_LIB) $(MACRO_FAST_LIBS) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN))
+	$(call content_sum,$(BUILD)/5_place.def $(ROUTE_TCL) $(FLOW)/cts.tcl,$(FAST_LIB) $(MACRO_FAST_LIBS) $(CTS_BUF_LIST) $(CTS_CLUSTER_SIZE) $(CTS_MAX_SKEW) $(MEMORY_CLOCK_LEAD) $(MEMORY_TAP_BUFFER) $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS))
 $(BUILD)/6_1_cts.odb: $(BUILD)/6_1_cts.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/cts.tcl,6_1_cts)
 
 global-route: $(BUILD)/6_2_grt.odb
 $(BUILD)/6_2_grt.sum: $(BUILD)/6_1_cts.odb FORCE
-	$(call content_sum,$(BUILD)/6_1_cts.def $(ROUTE_TCL) $(FLOW)/global_route.tcl,$(SIGNAL_LAYERS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN))
+	$(call content_sum,$(BUILD)/6_1_cts.def $(ROUTE_TCL) $(FLOW)/global_route.tcl,$(SIGNAL_LAYERS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(MAX_DATA_TRANSITION_NS) $(ROUTE_SLEW_MARGIN))
 $(BUILD)/6_2_grt.odb: $(BUILD)/6_2_grt.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/global_route.tcl,6_2_grt)
 

@@ -22,6 +22,19 @@ global_route -congestion_report_file $reports/6_2_congestion.rpt -verbose
 repair_antennas $::env(ANTENNA_DIODE) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas -report_file $reports/6_2_antennas.txt
 
+# DESIGN RULES ON GLOBAL ROUTES
+# Where the constraints limit data transitions, nets are repaired again on
+# their global routes. Placement's estimate left reset nets that timing repair
+# had spread over the core about a third over the limit once routed.
+if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
+  check_placement
+}
+
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 report_memory_clocks

@@ -24,6 +24,10 @@ foreach port {scan_en scan_mode} {
 
 # DESIGN RULES
 repair_design -case_ports
+if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
+  source $::env(FLOW_COMMON)/tie_nets.tcl
+  localize_tie_nets $::env(TIE_MAX_PINS) $::env(TIE_SPAN)
+}
 
 # DETAILED PLACEMENT
 detailed_placement

@@ -105,7 +105,7 @@ TOP_STAGE_TCL := $(FLOW_COMMON)/stage.tcl $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/re
 
 top-synth: $(TOP_NETLIST)
 $(TOP_BUILD)/1_synth.sum: $(TOP_PARTITION_LIB) FORCE
-	$(call content_sum,$(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(DONT_USE_CELLS) $(TOP_KEEP_MODULES) $(CORE_PERIOD_NS))
+	$(call content_sum,$(TOP_RTL) $(TOP_SDC) $(TOP_PARTITION_LIB) $(SYNTH_SCRIPT),$(SYNTH) $(SLOW_LIB) $(DONT_USE_CELLS) $(TOP_KEEP_MODULES) $(CORE_PERIOD_NS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS))
 $(TOP_NETLIST): $(TOP_BUILD)/1_synth.sum
 	$(call top_step,SDC_FILE=$(TOP_SDC) $(SYNTH) $(SYNTH_SCRIPT),1_synth)
 
@@ -123,7 +123,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sum
 
 top-place: $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/5_place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS))
+	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS))
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 
