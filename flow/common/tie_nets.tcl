@@ -5,7 +5,8 @@
 # sign-off measures their slew: in release 1.3's partition a buf_1 on such a
 # net drove 0.25 pF to 1.6 ns against the 1.0 ns data limit. Each constant net
 # is therefore taken apart down to its pins, and the pins get tie cells of
-# their own, each for at most max_pins pins inside one square of span um.
+# their own, each for at most max_pins pins inside one square of span um and
+# in the fence of its pins.
 
 proc tie_tree_leaves {net level leaves_name chain_name} {
   upvar 1 $leaves_name leaves
@@ -66,7 +67,9 @@ proc localize_tie_nets {max_pins span} {
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {![string match *dbBTerm* $iterm]} {
-        set key [list $level [expr {$x / $step}] [expr {$y / $step}]]
+        set group [[$iterm getInst] getGroup]
+        set fence [expr {$group eq "NULL" ? "" : [$group getName]}]
+        set key [list $level $fence [expr {$x / $step}] [expr {$y / $step}]]
       }
       dict lappend groups $key [list $iterm $x $y]
     }
@@ -107,6 +110,10 @@ proc localize_tie_nets {max_pins span} {
       }
       $tie setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
       $tie setPlacementStatus PLACED
+      set fence [lindex $key 1]
+      if {$fence ne "" && $fence ne "port"} {
+        [$block findGroup $fence] addInst $tie
+      }
       incr count
     }
   }

@@ -310,6 +310,10 @@ proc join_repair_cells {} {
 # DESIGN RULES
 estimate_parasitics -placement
 repair_design -case_ports
+if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
+  source $::env(FLOW_COMMON)/tie_nets.tcl
+  localize_tie_nets $::env(TIE_MAX_PINS) $::env(TIE_SPAN)
+}
 join_repair_cells
 detailed_placement
 
