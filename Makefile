@@ -309,6 +309,7 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory lane-capture-doc-case
 	$(MAKE) --no-print-directory check-clock-gates-cases
 	$(MAKE) --no-print-directory check-clock-slew-case
+	$(MAKE) --no-print-directory check-revision-case
 
 # SIGN-OFF
 # Every release from its sources to GDS: release 1.0, release 1.1 by the

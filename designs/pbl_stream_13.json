@@ -44,6 +44,7 @@
       "build/src_13/rtl/pbl_rst_sync.sv",
       "build/src_13/rtl/pbl_async_fifo.sv",
       "build/src_13/rtl/pbl_lane_rx.sv",
+      "build/src_13/rtl/pbl_revision_bit.sv",
       "build/src_13/rtl/pbl_regs.sv",
       "build/src_13/rtl/pbl_pipe_fifo.sv",
       "build/src_13/rtl/pbl_ctl_split.sv",

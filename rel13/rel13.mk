@@ -36,6 +36,10 @@ $(REL13_SRC)/sources.done: $(REL13_SRC)/sources.sum
 REL13_SETTINGS := TOP_HOLD_SETUP_MARGIN=0.5 MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5 \
   SPARE_GROUP_PITCH=150 CLOCK_TRUNKS=1
 
+# The revision register's 32 tie cells stay whole through layout, so that a
+# new revision moves a bit's net from one tie cell of its pair to the other.
+REL13_SETTINGS += TOP_KEEP_CELLS='u_regs/gen_revision*'
+
 REL13_MAKE = $(MAKE) --no-print-directory CORE_PERIOD_NS=$(REL13_PERIOD_NS) \
   BUILD=$(REL13_BUILD) RTL_FILES="$(REL13_RTL_FILES)" \
   TOP_BUILD=$(REL13_TOP_BUILD) TOP_RTL="$(filter-out %/pbl_stream.sv,$(REL13_RTL_FILES))" \
@@ -71,10 +75,15 @@ signoff-top-13: rel13-top-layout
 	$(call signoff_run,pbl_top_13)
 
 signoff-checks-1.3: rel13-sources
-	$(REL13_MAKE) -k checks clock-slew top-lane-capture top-tm2-spacing \
+	$(REL13_MAKE) -k checks clock-slew top-lane-capture top-tm2-spacing check-revision \
 	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_13 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_13 \
 	  CHECK_DIR=build/checks_13 CHECK_TB=$(REL13_SRC)/tb CHECK_PERIOD_NS=$(REL13_PERIOD_NS) \
 	  CLOCK_GATE_RTL="$(REL13_RTL_FILES)" FOUR_STATE_RTL="$(REL13_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)
+
+# REVISION
+.PHONY: rel13-check-revision
+rel13-check-revision: rel13-top-layout
+	$(REL13_MAKE) check-revision
 
 # TIMING BY CLASS
 .PHONY: rel13-path-classes

@@ -45,11 +45,11 @@ corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
 
 .PHONY: checks check-cases check-flat-timing check-flat-timing-case check-idle-power check-idle-power-case \
   check-clock-gates check-clock-gates-cases check-scan check-scan-stream check-scan-top check-scan-case \
-  check-four-state check-four-state-case unit-size check-unit-size-case
+  check-four-state check-four-state-case unit-size check-unit-size-case check-revision check-revision-case
 
 checks: check-flat-timing check-idle-power check-clock-gates check-scan check-four-state
 check-cases: check-flat-timing-case check-idle-power-case check-clock-gates-cases check-scan-case check-four-state-case \
-  check-unit-size-case check-clock-slew-case
+  check-unit-size-case check-clock-slew-case check-revision-case
 
 # FLAT TIMING
 # One session for each mode and corner, with both levels' netlists and
@@ -358,6 +358,29 @@ check-clock-slew-case:
 	  grep -q "^FAIL case func $$corner: [0-9.]* ns at u_far_flop[0-7]/CLK" $(CHECK_DIR)/clock_slew_case.log || \
 	  { echo "clock slew fails its bad case at $$corner without the far flops"; tail -8 $(CHECK_DIR)/clock_slew_case.log; exit 1; }; done
 	@echo "clock slew fails its bad case on the far flops' clock pins, as it must"
+
+# REVISION
+# Release 1.3 on. Each revision bit of the final top must be a net from one of
+# its two tie cells, in the netlist and the DEF alike, and its read-back
+# register must load it under a read of address 0x03. The value as wired must
+# be the release's.
+REVISION_VALUE ?= 0x0103
+revision_check = python3 scripts/check_revision.py --netlist $(1) --def $(2) --liberty $(SLOW_LIB) $(3) \
+  --expect $(REVISION_VALUE)
+
+check-revision: $(TOP_BUILD)/6_final.odb
+	$(call revision_check,$(TOP_BUILD)/6_final.v,$(TOP_BUILD)/6_final.def,--liberty $(TOP_PARTITION_LIB))
+
+# The case folds bit 2 and bit 8 of the read-back, lacks a tie cell of bit 5
+# in the netlist and one of bit 14 in the DEF, and wires bit 9 unlike in the two.
+check-revision-case:
+	@mkdir -p $(CHECK_DIR)
+	@if $(call revision_check,tests/cases/revision_bad.v,tests/cases/revision_bad.def,) \
+	  > $(CHECK_DIR)/revision_case.log 2>&1; then echo "revision check passed its bad case"; exit 1; fi
+	@for finding in "bit 2: the bit's net is on neither tie cell" "bit 5: .* is missing from the netlist" \
+	  "bit 8: the read-back loads 0 whatever" "bit 9: the DEF and the netlist disagree" "bit 14: .* missing or unplaced in the DEF"; do \
+	  grep -q "^FAIL $$finding" $(CHECK_DIR)/revision_case.log || { echo "revision check missed: $$finding"; exit 1; }; done
+	@echo "revision check fails its bad case on all five faults, as it must"
 
 # WORST PATHS BY CLASS
 # A report, not a check. Each level's worst setup path at the slow corner and

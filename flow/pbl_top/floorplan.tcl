@@ -135,6 +135,27 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
+# KEPT CELLS
+# Cells named by KEEP_CELLS stay as synthesis left them, with their nets, even
+# where they drive nothing. Repair would otherwise merge or remove tie cells.
+if {[info exists ::env(KEEP_CELLS)] && $::env(KEEP_CELLS) ne ""} {
+  set kept_cells 0
+  foreach inst [$block getInsts] {
+    foreach pattern $::env(KEEP_CELLS) {
+      if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+      $inst setDoNotTouch 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      incr kept_cells
+      break
+    }
+  }
+  puts "kept cells: $kept_cells"
+}
+
 # SCAN FLOPS
 # The swap comes before the fences, which are sized from their cells' area.
 replace_scan_flops

@@ -23,6 +23,13 @@ TOP_NETLIST      := $(TOP_BUILD)/1_synth.v
 TOP_KEEP_MODULES := pbl_lane_rx pbl_regs pbl_ctl_split pbl_out_merge pbl_merge_stage pbl_skid_buffer \
   pbl_pipe_fifo pbl_stream_slice pbl_rst_sync pbl_async_fifo pbl_sync
 
+# KEPT CELLS
+# Instance patterns, such as u_regs/gen_revision*, that layout keeps with their
+# nets as synthesis left them, from the floorplan on. None by default. The marks
+# are held in the databases and not in DEF, so the sums of the stages up to
+# placement take the setting.
+TOP_KEEP_CELLS :=
+
 # REGIONS
 # Instance name prefixes of the merge and split levels. The merge's pair stages
 # and the split's slices for each pair of partitions face the partitions, so they
@@ -86,7 +93,8 @@ TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   CTS_BUF_LIST="$(TOP_CTS_BUF_LIST)" CTS_CLUSTER_SIZE=$(TOP_CTS_CLUSTER_SIZE) CTS_MAX_SKEW=$(TOP_CTS_MAX_SKEW) \
   TRUNK_BUFFERS="$(TOP_TRUNK_BUFFERS)" TRUNK_PITCH=$(TOP_TRUNK_PITCH) TRUNK_MAX_SLEW=$(TOP_TRUNK_MAX_SLEW) \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
-  ROUTING_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN)
+  ROUTING_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
+  KEEP_CELLS="$(TOP_KEEP_CELLS)"
 
 define top_step
 mkdir -p $(TOP_BUILD)/logs
@@ -111,19 +119,19 @@ $(TOP_NETLIST): $(TOP_BUILD)/1_synth.sum
 
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 $(TOP_BUILD)/2_floorplan.sum: $(TOP_NETLIST) $(TOP_PARTITION_LEF) FORCE
-	$(call content_sum,$(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_DIE_SIZE) $(TOP_REGION_UTILIZATION) $(TOP_FIRST_LEVEL_NORTH) $(TOP_FIRST_LEVEL_SOUTH) $(TOP_LAST_LEVEL))
+	$(call content_sum,$(TOP_NETLIST) $(TOP_PARTITION_LEF) $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL),$(TOP_DIE_SIZE) $(TOP_REGION_UTILIZATION) $(TOP_FIRST_LEVEL_NORTH) $(TOP_FIRST_LEVEL_SOUTH) $(TOP_LAST_LEVEL) $(TOP_KEEP_CELLS))
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/floorplan.tcl,2_floorplan)
 
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 $(TOP_BUILD)/3_pdn.sum: $(TOP_BUILD)/2_floorplan.odb FORCE
-	$(call content_sum,$(TOP_BUILD)/2_floorplan.def $(TOP_FLOW)/pdn.tcl $(TOP_STAGE_TCL),)
+	$(call content_sum,$(TOP_BUILD)/2_floorplan.def $(TOP_FLOW)/pdn.tcl $(TOP_STAGE_TCL),$(TOP_KEEP_CELLS))
 $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/pdn.tcl,3_pdn)
 
 top-place: $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/5_place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL) $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
+	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL) $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_KEEP_CELLS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 

@@ -251,6 +251,43 @@ foreach inst $crossing_cells {
   $inst setPlacementStatus PLACED
 }
 
+# KEPT CELL PAIRS
+# A kept cell that drives nothing, such as the idle tie cell of a revision bit,
+# is moved onto the kept cell of the same name up to the last dot that does, and
+# legalization puts it beside that one. Moving the net between them is then a
+# short change of metal.
+if {[info exists ::env(KEEP_CELLS)] && $::env(KEEP_CELLS) ne ""} {
+  set anchors [dict create]
+  set idle {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set kept 0
+    foreach pattern $::env(KEEP_CELLS) {
+      set kept [expr {$kept || [string match $pattern $name]}]
+    }
+    if {!$kept} continue
+    set pair [string range $name 0 [string last . $name]]
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      dict set anchors $pair $inst
+    } else {
+      lappend idle $pair $inst
+    }
+  }
+  foreach {pair inst} $idle {
+    if {[dict exists $anchors $pair]} {
+      $inst setLocation {*}[[dict get $anchors $pair] getLocation]
+    }
+  }
+  puts "kept cell pairs: [expr {[llength $idle] / 2}] idle cells moved beside their pair"
+}
+
 # SCAN CHAINS
 stitch_scan_chains
 

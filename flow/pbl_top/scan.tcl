@@ -112,7 +112,7 @@ proc remove_dead_cells {} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      if {![regexp {^sg13g2_(buf_|tielo|tiehi)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^sg13g2_(buf_|tielo|tiehi)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set outputs {}
       set used 0
       foreach iterm [$inst getITerms] {
