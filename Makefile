@@ -55,11 +55,15 @@ export MACRO_HALO        := 10
 export SIGNAL_LAYERS     := Metal2-Metal5
 
 # PLACEMENT
+# Spare cells are placed only where SPARE_REACH, the farthest any row may lie
+# from a spare group in um, is given. With a data transition limit, constant
+# nets get local tie cells.
 export PLACE_DENSITY := 0.65
 export SCAN_CHAINS   := 4
-# With a data transition limit, constant nets get local tie cells.
+export SPARE_REACH   ?=
 export TIE_MAX_PINS  := 8
 export TIE_SPAN      := 40
+SPARE_TCL            := $(if $(SPARE_REACH),$(FLOW_COMMON)/spares.tcl)
 
 # CLOCK TREE
 # The kit's fanout limit of 8 holds on clock nets too. Each SRAM clock pin
@@ -129,7 +133,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sum
 
 place: $(BUILD)/5_place.odb
 $(BUILD)/5_place.sum: $(BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$(BUILD)/3_pdn.def $(COMMON_TCL) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(PLACE_DENSITY) $(SCAN_CHAINS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
+	$(call content_sum,$(BUILD)/3_pdn.def $(COMMON_TCL) $(FLOW)/place.tcl $(FLOW)/scan.tcl $(SPARE_TCL) $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SPARE_REACH) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
 $(BUILD)/5_place.odb: $(BUILD)/5_place.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/place.tcl,5_place)
 
@@ -310,6 +314,7 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-clock-gates-cases
 	$(MAKE) --no-print-directory check-clock-slew-case
 	$(MAKE) --no-print-directory check-revision-case
+	$(MAKE) --no-print-directory spare-cells-case
 
 # SIGN-OFF
 # Every release from its sources to GDS: release 1.0, release 1.1 by the

@@ -34,7 +34,7 @@ $(REL13_SRC)/sources.done: $(REL13_SRC)/sources.sum
 # and sign-off. Spare cells and the clock trunks are built by the layout
 # scripts where their settings are given.
 REL13_SETTINGS := TOP_HOLD_SETUP_MARGIN=0.5 MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5 \
-  SPARE_GROUP_PITCH=150 CLOCK_TRUNKS=1
+  SPARE_REACH=150 CLOCK_TRUNKS=1
 
 # The revision register's 32 tie cells stay whole through layout, so that a
 # new revision moves a bit's net from one tie cell of its pair to the other.
@@ -75,7 +75,7 @@ signoff-top-13: rel13-top-layout
 	$(call signoff_run,pbl_top_13)
 
 signoff-checks-1.3: rel13-sources
-	$(REL13_MAKE) -k checks clock-slew top-lane-capture top-tm2-spacing check-revision \
+	$(REL13_MAKE) -k checks clock-slew top-lane-capture top-tm2-spacing check-revision spare-cells \
 	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_13 CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_13 \
 	  CHECK_DIR=build/checks_13 CHECK_TB=$(REL13_SRC)/tb CHECK_PERIOD_NS=$(REL13_PERIOD_NS) \
 	  CLOCK_GATE_RTL="$(REL13_RTL_FILES)" FOUR_STATE_RTL="$(REL13_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)

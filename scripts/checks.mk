@@ -45,11 +45,12 @@ corner_libs = $(CHECK_CELL_LIBS)/sg13g2_stdcell_$(1).lib \
 
 .PHONY: checks check-cases check-flat-timing check-flat-timing-case check-idle-power check-idle-power-case \
   check-clock-gates check-clock-gates-cases check-scan check-scan-stream check-scan-top check-scan-case \
-  check-four-state check-four-state-case unit-size check-unit-size-case check-revision check-revision-case
+  check-four-state check-four-state-case unit-size check-unit-size-case check-revision check-revision-case \
+  spare-cells spare-cells-stream spare-cells-top spare-cells-case
 
 checks: check-flat-timing check-idle-power check-clock-gates check-scan check-four-state
 check-cases: check-flat-timing-case check-idle-power-case check-clock-gates-cases check-scan-case check-four-state-case \
-  check-unit-size-case check-clock-slew-case check-revision-case
+  check-unit-size-case check-clock-slew-case check-revision-case spare-cells-case
 
 # FLAT TIMING
 # One session for each mode and corner, with both levels' netlists and
@@ -263,6 +264,46 @@ check-scan-case:
 	  > $(SCAN_DIR)/scan_chains_bad.log 2>&1; then echo "scan chain trace passed its bad case"; exit 1; fi
 	@grep -q '^FAIL chain1_flop1 is on no chain' $(SCAN_DIR)/scan_chains_bad.log
 	@echo "scan checks fail their bad cases on chain 2's flush and chain 1's stitching, as they must"
+
+# SPARE CELLS
+# The spare groups in each level's final database: the count by cell, their
+# share of the placed cells and the farthest row point from a group, which
+# SPARE_REACH bounds. Every spare must be fixed with its inputs tied, every
+# spare gate dont_touch, and every spare flop clocked and on a chain.
+SPARE_DIR           := $(CHECK_DIR)/spare_cells
+SPARE_STREAM_LAYOUT ?= $(BUILD)/6_final.odb
+SPARE_TOP_LAYOUT    ?= $(TOP_BUILD)/6_final.odb
+
+spare_cells = SPARE_DESIGN=$(1) SPARE_LEFS="$(2)" SPARE_REACH=$(3) $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/spare_cells.tcl
+
+spare-cells: spare-cells-stream spare-cells-top
+
+spare-cells-stream:
+	@[ -n "$(SPARE_REACH)" ] || { echo "SPARE CELLS FAIL: SPARE_REACH is not given"; exit 1; }
+	@mkdir -p $(SPARE_DIR)
+	@status=0; $(call spare_cells,$(SPARE_STREAM_LAYOUT),$(CHECK_STREAM_LEFS),$(SPARE_REACH)) \
+	  > $(SPARE_DIR)/pbl_stream.log 2>&1 || status=1; grep -E '^(spare|farthest|dont_touch|FAIL|SPARE)' $(SPARE_DIR)/pbl_stream.log \
+	  || tail -5 $(SPARE_DIR)/pbl_stream.log; exit $$status
+
+spare-cells-top:
+	@[ -n "$(SPARE_REACH)" ] || { echo "SPARE CELLS FAIL: SPARE_REACH is not given"; exit 1; }
+	@mkdir -p $(SPARE_DIR)
+	@status=0; $(call spare_cells,$(SPARE_TOP_LAYOUT),$(CHECK_TOP_LEFS),$(SPARE_REACH)) \
+	  > $(SPARE_DIR)/pbl_top.log 2>&1 || status=1; grep -E '^(spare|farthest|dont_touch|FAIL|SPARE)' $(SPARE_DIR)/pbl_top.log \
+	  || tail -5 $(SPARE_DIR)/pbl_top.log; exit $$status
+
+# The case holds one group with an open NAND2 input, an inverter that is not
+# fixed and a flop with neither clock nor chain, at one end of rows 400 um long.
+SPARE_CASE_FAULTS := 'spare_0_nand2_a/B is not tied' 'spare_0_inv_b is not fixed' 'spare_0_flop is on no clock' \
+  'spare_0_flop is on no chain' 'from the nearest spare group, over 150.0 um'
+
+spare-cells-case:
+	@mkdir -p $(SPARE_DIR)
+	@if $(call spare_cells,tests/cases/spare_cells_bad.def,$(TECH_LEF) $(SC_LEF),150) > $(SPARE_DIR)/spare_cells_bad.log 2>&1; then \
+	  echo "spare cell check passed its bad case"; exit 1; fi
+	@for fault in $(SPARE_CASE_FAULTS); do \
+	  grep -q "^FAIL .*$$fault" $(SPARE_DIR)/spare_cells_bad.log || { echo "spare cell check missed: $$fault"; exit 1; }; done
+	@echo "spare cell check fails its bad case on ties, fixing, clock, chain and reach, as it must"
 
 # FOUR-STATE RESET CHECK
 # The top's RTL from an unknown start, with no control output unknown once

@@ -5,6 +5,12 @@ open_stage 3_pdn
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+  source $::env(FLOW_COMMON)/spares.tcl
+  add_spare_cells $::env(SPARE_REACH)
+}
+
 # SCAN CHAINS
 stitch_scan_chains $::env(SCAN_CHAINS) 20.0
 check_constrained

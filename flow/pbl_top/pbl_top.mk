@@ -131,7 +131,7 @@ $(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/3_pdn.sum
 
 top-place: $(TOP_BUILD)/5_place.odb
 $(TOP_BUILD)/5_place.sum: $(TOP_BUILD)/3_pdn.odb FORCE
-	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL) $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_KEEP_CELLS) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
+	$(call content_sum,$(TOP_BUILD)/3_pdn.def $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_STAGE_TCL) $(SPARE_TCL) $(if $(MAX_DATA_TRANSITION_NS),$(FLOW_COMMON)/tie_nets.tcl),$(TOP_PLACE_DENSITY) $(TOP_SIGNAL_LAYERS) $(TOP_KEEP_CELLS) $(SPARE_REACH) $(MAX_DATA_TRANSITION_NS) $(MAX_CLOCK_TRANSITION_NS) $(if $(MAX_DATA_TRANSITION_NS),$(TIE_MAX_PINS) $(TIE_SPAN)))
 $(TOP_BUILD)/5_place.odb: $(TOP_BUILD)/5_place.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/place.tcl,5_place)
 

@@ -288,6 +288,12 @@ if {[info exists ::env(KEEP_CELLS)] && $::env(KEEP_CELLS) ne ""} {
   puts "kept cell pairs: [expr {[llength $idle] / 2}] idle cells moved beside their pair"
 }
 
+# SPARE CELLS
+if {[info exists ::env(SPARE_REACH)] && $::env(SPARE_REACH) ne ""} {
+  source $::env(FLOW_COMMON)/spares.tcl
+  add_spare_cells $::env(SPARE_REACH)
+}
+
 # SCAN CHAINS
 stitch_scan_chains
 

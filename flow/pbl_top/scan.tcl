@@ -92,7 +92,8 @@ proc connect_partition_chains {} {
   remove_dead_cells
 }
 
-# Ties and buffers left without loads once the scan outputs are rewired.
+# Ties and buffers left without loads once the scan outputs are rewired. A
+# dont_touch cell, such as a spare buffer, stays.
 proc has_loads {net} {
   if {[llength [$net getBTerms]]} {
     return 1
