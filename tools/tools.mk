@@ -19,3 +19,8 @@ IMAGE_FLAGS := -exit -no_init -no_splash -threads 1
 
 # EQUIVALENCE
 EQUIV := tools/eqcheck.sh
+
+# LAYERS OF SINGLE NETS
+# A layer range for chosen nets, which OpenROAD's commands give only to all
+# signal or all clock nets. The layout scripts source it where a setting asks.
+NET_LAYERS_TCL := tools/net_layers.tcl
