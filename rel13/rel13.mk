@@ -31,10 +31,11 @@ $(REL13_SRC)/sources.done: $(REL13_SRC)/sources.sum
 # SETTINGS
 # Hold repair at the top keeps 0.5 ns of setup, as for release 1.2. The
 # transition limits reach the constraints, and through them synthesis, layout
-# and sign-off. Spare cells and the clock trunks are built by the layout
-# scripts where their settings are given.
+# and sign-off. Spare cells, the clock trunks and the drivers and repeaters of
+# the top's long nets are built by the layout scripts where their settings are
+# given.
 REL13_SETTINGS := TOP_HOLD_SETUP_MARGIN=0.5 MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5 \
-  SPARE_REACH=150 CLOCK_TRUNKS=1
+  SPARE_REACH=150 CLOCK_TRUNKS=1 LONG_NET_REPAIR=1
 
 # The revision register's 32 tie cells stay whole through layout, so that a
 # new revision moves a bit's net from one tie cell of its pair to the other.

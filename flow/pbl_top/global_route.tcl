@@ -63,6 +63,11 @@ foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# LONG NETS
+if {[info exists ::env(LONG_NET_REPAIR)] && $::env(LONG_NET_REPAIR) ne ""} {
+  source [file dirname [info script]]/long_nets.tcl
+}
+
 # GLOBAL ROUTE
 # A route that leaves any edge over its capacity stops the stage.
 proc route_without_overflow {report} {

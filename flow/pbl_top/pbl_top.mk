@@ -84,6 +84,28 @@ TOP_SIGNAL_LAYERS        := Metal2-TopMetal1
 TOP_LAYER_ADJUSTMENTS    := Metal2 0.1 Metal3 0.1 Metal4 0.05 Metal5 0.05 TopMetal1 0.05
 TOP_ANTENNA_MARGIN       := 10
 
+# LONG NETS
+# With LONG_NET_REPAIR set, the data nets of the register read-back, the stream
+# slices, the control split and merge and the scan outputs that span
+# TOP_LONG_NET_LENGTH um or more are driven by buffers or inverters sized to
+# keep every pin within TOP_LONG_NET_SLEW ns on the global routes, repeated at
+# TOP_LONG_NET_SPACING um at most, and kept to TOP_LONG_NET_LAYERS (all
+# signal layers if empty). The sizes take Metal4 to TopMetal1 at the
+# capacitance that extraction gives them at the slow corner,
+# TOP_LONG_NET_WIRE_CAP fF/um. The run record *Long top nets* derives these
+# figures, and why release 1.3 leaves the layer range empty.
+LONG_NET_REPAIR        ?=
+TOP_LONG_NET_LAYERS    :=
+TOP_LONG_NET_LENGTH    := 200
+TOP_LONG_NET_SPACING   := 1500
+TOP_LONG_NET_SLEW      := 0.4
+TOP_LONG_NET_BUFFER    := sg13g2_buf_4
+TOP_LONG_NET_WIRE_CAP  := 0.22
+TOP_LONG_NET_ENV := $(if $(LONG_NET_REPAIR),LONG_NET_REPAIR=1 LONG_NET_LAYERS=$(TOP_LONG_NET_LAYERS) \
+  LONG_NET_LENGTH=$(TOP_LONG_NET_LENGTH) LONG_NET_SPACING=$(TOP_LONG_NET_SPACING) LONG_NET_SLEW=$(TOP_LONG_NET_SLEW) \
+  LONG_NET_BUFFER=$(TOP_LONG_NET_BUFFER) LONG_NET_WIRE_CAP=$(TOP_LONG_NET_WIRE_CAP) NET_LAYERS_TCL=$(NET_LAYERS_TCL))
+TOP_LONG_NET_FILES := $(if $(LONG_NET_REPAIR),$(TOP_FLOW)/long_nets.tcl $(NET_LAYERS_TCL))
+
 TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   SYNTH_STAGES=$(TOP_BUILD)/synth_stages SYNTH_KEEP_MODULES="$(TOP_KEEP_MODULES)" \
   RTL_FILES="$(TOP_RTL)" SDC_FILE="$(TOP_LAYOUT_SDC)" \
@@ -94,7 +116,7 @@ TOP_ENV = DESIGN=pbl_top BUILD_DIR=$(TOP_BUILD) NETLIST=$(TOP_NETLIST) \
   TRUNK_BUFFERS="$(TOP_TRUNK_BUFFERS)" TRUNK_PITCH=$(TOP_TRUNK_PITCH) TRUNK_MAX_SLEW=$(TOP_TRUNK_MAX_SLEW) \
   SETUP_SLACK_MARGIN=$(TOP_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) HOLD_SETUP_MARGIN=$(TOP_HOLD_SETUP_MARGIN) \
   ROUTING_LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" ANTENNA_MARGIN=$(TOP_ANTENNA_MARGIN) \
-  KEEP_CELLS="$(TOP_KEEP_CELLS)"
+  KEEP_CELLS="$(TOP_KEEP_CELLS)" $(TOP_LONG_NET_ENV)
 
 define top_step
 mkdir -p $(TOP_BUILD)/logs
@@ -143,7 +165,7 @@ $(TOP_BUILD)/6_1_cts.odb: $(TOP_BUILD)/6_1_cts.sum
 
 top-global-route: $(TOP_BUILD)/6_2_grt.odb
 $(TOP_BUILD)/6_2_grt.sum: $(TOP_BUILD)/6_1_cts.odb FORCE
-	$(call content_sum,$(TOP_BUILD)/6_1_cts.def $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL),$(TOP_LAYER_ADJUSTMENTS) $(TOP_ANTENNA_MARGIN) $(ANTENNA_DIODE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS))
+	$(call content_sum,$(TOP_BUILD)/6_1_cts.def $(TOP_FLOW)/global_route.tcl $(TOP_STAGE_TCL) $(TOP_LONG_NET_FILES),$(TOP_LAYER_ADJUSTMENTS) $(TOP_ANTENNA_MARGIN) $(ANTENNA_DIODE) $(TOP_SETUP_MARGIN) $(TOP_HOLD_MARGIN) $(TOP_HOLD_SETUP_MARGIN) $(TOP_SIGNAL_LAYERS) $(TOP_LONG_NET_ENV))
 $(TOP_BUILD)/6_2_grt.odb: $(TOP_BUILD)/6_2_grt.sum
 	$(call top_step,$(PNR) $(PNR_FLAGS) $(TOP_FLOW)/global_route.tcl,6_2_grt)
 
