@@ -171,7 +171,7 @@ $(BUILD)/6_1_cts.odb: $(BUILD)/6_1_cts.sum
 
 global-route: $(BUILD)/6_2_grt.odb
 $(BUILD)/6_2_grt.sum: $(BUILD)/6_1_cts.odb FORCE
-	$(call content_sum,$(BUILD)/6_1_cts.def $(ROUTE_TCL) $(FLOW)/global_route.tcl,$(SIGNAL_LAYERS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(MAX_DATA_TRANSITION_NS) $(ROUTE_SLEW_MARGIN))
+	$(call content_sum,$(BUILD)/6_1_cts.def $(ROUTE_TCL) $(FLOW)/global_route.tcl,$(SIGNAL_LAYERS) $(ROUTING_LAYER_ADJUSTMENTS) $(ANTENNA_DIODE) $(ANTENNA_MARGIN) $(MAX_DATA_TRANSITION_NS) $(ROUTE_SLEW_MARGIN) $(if $(MAX_DATA_TRANSITION_NS),$(HOLD_SLACK_MARGIN)))
 $(BUILD)/6_2_grt.odb: $(BUILD)/6_2_grt.sum
 	$(call run_logged,$(PNR) $(PNR_FLAGS) $(FLOW)/global_route.tcl,6_2_grt)
 

@@ -25,11 +25,13 @@ check_antennas -report_file $reports/6_2_antennas.txt
 # DESIGN RULES ON GLOBAL ROUTES
 # Where the constraints limit data transitions, nets are repaired again on
 # their global routes. Placement's estimate left reset nets that timing repair
-# had spread over the core about a third over the limit once routed.
+# had spread over the core about a third over the limit once routed. The
+# buffers took up to 0.05 ns of hold, which is repaired again here.
 if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/6_2_congestion_repair.rpt
   check_placement
