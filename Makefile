@@ -245,22 +245,24 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels in each
-# release and grade, the partition's flow through placement with its floorplan
-# check and equivalence at both periods, the early constraint checks of both
-# levels and of the 160 MHz partition on their placements, the own checks on
-# their bad cases, and the proofs with theirs.
+# release, the partition's flow through placement with its floorplan check and
+# equivalence for releases 1.0, 1.2 and 1.3, the early constraint checks of
+# both levels and of the 160 MHz and 1.3 partitions on their placements, the
+# own checks on their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_HANG      := lock,design,bench,mutants
 CI_GRADE     := lock,design,bench
+CI_13        := lock,design,bench,mutants
 
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-  ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-early ci-bad-cases
+  ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-function-top-13 ci-function-stream-13 ci-layout-13 \
+  ci-early ci-bad-cases
 ci:
-	$(MAKE) --no-print-directory hang-sources grade-sources
-	$(MAKE) --no-print-directory -j 8 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-	  ci-function-top-160 ci-function-stream-160 ci-layout ci-layout-160
+	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources
+	$(MAKE) --no-print-directory -j 11 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
+	  ci-function-top-160 ci-function-stream-160 ci-function-top-13 ci-function-stream-13 ci-layout ci-layout-160 ci-layout-13
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -290,6 +292,19 @@ ci-function-top-160: grade-sources
 
 ci-function-stream-160: grade-sources
 	$(SIGNOFF) run signoff/pbl_stream_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160
+
+# Release 1.3's function checks with its mutants, since its RTL adds to 1.1's.
+ci-function-top-13: rel13-sources
+	$(SIGNOFF) run signoff/pbl_top_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_13
+
+ci-function-stream-13: rel13-sources
+	$(SIGNOFF) run signoff/pbl_stream_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13
+
+# Release 1.3's partition through placement, with spare cells and local tie
+# cells, and its early checks.
+ci-layout-13: rel13-place
+	$(REL13_MAKE) check-floorplan equivalence
+	$(SIGNOFF) run signoff/pbl_stream_13.toml --early $(REL13_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13_early
 
 # The grade's partition through placement at 6.25 ns, with its early checks.
 ci-layout-160: grade-place
