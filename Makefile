@@ -301,9 +301,11 @@ ci-function-stream-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13
 
 # Release 1.3's partition through placement, with spare cells and local tie
-# cells, and its early checks.
+# cells, and its early checks, and its reconstruction unit's testbench with
+# the read-back cases.
 ci-layout-13: rel13-place
 	$(REL13_MAKE) check-floorplan equivalence
+	$(MAKE) --no-print-directory rel13-unit-recon rel13-read-back-cases
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --early $(REL13_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13_early
 
 # The grade's partition through placement at 6.25 ns, with its early checks.

@@ -48,6 +48,52 @@ REL13_MAKE = $(MAKE) --no-print-directory CORE_PERIOD_NS=$(REL13_PERIOD_NS) \
   TOP_PARTITION_FAST_LIB=$(REL13_BUILD)/pbl_stream_fast.lib TOP_PARTITION_GDS=$(REL13_BUILD)/6_final.gds \
   $(REL13_SETTINGS)
 
+# GRANT TRACE
+# The latency run in the simulator with the engine's frame grants printed.
+# The trace binds into the reconstruction unit and reads the scheduler's own
+# signals, so it stays out of the sign-off bench, whose runs also take the
+# netlists.
+REL13_TRACE_DIR  := build/trace_13
+REL13_TRACE_ARGS ?= +test=latency +period_ns=$(REL13_PERIOD_NS)
+
+.PHONY: rel13-grant-trace
+rel13-grant-trace: rel13-sources
+	@mkdir -p $(REL13_TRACE_DIR)
+	$(SIM) $(SIM_FLAGS) $(SIM_LIST) tb/checks/cells.f $(REL13_RTL_FILES) $(SIM_INCLUDE)$(REL13_SRC)/tb \
+	  $(addprefix $(REL13_SRC)/tb/,pbl_model_pkg.sv pbl_tb_pkg.sv pbl_tb.sv 20_pbl_grant_trace.sv) \
+	  $(SIM_TOP) pbl_tb $(REL13_TRACE_ARGS) +trace_grants > $(REL13_TRACE_DIR)/grants.log
+	@grep -E '^(GRANT|FIGURE|BENCH)' $(REL13_TRACE_DIR)/grants.log
+
+# READ-BACK CASES
+# Each case breaks the read-back of release 1.3's slots in a copy of the
+# sources, one of them with the unit's assertions removed, and the unit
+# testbench of the reconstruction unit must reject it with its own message.
+READ_BACK_CASE_DIR        := build/read_back_cases
+READ_BACK_CASES           := early late unchecked gap
+read_back_early_SAYS      := engine input reads a slot address in the cycle it is written
+read_back_late_SAYS       := with the engine free from
+read_back_unchecked_SAYS  := frame 1: spectrum word 7 read at
+read_back_gap_SAYS        := slot writes are not on consecutive cycles
+
+.PHONY: rel13-read-back-cases $(addprefix rel13-read-back-case-,$(READ_BACK_CASES))
+rel13-read-back-cases: $(addprefix rel13-read-back-case-,$(READ_BACK_CASES))
+
+$(addprefix rel13-read-back-case-,$(READ_BACK_CASES)): rel13-read-back-case-%: rel13-sources
+	@rm -rf $(READ_BACK_CASE_DIR)/$* && mkdir -p $(READ_BACK_CASE_DIR)/$*
+	@cp -r $(REL13_SRC)/rtl $(REL13_SRC)/tb $(READ_BACK_CASE_DIR)/$*/
+	@patch -s -p1 -d $(READ_BACK_CASE_DIR)/$* < tests/cases/read_back_$*_bad.patch
+	@if $(MAKE) --no-print-directory -C $(READ_BACK_CASE_DIR)/$*/tb/unit/recon run \
+	  BUILD=$(abspath $(READ_BACK_CASE_DIR)/$*/unit) > $(READ_BACK_CASE_DIR)/$*.log 2>&1; then \
+	  echo "read-back case $* passed the unit testbench"; exit 1; fi
+	@grep -q '$(read_back_$*_SAYS)' $(READ_BACK_CASE_DIR)/$*.log \
+	  || { echo "read-back case $* fails without the expected message"; tail -5 $(READ_BACK_CASE_DIR)/$*.log; exit 1; }
+	@echo "read-back case $* fails with '$(read_back_$*_SAYS)', as it must"
+
+# The unit testbench of the reconstruction unit on release 1.3's sources.
+.PHONY: rel13-unit-recon
+rel13-unit-recon: rel13-sources
+	$(MAKE) --no-print-directory -C $(REL13_SRC)/tb/unit/recon run BUILD=$(abspath $(REL13_SRC)/unit_recon)
+
 # LAYOUTS
 .PHONY: rel13-place rel13-layout rel13-top-place rel13-top-layout rel13-flow rel13-doc-images
 rel13-place: rel13-sources
