@@ -425,61 +425,87 @@ are counted in samples or in lane clock cycles take more core cycles there.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 16 16 16
 
    * - Step, uncontended
      - 140 MHz
-     - 160 MHz
+     - 160 MHz (1.2)
+     - 160 MHz (1.3)
    * - capture, word assembly, FIFO, synchronizer, transport to the partition
      - 16
+     - 18
      - 18
    * - detector look-ahead (8 samples) and blanker
      - 64
      - 72
+     - 72
    * - scheduler start
      - 4
      - 4
-   * - six dependent steps of 160
+     - 4
+   * - six dependent steps
      - 960
      - 960
+     - 876
    * - last FFT to its first result, equalize, slot write, drain and format
+     - 94
      - 94
      - 94
    * - merge and port registers
      - 8
      - 8
+     - 8
    * - total, one window alone
      - 1,146
      - 1,156
-   * - wait behind the previous window's last frames, back-to-back windows
+     - 1,072
+   * - wait behind the older window, back-to-back windows
      - 0
-     - 92
+     - 92 (measured, both waits)
+     - at most 64
+   * - wait behind the younger window's first frame
+     - 0
+     -
+     - at most 63
    * - total, back-to-back windows
      - 1,146
      - 1,248
+     - 1,199
 
 At 160 MHz the look-ahead of eight samples takes 64 cycles instead of 56.
 The capture step holds about 25 ns of lane-side time, four core cycles
 instead of three and a half, and one more cycle is allowed for the worst
 phase of a lane clock edge against ``core_clk`` at the FIFO's pointer
-synchronizer. At 6.25 ns the core clock is exactly twice the nominal lane
-frequency, so the latency run, whose lanes run at exactly 12.5 ns, sees one
-phase only and can read up to one cycle below the budget's worst case.
+synchronizer. The latency run's lanes run at periods drawn between 12.49 and
+12.51 ns, so each run sees the phases that its drift passes through. In
+release 1.3 the run also repeats the back-to-back windows at eight start
+phases of the lanes spread over one core period, at 12.5 ns and 100 ppm off
+each way, and its figure is the worst of all.
 
 A window's chain overlaps the next window's, and the engine serves the older
 window first. At 140 MHz consecutive windows of a back-to-back burst start
 560 cycles apart, three and a half steps, and their frames fall between each
-other's. At 160 MHz they start 640 cycles apart, exactly four steps, so the
-later window's first frames wait behind the earlier window's last ones. The
-wait is a measured figure, 92 cycles in the latency run, and not derived.
+other's. At 160 MHz they start 640 cycles apart. In releases 1.2 and earlier
+a step takes 153 cycles in the RTL, and a window of a burst waits twice: 36
+cycles behind the older window's frame 4, and 56 cycles behind the younger
+window's frame 0, which takes the idle engine 8 cycles before the older
+window's frame 4 is ready. A frame is never interrupted. These 92 cycles are
+traced in the run record *Frame grants at 160 MHz and the read-back reserve*.
 
-The steps are upper bounds and the run reads less. At 140 MHz this leaves
-54 cycles of the budget. At 160 MHz the bounds of the steps and the measured
-wait add up to more than 1,200 cycles, so the grade rests on the latency
-run: one window alone takes about 1,099 cycles, a back-to-back window 1,192,
-and the worst crossing phase one more, 7 cycles under the limit. A further reserve exists if it is needed: a bit-reversed
-frame can be read back in natural order from 50 cycles after its first write,
-which would save about 13 cycles a step.
+In release 1.3 each dependent step is 14 cycles shorter (see *Release 1.3*,
+*Reorder read*), 146 by the bounds and 139 in the RTL. A chain with its waits
+(at most 6 x 146 + 64 + 63 = 1,067 cycles) is shorter than two window periods,
+so at most two windows share the engine. Under the scheduler's rule a window
+waits at most once behind each neighbour, because after one wait the two
+windows run one frame apart and each frame becomes ready as the other's ends.
+A wait behind the older window is at most a frame (64 cycles, since a tie goes
+to the older window), and one behind the younger window's first frame at most
+63 cycles. The bounds therefore add up to 1,199 cycles with both waits. With
+the RTL's step of 139 cycles the younger window's frame 0 can meet only the
+older window's frame 5, which waits at most 641 + 64 - 5 x 139 = 10 cycles,
+and the two waits cannot both be long: the bound is then 1,072 + 64 = 1,136.
+The 140 MHz grade and release 1.2 keep the old read-back, whose figures rest
+on their latency runs (1,104 and 1,192 cycles).
 
 The testbench reports two figures. ``FIGURE latency_cycles N`` is the worst
 latency, as defined above, over the latency run (limit 1,200).
@@ -568,8 +594,8 @@ the read starts 50 cycles after that frame's first result is written. Result
 the first write. ``bitrev6(j) >= j - 49`` holds for every ``j``, so every
 address is read at least one cycle after its write. The last read still ends
 before the next frame writes its first result into the slot, and the engine
-keeps 448 busy cycles in every 640. Each of the six dependent steps is about
-13 cycles shorter (see *Latency budget*).
+keeps 448 busy cycles in every 640. Each of the six dependent steps is 14
+cycles shorter (see *Latency budget*).
 
 Revision register
 -----------------
