@@ -294,3 +294,105 @@ runs are those of ``signoff/pbl_stream_160.toml`` and
        showed the need, and it showed none (detector +0.661 ns).
      - The class-by-class timing run of the grade (run record *Speed grade
        160 MHz, timing by class*)
+
+
+Release 1.3, the 160 MHz grade ready for metal-only changes
+===========================================================
+
+Release 1.2's sign-off left four findings, I1 to I4, which release 1.3
+answers. Its plan was then reviewed against the requirements, the latency
+budget, the register map, the grade's run records, the top's constraints and
+the sign-off command's notes on spares and ECOs, with cases worked in ordinary
+operation, at limits and at mode changes. Rows J1 to J5 are the cases that
+broke the plan as first written. The sign-off runs are those of
+``signoff/pbl_stream_13.toml`` and ``signoff/pbl_top_13.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **I1. The top's nets have no transition limit.** 1.2's data nets reach
+       1.635 ns of slew at a ``u_stream2_slice`` input and 252 fF, and its
+       read-back slice register, a ``sdfrbpq_1``, drives 0.137 pF at
+       0.87 ns. Nothing in the constraints holds them.
+     - medium
+     - 1.3's constraints limit data nets to 1.0 ns and clock paths to 0.5 ns
+       in both modes. The long nets of the read-back, slices, split, merge and
+       ``scan_out`` get drivers sized for their wire. Constant nets get local
+       tie cells, since the timer never repairs them.
+     - Sign-off's electrical check at both levels, the own clock-slew check,
+       run records *Long top nets* and *Clock trunks and clock-path slew*
+   * - **I2. The grade's latency rests on one run.** The budget's bounds
+       with the measured wait add up to 1,248 cycles, the lanes run at one
+       crossing phase, a core clock 1.6% fast reads 1,201, and the figures by
+       window came from a copy of the bench that was not kept.
+     - high
+     - The frame grants are traced by a committed bench addition. 1.3 reads a
+       slot back from 50 cycles after its first write, and the budget's 1.3
+       column holds 1,200 cycles by its bounds. The latency run repeats the
+       back-to-back windows at eight lane phases and 100 ppm each way.
+     - ``make rel13-grant-trace``, the latency budget, the goal on
+       ``bench_latency_cycles`` in the 1.3 sign-off runs, run record *Frame
+       grants at 160 MHz and the read-back reserve*
+   * - **I3. Top mutant 93 survives at 6.25 ns.** A lane 3 FIFO entry's write
+       select stuck at 1 shows only when that entry is read behind a later
+       write, and only lane soft reset's clock stop makes such a backlog, once
+       a lane, with a mismatch about half the time.
+     - medium
+     - 1.3's lane reset run ends with a burst on all lanes while ``core_clk``
+       stops for 220 to 300 ns every 550 to 750 ns, so every FIFO holds a
+       backlog when read.
+     - The mutant's run by hand on the grade's netlist (14 beats differ at
+       6.25 ns), mutants of the 1.3 sign-off runs
+   * - **I4. Every release reads the same ID.** Software can tell the
+       releases apart only by writing ``hang`` and reading it back.
+     - low
+     - ``REVISION`` at 0x03 from 16 kept tie cell pairs, 0x0103 in 1.3.
+     - ``registers`` in the 1.3 sign-off runs, ``make check-revision``
+   * - **J1. The register run fails on REVISION.** The locked run reads all
+       256 addresses after reset and after ones are written and expects 0 at
+       0x03.
+     - high
+     - 1.3's bench patch changes the model's expectation at 0x03 alone, and
+       the interface drops 0x03 from the addresses that read 0.
+     - ``registers`` on 1.3's RTL and netlists at both levels, and on 1.0 to
+       1.2 unchanged
+   * - **J2. Tied spare scan flops fail the scan checks.** The scan check
+       fails a scan flop on no chain and the floorplan check a plain flop, and
+       a spare flop with a tied clock could never be chained later.
+     - high
+     - Spares are placed before the chains are stitched, and each spare flop
+       is on its domain's clock behind the root mux and on its region's chain
+       with D tied.
+     - The scan flush of every chain and the floorplan check on 1.3's
+       layouts, ``make spare-cells``
+   * - **J3. Nothing builds the scan_clk trunk.** The flow builds trees below
+       the root muxes and times ``func`` alone, so the net from the
+       ``scan_clk`` pin to the five muxes was repaired as data, and
+       ``scan_clk`` reached the lane 2 and 3 registers 6.9 ns after its pin.
+     - medium
+     - The ``scan_clk`` trunk and the ``core_clk`` and lane pin-to-mux nets
+       are built as clocks, with repeaters along the strips sized for 0.3 ns
+       at the slow corner.
+     - The own clock-slew check in both modes and at every corner,
+       sign-off's electrical check
+   * - **J4. Only the reserve meets 1,200 cycles by the bounds.** With
+       64-cycle frames, 160-cycle steps and windows 640 cycles apart, a
+       schedule change alone leaves up to a frame of wait, 1,219 cycles.
+     - medium
+     - The reserve is the change. The trace named a second wait, behind the
+       younger window's first frame, so the budget bounds both from the
+       scheduler's rule (1,199 cycles, 1,136 with the RTL's step).
+     - The latency budget, the latency run at eight phases and 100 ppm, the
+       1.3 goal on ``bench_latency_cycles``
+   * - **J5. The spare grid needs more than 2% of the top's cells.** Keeping
+       every row within 150 um of a group takes two rows of groups in each
+       480 um band.
+     - low
+     - The count follows from the grid: 42 groups in a partition and 94 at
+       the top.
+     - ``make spare-cells`` on 1.3's final layouts (run record *Spare cells*)
