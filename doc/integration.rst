@@ -144,6 +144,52 @@ The scan chains, the tester's windows and the lane capture of the grade are
 given in their own sections below, beside release 1.0's.
 
 
+Release 1.3
+===========
+
+Release 1.3 is the 160 MHz grade laid out anew (*Palawan-PBL
+specification*, Release 1.3), with the outline, pins, pin order, keep-out and
+power straps of the tables below and ``core_clk`` at 6.25 ns. Its figures in
+these notes come from its sign-off runs and own checks (run record *Release
+1.3*). For the integrator it changes the following against release 1.2:
+
+* Register. Global address 0x03 reads ``REVISION``, 0x0000_0103.
+* Latency. The reorder read shortens each dependent step, and the budget holds
+  1,200 cycles by its bounds (1,199 with both waits of back-to-back windows).
+* Design rules. The hand-off constraints limit transitions to 1.0 ns on data
+  nets and 0.5 ns on clock paths in both modes. The ``scan_clk`` net from its
+  pin to the root muxes is a buffered trunk, so ``scan_clk`` reaches every
+  domain about as early as ``core_clk`` does.
+* Scan. Every chain that holds a spare flop is longer (see *Scan*).
+* Layout and views. Both levels are new layouts with spare cells, and every
+  hand-off file is 1.3's own, in ``build/handoff_1.3/`` from
+  ``make handoff-1.3``.
+
+Changes on metal alone
+----------------------
+
+Both levels hold spare cell groups on a grid, every row within 150 um of a
+group (42 groups in each partition, 94 at the top). Group ``n`` holds
+``spare_<n>_inv_a`` (``inv_1``), ``_inv_b`` (``inv_2``), ``_nand2_a``,
+``_nand2_b``, ``_nor2_a``, ``_nor2_b``, ``_a21oi``, ``_o21ai``, ``_mux2``,
+``_buf`` and ``_flop``, and the tie cells ``_tie_hi``, ``_tie_lo_a`` and
+``_tie_lo_b`` that hold the gates' inputs. The gates are fixed and their
+outputs are open. A spare flop is clocked by its domain's tree, its ``SCE``
+is on ``scan_en``, its D and ``RESET_B`` are tied, and it sits on a scan
+chain between two other flops. A change on metal alone:
+
+* takes the nearest group's gates and flop, moves their inputs from the tie
+  nets to the logic's nets and drives the new loads from their outputs,
+* leaves a spare flop's clock, ``SCE`` and chain as they are, so that the chain
+  keeps its length and order, and ties its ``RESET_B`` to a nearby register's
+  reset net where the new state needs a reset,
+* moves a ``REVISION`` bit by taking its net off one tie cell of its pair
+  (``u_regs/gen_revision[i].u_bit.u_high`` or ``u_low``) and onto the other,
+  for example 0x0104 moves bit 0 to ``u_low`` and bit 2 to ``u_high``,
+* is routed on the released database with its base layers held, and signed
+  off with a ``[frozen]`` table that keeps the placement.
+
+
 Clocks
 ======
 

@@ -139,9 +139,12 @@ rel13-path-classes: rel13-sources
 	  CHECK_DIR=build/checks_13
 
 # HAND-OFF
-.PHONY: handoff-1.3 handoff-readback-1.3
+.PHONY: handoff-1.3 handoff-readback-1.3 rel13-lane-capture
 handoff-1.3: rel13-flow
 	$(REL13_MAKE) handoff HANDOFF_RELEASE=1.3
 
 handoff-readback-1.3: handoff-1.3
 	$(REL13_MAKE) handoff-readback HANDOFF_RELEASE=1.3
+
+rel13-lane-capture: rel13-sources
+	$(REL13_MAKE) top-lane-capture

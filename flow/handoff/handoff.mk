@@ -3,9 +3,20 @@
 # is built and never committed. make handoff builds release 1.1's files, and
 # HANDOFF_RELEASE=1.0 builds release 1.0's into a folder of their own. The
 # 160 MHz grade's files come from make handoff-1.2, which builds the grade's
-# layouts first and then runs HANDOFF_RELEASE=1.2 at the grade's period.
+# layouts first and then runs HANDOFF_RELEASE=1.2 at the grade's period, and
+# release 1.3's from make handoff-1.3 in the same way, with its transition
+# limits in the constraints.
 HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.2)
+ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF        := build/handoff_1.3
+HANDOFF_LOGS   := build/handoff_1.3_logs
+HANDOFF_STREAM := $(REL13_BUILD)
+HANDOFF_TOP    := $(REL13_TOP_BUILD)
+HANDOFF_LANES  := rel13-lane-capture
+export CORE_PERIOD_NS := $(REL13_PERIOD_NS)
+export MAX_DATA_TRANSITION_NS := 1.0
+export MAX_CLOCK_TRANSITION_NS := 0.5
+else ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF        := build/handoff_1.2
 HANDOFF_LOGS   := build/handoff_1.2_logs
 HANDOFF_STREAM := $(GRADE_BUILD)
@@ -25,7 +36,7 @@ HANDOFF_STREAM := $(BUILD)
 HANDOFF_TOP    := $(TOP_BUILD)
 HANDOFF_LANES  := top-lane-capture
 else
-$(error HANDOFF_RELEASE is 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.3, 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_STREAM_LEF := $(HANDOFF_STREAM)/pbl_stream.lef
 HANDOFF_LEVELS := pbl_stream pbl_top
@@ -173,6 +184,7 @@ READBACK_DIR       := $(HANDOFF)_readback
 READBACK_TOP_RUN_1.0 := pbl_top
 READBACK_TOP_RUN_1.1 := pbl_top_hang
 READBACK_TOP_RUN_1.2 := pbl_top_160
+READBACK_TOP_RUN_1.3 := pbl_top_13
 READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(READBACK_TOP_RUN_$(HANDOFF_RELEASE))/report.json
 READBACK_CELL_LIBS ?= $(KIT)/sg13g2_stdcell/lib
 READBACK_CORNERS   := slow fast
