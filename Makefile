@@ -177,7 +177,7 @@ $(BUILD)/6_2_grt.odb: $(BUILD)/6_2_grt.sum
 
 route: $(BUILD)/6_3_route.odb
 $(BUILD)/6_3_route.sum: $(BUILD)/6_2_grt.odb FORCE
-	$(call content_sum,$(BUILD)/6_2_grt.def $(ROUTE_TCL) $(FLOW)/route.tcl,$(SIGNAL_LAYERS) $(RCX_RULES))
+	$(call content_sum,$(BUILD)/6_2_grt.def $(ROUTE_TCL) $(FLOW)/route.tcl $(if $(MAX_DATA_TRANSITION_NS),$(FLOW)/route_repair.tcl),$(SIGNAL_LAYERS) $(RCX_RULES) $(if $(MAX_DATA_TRANSITION_NS),$(MAX_DATA_TRANSITION_NS) $(ROUTE_SLEW_MARGIN)))
 $(BUILD)/6_3_route.odb: $(BUILD)/6_3_route.sum
 	$(call run_logged,$(PNR) $(PNR_ROUTE_FLAGS) $(FLOW)/route.tcl,6_3_route)
 

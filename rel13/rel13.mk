@@ -35,7 +35,7 @@ $(REL13_SRC)/sources.done: $(REL13_SRC)/sources.sum
 # the top's long nets are built by the layout scripts where their settings are
 # given.
 REL13_SETTINGS := TOP_HOLD_SETUP_MARGIN=0.5 MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5 \
-  SPARE_REACH=150 CLOCK_TRUNKS=1 LONG_NET_REPAIR=1
+  SPARE_REACH=150 CLOCK_TRUNKS=1 LONG_NET_REPAIR=1 TOP_ROW_HALO=7.2
 
 # The revision register's 32 tie cells stay whole through layout, so that a
 # new revision moves a bit's net from one tie cell of its pair to the other.

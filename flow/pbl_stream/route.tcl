@@ -24,5 +24,19 @@ save_stage 6_3_route
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(BUILD_DIR)/6_3_route.spef
 read_spef $::env(BUILD_DIR)/6_3_route.spef
+
+# DESIGN RULES ON EXTRACTED WIRES
+# Where the constraints limit data transitions, a net that the router took
+# round a memory can carry over twice its global route's load, so the routed
+# database gets one round of design repair on its extracted wires.
+if {[info exists ::env(MAX_DATA_TRANSITION_NS)] && $::env(MAX_DATA_TRANSITION_NS) ne ""} {
+  source [file dirname [info script]]/route_repair.tcl
+  if {[repair_routed_design $::env(ROUTE_SLEW_MARGIN) $bottom_layer $top_layer]} {
+    save_stage 6_3_route
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(BUILD_DIR)/6_3_route.spef
+    read_spef $::env(BUILD_DIR)/6_3_route.spef
+  }
+}
 report_memory_clocks
 report_stage 6_3_route

@@ -183,7 +183,13 @@ foreach inst $partitions index {0 1 2 3} {
 # Rows are cut out of the channels as well as from under the partitions, so the
 # channels hold only the clock trunk and the power grid. The 1 um halo takes off
 # the rows that touch a partition, whose rails would lie on its obstructions.
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+# ROW_HALO widens it to one routing cell, 7.2 um, where a cell in a partition's
+# edge cell, which has no routing capacity, would leave its pins there.
+set row_halo 1.0
+if {[info exists ::env(ROW_HALO)] && $::env(ROW_HALO) ne ""} {
+  set row_halo $::env(ROW_HALO)
+}
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 
 proc cut_rows_in {llx lly urx ury} {
   set box_llx [expr {round($llx * $::dbu)}]
