@@ -393,6 +393,6 @@ broke the plan as first written. The sign-off runs are those of
        every row within 150 um of a group takes two rows of groups in each
        480 um band.
      - low
-     - The count follows from the grid: 42 groups in a partition and 94 at
+     - The count follows from the grid: 42 groups in a partition and 96 at
        the top.
      - ``make spare-cells`` on 1.3's final layouts (run record *Spare cells*)

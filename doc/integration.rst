@@ -169,7 +169,7 @@ Changes on metal alone
 ----------------------
 
 Both levels hold spare cell groups on a grid, every row within 150 um of a
-group (42 groups in each partition, 94 at the top). Group ``n`` holds
+group (42 groups in each partition, 96 at the top). Group ``n`` holds
 ``spare_<n>_inv_a`` (``inv_1``), ``_inv_b`` (``inv_2``), ``_nand2_a``,
 ``_nand2_b``, ``_nor2_a``, ``_nor2_b``, ``_a21oi``, ``_o21ai``, ``_mux2``,
 ``_buf`` and ``_flop``, and the tie cells ``_tie_hi``, ``_tie_lo_a`` and

@@ -647,9 +647,29 @@ The gates' inputs are tied, their outputs are open, and they are fixed and
 kept. A spare flop is clocked by the clock tree of the domain in which it
 stands, its data input is tied and it is stitched into its region's scan
 chain, so that a change that uses it keeps full scan. The count follows from
-the grid, about 1.3% of a partition's placed cells and about 3% of the top's,
-whose bands and strips are long and narrow. The measured counts are given in
-*Size*.
+the grid. The top's 480 um bands need two rows of groups, so the top carries
+more than the 3% first estimated. Measured on release 1.3's final layouts
+(``make spare-cells`` on the layouts of c9b4a4a):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Groups
+     - Cells (with ties)
+     - Share of placed cells
+     - Farthest row point
+   * - partition
+     - 42
+     - 462 (588)
+     - 1.23% (1.56%) of 37,674
+     - 137.7 um
+   * - top
+     - 96
+     - 1,056 (1,344)
+     - 3.96% (5.04%) of 26,676
+     - 139.1 um
 
 Design rules
 ------------
