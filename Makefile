@@ -244,11 +244,12 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# The repository's test command: the function checks of both levels in each
-# release, the partition's flow through placement with its floorplan check and
-# equivalence for releases 1.0, 1.2 and 1.3, the early constraint checks of
-# both levels and of the 160 MHz and 1.3 partitions on their placements, the
-# own checks on their bad cases, and the proofs with theirs.
+# The repository's test command: the function checks of both levels in
+# releases 1.0, 1.1 and 1.3, the partition's flow through placement with its
+# floorplan check and equivalence for releases 1.0, 1.2 and 1.3, the early
+# constraint checks of both levels and of the 160 MHz and 1.3 partitions on
+# their placements, the own checks on their bad cases, and the proofs with
+# theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
@@ -261,8 +262,8 @@ CI_13        := lock,design,bench,mutants
   ci-early ci-bad-cases
 ci:
 	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources
-	$(MAKE) --no-print-directory -j 11 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-	  ci-function-top-160 ci-function-stream-160 ci-function-top-13 ci-function-stream-13 ci-layout ci-layout-160 ci-layout-13
+	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
+	  ci-function-top-13 ci-function-stream-13 ci-layout ci-layout-160 ci-layout-13
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -286,7 +287,9 @@ ci-function-stream-hang: hang-sources
 	$(SIGNOFF) run signoff/pbl_stream_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_hang
 
 # The 160 MHz grade's function checks. Its RTL is release 1.1's, whose mutants
-# run above, so the grade runs the bench alone.
+# run above, so the grade runs the bench alone. CI leaves them out, since
+# release 1.3's bench runs at the same period on 1.1's RTL with 1.3's
+# patches, and make signoff runs them.
 ci-function-top-160: grade-sources
 	$(SIGNOFF) run signoff/pbl_top_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_160
 
