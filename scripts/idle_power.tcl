@@ -81,10 +81,12 @@ proc known_rate {net} {
 }
 
 # A pin with no known time under load can only be left out of the bound when
-# neither its driver nor any of its loads is a standard cell.
+# neither its driver nor any of its loads is a standard cell. A port on the
+# net, such as a chain's scan output behind a spare flop, is no cell.
 proc reaches_cells {pin net} {
   foreach other [concat [list $pin] [get_pins -quiet -of_objects $net]] {
-    if {[string match sg13g2_* [get_property [get_cells -of_objects $other] ref_name]]} {
+    set cell [get_cells -quiet -of_objects $other]
+    if {$cell ne "" && [string match sg13g2_* [get_property $cell ref_name]]} {
       return 1
     }
   }
@@ -103,7 +105,7 @@ proc annotate {file duration nets} {
     if {[get_property $pin direction] ne "output" || [get_property $pin is_hierarchical]} {
       continue
     }
-    set net [get_property $pin net]
+    set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
