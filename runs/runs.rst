@@ -58,4 +58,9 @@ release 1.2, pbl_stream_160            sign-off     +0.549    0         +0.095  
                                                                                                     1.66 mm2
 release 1.2, pbl_top_160               sign-off     +0.222    0         +0.138     0         0      2.61 x 3.91 mm    19_release_1_2.rst
 release 1.2, flat, func and shift      flat         +0.222    n/a       +0.095     n/a       n/a    n/a               19_release_1_2.rst
+1.3 latency, frame grants, reserve     RTL          n/a       n/a       n/a        n/a       n/a    1,025 cycles      20_latency_160_trace.rst
+1.3 top long nets, limits alone        sign-off     +0.118    0         +0.152     0         n/a    2.61 x 3.91 mm    21_long_top_nets.rst
+1.3 top long nets, drivers sized       sign-off     +0.254    0         +0.110     0         n/a    2.61 x 3.91 mm    21_long_top_nets.rst
+1.3 top clock trunks                   sign-off     +0.268    0         +0.153     0         n/a    2.61 x 3.91 mm    22_clock_trunks.rst
+1.3 spare cells, first layouts         route        +0.185    0         +0.137     0         n/a    2.61 x 3.91 mm    23_spare_cells.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -17,6 +17,24 @@ pbl_stream,setup_slack_ns,0.927234
 pbl_stream,synth_cells,30809
 pbl_stream,timed_endpoints,27734
 pbl_stream,wire_length_um,1.64531e+06
+pbl_stream_13,bench_idle_end_ns,154235
+pbl_stream_13,bench_idle_start_ns,137760
+pbl_stream_13,bench_latency_cycles,1025
+pbl_stream_13,bench_load_end_ns,129385
+pbl_stream_13,bench_load_start_ns,109423
+pbl_stream_13,bench_symbol_cycles,637
+pbl_stream_13,cell_area_um2,684755
+pbl_stream_13,core_area_um2,1.66457e+06
+pbl_stream_13,die_area_um2,1.72023e+06
+pbl_stream_13,excepted_endpoints,0
+pbl_stream_13,exceptions,2
+pbl_stream_13,hold_slack_ns,0.076727
+pbl_stream_13,period_ns,6.25
+pbl_stream_13,power_mw,43.219
+pbl_stream_13,setup_slack_ns,0.352194
+pbl_stream_13,synth_cells,31288
+pbl_stream_13,timed_endpoints,27986
+pbl_stream_13,wire_length_um,1.64105e+06
 pbl_stream_160,bench_idle_end_ns,154235
 pbl_stream_160,bench_idle_start_ns,138510
 pbl_stream_160,bench_latency_cycles,1192

@@ -9,7 +9,8 @@ decision and a reliability for every subcarrier, and the blanked samples.
 
 It is built in IHP SG13G2 at 140 MHz as four hardened `pbl_stream`
 partitions, each with three SRAM macros, under the top level `pbl_top`, and
-in a second speed grade at 160 MHz (release 1.2).
+in a second speed grade at 160 MHz (release 1.2), laid out anew for
+metal-only changes in release 1.3.
 
 ![Routed pbl_stream partition](doc/images/pbl_stream_route_small.png)
 
@@ -42,7 +43,21 @@ for byte from the same flow, and `make signoff SIGNOFF_RELEASES="1.0 1.1"
 SIGNOFF_FLAGS=--release` of eceb867, which differs from 78437db in documents
 and record rows only, gave SIGNOFF PASS at all four of their configurations
 with every own check passing (run record `runs/19_release_1_2.rst`).
-`signoff/pending` is empty. Later commits change documents only.
+`signoff/pending` is empty.
+
+Release 1.3 is the 160 MHz grade laid out anew with the reorder read,
+`REVISION`, spare cells, transition limits and the clock trunks, as
+`pbl_stream_13` and `pbl_top_13`. It is not signed off yet. On the layouts of
+c9b4a4a the partition's record run gave SIGNOFF PASS, and every own check of
+1.3 passed. The top's first record run passed 27 checks and failed DRC, LVS
+and levels: its DRC deck was killed for memory, and it had started before the
+partition's run passed, so LVS and levels found no passing run of the
+partition's GDS. A second record run of the top was started after the
+partition's PASS and had not ended at this commit. No clean `--release` run
+of 1.3 was made. Releases 1.0 to 1.2 still rebuild byte for byte, with the
+same constraints, from the flow of c9b4a4a, and signed off again with the
+release bars in a clean clone of d3d0d35 (run record
+`runs/24_release_1_3.rst`).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -189,6 +204,70 @@ of the same layouts (run record `runs/19_release_1_2.rst`).
 | DRC, LVS | clean | 0 markers, LVS clean at both levels | same |
 | Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.2`, working copy |
 
+## Release 1.3
+
+Release 1.3 is the 160 MHz grade laid out anew so that a product can be built
+on it (*Palawan-PBL specification*, Release 1.3). Releases 1.0 to 1.2 stay as
+they are and rebuild byte for byte. It adds:
+
+- its make rules in `rel13/`: sources in `build/src_13/` (`rtl/` and `tb/`,
+  then 1.1's patches, then 1.3's in `rel13/rtl` and `rel13/tb`), both levels
+  at 6.25 ns into `build/pbl_stream_13/` and `build/pbl_top_13/`, the design
+  files `designs/pbl_*_13.json` and the configurations
+  `signoff/pbl_stream_13.toml` and `signoff/pbl_top_13.toml`, which include
+  the locked 160 MHz limits
+- the reorder read: a bit-reversed frame is read back in natural order from
+  50 cycles after its first write (`rel13/rtl/20_reorder_read.patch`), found
+  by a committed trace of the engine's frame grants (`make rel13-grant-trace`,
+  `runs/20_latency_160_trace.rst`), so that the latency budget holds 1,200
+  cycles by its bounds (1,199 with both waits of back-to-back windows)
+- `REVISION` at 0x03, 0x0103, from 16 kept tie cell pairs
+  (`rel13/rtl/30_revision.patch`, `make check-revision`)
+- spare cell groups in both levels, placed before the chains are stitched
+  (`flow/common/spares.tcl`, `make spare-cells`, `runs/23_spare_cells.rst`)
+- transition limits of 1.0 ns on data nets and 0.5 ns on clock paths in both
+  modes, the `scan_clk` trunk built as a clock (`flow/pbl_top/trunks.tcl`,
+  `runs/22_clock_trunks.rst`), the top's long nets driven for their wire
+  (`flow/pbl_top/long_nets.tcl`, `runs/21_long_top_nets.rst`), local tie
+  cells for constant nets and a design repair on the routed partition, and
+  the own clock-slew check (`make clock-slew`)
+- bench cases as patches on 1.3's copy: the register model's `REVISION`,
+  the latency run at eight lane phases and 100 ppm each way, and a lane FIFO
+  backlog that catches top mutant 93 at 6.25 ns
+- every new setting as a parameter whose default is 1.0's; `make signoff`
+  compares 1.0's to 1.2's final DEF and netlists with
+  `runs/release_layouts.sha1` and the constraints that sign-off reads for
+  them with `runs/release_constraints.sha1`
+
+The figures below come from the partition's record run and the top's first
+record run on the layouts of c9b4a4a, and from `make signoff-checks-1.3` on
+those runs (run record `runs/24_release_1_3.rst`).
+
+![Routed pbl_stream_13](doc/images/pbl_stream_13_route_small.png)
+![Routed pbl_top_13](doc/images/pbl_top_13_route_small.png)
+
+| Target at 160 MHz | Limit | Release 1.3 | Run |
+|---|---|---|---|
+| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | partition record run, first top record run |
+| Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.3` |
+| core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
+| Data transition | 1.0 ns | partition and top pass at every corner; top worst 0.697 ns, worst load 91.8 fF of 300 fF (1.2: 1.635 ns, 252 fF) | both runs, electrical |
+| Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over in both modes at three corners | `make clock-slew` in `signoff-checks-1.3` |
+| Latency | at most 1,200 cycles, by the budget's bounds and by the worst phase | budget 1,199 (1,136 with the RTL's step); bench 1,025, worst of 24 lane phase scenarios | both runs, bench at 6.25 ns |
+| Symbol period | at most 640 cycles | 637 cycles | same |
+| `REVISION` | 0x0103, settable by metal alone | 0x0103 as wired from 32 kept tie cells, each bit read as a signal | `make check-revision` |
+| Spare cells | every row within 150 um of a group | partition 42 groups, 588 cells (1.56%), 137.7 um; top 96 groups, 1,344 cells (5.04%), 139.1 um | `make spare-cells` |
+| Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners | `make signoff-checks-1.3` |
+| Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
+| Scan | every chain flushed | 4 partition chains of 1,568 flops and 22 top chains | same |
+| Four-state reset | no unknown control output | pass on 1.3's RTL | same |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 of 154 shapes closer | same |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both runs |
+| Cells | 34,000 per partition, 20,000 top in synthesis | 31,288 per partition, 15,782 top; 37,674 placed per partition, 26,676 in the top | same |
+| Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | same |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top not yet judged (see Status) | partition record run |
+| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.3` |
+
 ## Targets and results, release 1.0
 
 
@@ -285,6 +364,36 @@ Release 1.2 adds these:
   6.25 ns. The testbench is held at release 1.1's content for this release,
   so no run was added for it, and the cause was not traced.
 
+Release 1.3 adds these:
+
+- The top of 1.3 has no SIGNOFF PASS run yet (see Status), and no clean
+  `--release` or `--record` run of 1.3 was made.
+- The latency budget holds 1,200 cycles by its bounds with 1 cycle to spare
+  when both waits of back-to-back windows are taken at the scheduler's rule
+  (1,199); the tighter 1,136 rests on the RTL's exact step of 139 cycles. The
+  symbol period is 637 cycles of 640, and between 6.4 and 6.9 ns the
+  latency run reads up to 1,127 cycles. The reorder read shortens the wait
+  behind the younger window's first frame to 9 cycles but does not remove it.
+- The latency run re-phases lane 0 alone; lanes 1 to 3 keep their start-up
+  periods. The grant trace binds into the reconstruction unit and is not part
+  of the sign-off bench, which also runs on netlists.
+- Four hand-made mutants of the reorder read that only make the design slower
+  (read-back points 51, 53 and 57, the readable flag a cycle late) pass the
+  full bench; the patched unit testbench catches three of them, and the
+  sign-off command's draw holds none of them.
+- The top carries 3.96% spare gates (5.04% with their ties) against the
+  plan's 3%, because its 480 um bands need two rows of groups. Lanes 1 and 2
+  got no spare flop, and eleven groups stand in the west strip.
+- The long-net step does not keep the long nets to the upper layers: on
+  Metal4 to TopMetal1 they had no lower load and took the strips' vertical
+  tracks, which cost setup (`runs/21_long_top_nets.rst`). Hold at the top's
+  stream outputs fell by about 0.04 ns with it.
+- The `scan_clk` trunk follows a fixed way (north pin, west strip), and the
+  routed partition's design repair is one round on the flow's own extraction.
+- The survivors of 1.3's draws are 1.0's (partition 2, 20, 23, 90, 97, 99; top
+  28, 94, 109, 110); mutant 93 is caught at 6.25 ns.
+- CI leaves out the 160 MHz grade's bench runs (below).
+
 ## Layout of the repository
 
 | folder | contents |
@@ -293,6 +402,7 @@ Release 1.2 adds these:
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
 | `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO |
 | `grade/` | the 160 MHz grade of release 1.2: the make rules that copy its sources, build both levels at 6.25 ns with the released flow, sign them off and write their hand-off views |
+| `rel13/` | release 1.3: its RTL and bench patches and new files, and the make rules that copy its sources, build both levels at 6.25 ns, trace the frame grants, sign them off and write their hand-off views |
 | `constraints/` | SDC of both levels, func and shift modes |
 | `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, and the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
@@ -312,16 +422,21 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in every release and grade, the partition's flow through placement with its floorplan check and equivalence at 7.142 and 6.25 ns, the early constraint checks of both levels and of the 160 MHz partition, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in releases 1.0, 1.1 and 1.3, the partition's flow through placement with its floorplan check and equivalence for 1.0, 1.2 and 1.3, the early constraint checks of both levels and of the 160 MHz and 1.3 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
 | `make handoff` | every view that chip integration takes, of both levels of release 1.1, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` (see *Integration notes*) |
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
-| `make signoff` | releases 1.0, 1.1 and the 160 MHz grade from a clean checkout to GDS, the byte comparison of 1.0's and 1.1's layouts, then the sign-off command on all six configurations and the own checks of each release; `SIGNOFF_RELEASES=1.2` (or any list of 1.0, 1.1, 1.2) asks for a subset, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | releases 1.0 to 1.3 from a clean checkout to GDS, the byte comparison of 1.0's to 1.2's layouts and constraints, then the sign-off command on all eight configurations and the own checks of each release; `SIGNOFF_RELEASES=1.3` (or any list of 1.0, 1.1, 1.2, 1.3) asks for a subset, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make grade-flow` | both levels of the 160 MHz grade at 6.25 ns into `build/pbl_stream_160/` and `build/pbl_top_160/` |
 | `make signoff-checks-1.2` | the own checks on the grade's layouts and sign-off runs, with the workloads at 6.25 ns |
 | `make handoff-1.2` | the grade's hand-off views in `build/handoff_1.2/`; `make handoff-readback-1.2` times them against the grade's top sign-off run |
 | `make grade-path-classes` | the grade's worst paths by class from its sign-off runs |
+| `make rel13-flow` | both levels of release 1.3 at 6.25 ns into `build/pbl_stream_13/` and `build/pbl_top_13/` |
+| `make signoff-checks-1.3` | release 1.3's own checks, with the clock-slew, `REVISION` and spare cell checks |
+| `make handoff-1.3` | release 1.3's hand-off views in `build/handoff_1.3/`; `make handoff-readback-1.3` times them against its top sign-off run |
+| `make rel13-grant-trace` | the latency run at 6.25 ns with the engine's frame grants printed |
+| `make release-constraint-sums` | the constraints that sign-off reads for releases 1.0 to 1.2 against `runs/release_constraints.sha1` |
 | `make hang-layout` | release 1.1's partition by ECO on 1.0's routed database, into `build/pbl_stream_hang/`, with its views and pictures |
 | `make top-hang-layout` | the top on the 1.1 partition's views, with the merged GDS, in `build/pbl_top_hang/` |
 | `make signoff-checks-hang` | the own checks on release 1.1's RTL, testbench and sign-off runs |
@@ -335,9 +450,12 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
-CI runs `make ci` in about 20 minutes. It leaves out the layout past global
-placement, the sign-off checks on layouts (timing, power, IR, DRC, LVS and the
-rest), gate-level simulation, the own checks on the sign-off runs, and the
-hand-off views; `make signoff` and `make handoff` run those. Mutants run on
-1.0's and 1.1's RTL and not on the 160 MHz grade's, which equals 1.1's, and
+CI runs `make ci`. With release 1.3's parts it took 3,335 s on 4a65ce1
+beside two sign-off runs, with the 160 MHz grade's bench runs still in it;
+they are now left out, since 1.3's bench runs at the same period on 1.1's RTL
+with 1.3's patches. CI leaves out the layout past global placement, the
+sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
+gate-level simulation, the own checks on the sign-off runs, and the hand-off
+views; `make signoff` and `make handoff` run those. Mutants run on 1.0's,
+1.1's and 1.3's RTL and not on the 160 MHz grade's, which equals 1.1's, and
 coverage on 1.0's.
