@@ -257,7 +257,8 @@ those runs (run record `runs/24_release_1_3.rst`).
 | Symbol period | at most 640 cycles | 637 cycles | same |
 | `REVISION` | 0x0103, settable by metal alone | 0x0103 as wired from 32 kept tie cells, each bit read as a signal | `make check-revision` |
 | Spare cells | every row within 150 um of a group | partition 42 groups, 588 cells (1.56%), 137.7 um; top 96 groups, 1,344 cells (5.04%), 139.1 um | `make spare-cells` |
-| Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners | `make signoff-checks-1.3` |
+| Idle standard-cell power | at most 15% of full load | 14.89% (37.5 mW idle against 251.9 mW, typical corner), bounded 14.89% to 14.89% | `make signoff-checks-1.3` |
+| Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners | same |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
 | Scan | every chain flushed | 4 partition chains of 1,568 flops and 22 top chains | same |
 | Four-state reset | no unknown control output | pass on 1.3's RTL | same |
@@ -392,6 +393,10 @@ Release 1.3 adds these:
   routed partition's design repair is one round on the flow's own extraction.
 - The survivors of 1.3's draws are 1.0's (partition 2, 20, 23, 90, 97, 99; top
   28, 94, 109, 110); mutant 93 is caught at 6.25 ns.
+- The idle ratio is 14.89% against 15% (13.71% in 1.2); its rise was not
+  traced, and the spare flops on ungated clock roots are the first suspect.
+  The idle power check was changed to read pins without a net, and its bad
+  case was not run again after the change.
 - CI leaves out the 160 MHz grade's bench runs (below).
 
 ## Layout of the repository
