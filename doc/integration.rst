@@ -465,6 +465,13 @@ is valid from 14 ns after a rising edge until the next one, and ``scan_in``
 may change from 7 ns after a rising edge and must be stable from 6.3 ns
 before the next one. The flush check's times lie inside these windows too.
 
+In release 1.3 the spare flops join the chains: chains 0 to 15 hold 1,568
+flops each, chains 16 to 19 hold 283, 281, 281 and 283, and chains 20 and 21
+hold 1,665 each, so the longest takes 1,665 shifts, 66.6 us at 25 MHz. The
+``scan_clk`` trunk brings every domain's registers in earlier than in the
+160 MHz grade, so the grade's tester windows above still hold; the flush
+check of 1.3 passed with the same drive and strobe times.
+
 
 Estimates
 =========
