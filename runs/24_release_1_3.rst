@@ -12,7 +12,8 @@ and the idle power check only). These runs were made on 15 cores:
   ``runs/signoff.csv``
 * a record run of ``pbl_top_13`` started eight minutes after the partition's
   and beside it and a CI run, which judged the top before the partition's run
-  had passed, and a second record run of ``pbl_top_13`` after it
+  had passed, and a second record run of ``pbl_top_13`` after the partition's
+  PASS, which wrote the top's rows of ``runs/signoff.csv``
 * ``make signoff-checks-1.3`` and ``make handoff-readback-1.3`` on the first
   top run's netlists and parasitics, which are those of the same layout
 * ``make signoff-layouts SIGNOFF_RELEASES="1.0 1.1 1.2"`` in a clean clone of
@@ -76,6 +77,18 @@ in the blanked-sample merge), worst load 91.8 fF of 300 fF, clock slew 59 ps,
 IR drop 0.165%, 15,782 cells in synthesis and 26,676 placed, coverage 97.6%
 and 94.3%, mutants 96.7% and 85%. The top's survivors are 28, 94, 109 and
 110, all in 1.0's logic; mutant 93 of 1.2 is caught by ``lane_reset``.
+
+The second top record run, started after the partition's PASS with nothing
+else running, passed every check in 3,796 s::
+
+    PASS  lvs          10 of 10 items passed, 2457 s
+    PASS  drc          3 of 3 items passed, 3466 s
+    PASS  mutants      2 of 2 items passed, 3796 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS pbl_top_13: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its timing figures equal the first run's; with the levels check passing,
+power counts the partitions' runs: 210.2 mW at the typical corner.
 
 Latency
 -------

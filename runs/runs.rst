@@ -7,8 +7,8 @@ by the sign-off command. The rows of releases 1.0 and 1.1 come from
 ``make signoff SIGNOFF_FLAGS=--record`` of commit 8cc74ce, whose release 1.0
 rows equal those of 77081c4, and those of the 160 MHz grade from ``--record``
 runs of both grade configurations on the layouts of c40669a, committed in
-78437db, and those of ``pbl_stream_13`` from its record run on the layouts of
-c9b4a4a. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+78437db, and those of release 1.3 from the record runs of both its
+configurations on the layouts of c9b4a4a. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -66,6 +66,6 @@ release 1.2, flat, func and shift      flat         +0.222    n/a       +0.095  
 1.3 spare cells, first layouts         route        +0.185    0         +0.137     0         n/a    2.61 x 3.91 mm    23_spare_cells.rst
 release 1.3, pbl_stream_13            sign-off     +0.352    0         +0.077     0         0      55.7% of          24_release_1_3.rst
                                                                                                     1.66 mm2
-release 1.3, pbl_top_13, first run     sign-off     +0.449    0         +0.115     0         n/a    2.61 x 3.91 mm    24_release_1_3.rst
+release 1.3, pbl_top_13                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    24_release_1_3.rst
 release 1.3, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               24_release_1_3.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

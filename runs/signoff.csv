@@ -90,6 +90,25 @@ pbl_top,setup_slack_ns,0.283603
 pbl_top,synth_cells,15710
 pbl_top,timed_endpoints,23085
 pbl_top,wire_length_um,3.48737e+06
+pbl_top_13,bench_idle_end_ns,154235
+pbl_top_13,bench_idle_start_ns,137760
+pbl_top_13,bench_latency_cycles,1025
+pbl_top_13,bench_load_end_ns,129385
+pbl_top_13,bench_load_start_ns,109423
+pbl_top_13,bench_symbol_cycles,637
+pbl_top_13,cell_area_um2,516275
+pbl_top_13,core_area_um2,9.90947e+06
+pbl_top_13,die_area_um2,1.01834e+07
+pbl_top_13,excepted_endpoints,1404
+pbl_top_13,exceptions,26
+pbl_top_13,hold_slack_ns,0.115018
+pbl_top_13,max_delays_ns,14.375
+pbl_top_13,period_ns,6.25
+pbl_top_13,power_mw,210.152
+pbl_top_13,setup_slack_ns,0.448596
+pbl_top_13,synth_cells,15782
+pbl_top_13,timed_endpoints,23341
+pbl_top_13,wire_length_um,3.53343e+06
 pbl_top_160,bench_idle_end_ns,154235
 pbl_top_160,bench_idle_start_ns,138510
 pbl_top_160,bench_latency_cycles,1192

@@ -47,17 +47,15 @@ with every own check passing (run record `runs/19_release_1_2.rst`).
 
 Release 1.3 is the 160 MHz grade laid out anew with the reorder read,
 `REVISION`, spare cells, transition limits and the clock trunks, as
-`pbl_stream_13` and `pbl_top_13`. It is not signed off yet. On the layouts of
-c9b4a4a the partition's record run gave SIGNOFF PASS, and every own check of
-1.3 passed. The top's first record run passed 27 checks and failed DRC, LVS
-and levels: its DRC deck was killed for memory, and it had started before the
-partition's run passed, so LVS and levels found no passing run of the
-partition's GDS. A second record run of the top was started after the
-partition's PASS and had not ended at this commit. No clean `--release` run
-of 1.3 was made. Releases 1.0 to 1.2 still rebuild byte for byte, with the
-same constraints, from the flow of c9b4a4a, and signed off again with the
-release bars in a clean clone of d3d0d35 (run record
-`runs/24_release_1_3.rst`).
+`pbl_stream_13` and `pbl_top_13`. On the layouts of c9b4a4a both record runs
+in a working copy gave SIGNOFF PASS (the partition's first, then the top's
+second run, started after the partition's PASS; the top's first run, started
+beside the partition's, failed DRC for memory and LVS and levels for the
+order), and every own check of 1.3 passed. No clean `--release` run of 1.3
+was made, so 1.3 is signed off by its record runs only. Releases 1.0 to 1.2
+still rebuild byte for byte, with the same constraints, from the flow of
+c9b4a4a, and signed off again with the release bars in a clean clone of
+d3d0d35 (run record `runs/24_release_1_3.rst`).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -239,16 +237,17 @@ they are and rebuild byte for byte. It adds:
   `runs/release_layouts.sha1` and the constraints that sign-off reads for
   them with `runs/release_constraints.sha1`
 
-The figures below come from the partition's record run and the top's first
-record run on the layouts of c9b4a4a, and from `make signoff-checks-1.3` on
-those runs (run record `runs/24_release_1_3.rst`).
+The figures below come from the record runs of both levels on the layouts of
+c9b4a4a, and from `make signoff-checks-1.3` on the partition's run and the
+top's first run, whose netlists and parasitics are the same (run record
+`runs/24_release_1_3.rst`).
 
 ![Routed pbl_stream_13](doc/images/pbl_stream_13_route_small.png)
 ![Routed pbl_top_13](doc/images/pbl_top_13_route_small.png)
 
 | Target at 160 MHz | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | partition record run, first top record run |
+| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both record runs |
 | Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.3` |
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
 | Data transition | 1.0 ns | partition and top pass at every corner; top worst 0.697 ns, worst load 91.8 fF of 300 fF (1.2: 1.635 ns, 252 fF) | both runs, electrical |
@@ -266,7 +265,8 @@ those runs (run record `runs/24_release_1_3.rst`).
 | Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both runs |
 | Cells | 34,000 per partition, 20,000 top in synthesis | 31,288 per partition, 15,782 top; 37,674 placed per partition, 26,676 in the top | same |
 | Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | same |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top not yet judged (see Status) | partition record run |
+| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both record runs |
+| DRC, LVS | clean | 0 markers, LVS clean at both levels | both record runs |
 | Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.3` |
 
 ## Targets and results, release 1.0
@@ -367,8 +367,8 @@ Release 1.2 adds these:
 
 Release 1.3 adds these:
 
-- The top of 1.3 has no SIGNOFF PASS run yet (see Status), and no clean
-  `--release` or `--record` run of 1.3 was made.
+- No clean `--release` or `--record` run of 1.3 was made; its SIGNOFF PASS
+  comes from record runs in a working copy.
 - The latency budget holds 1,200 cycles by its bounds with 1 cycle to spare
   when both waits of back-to-back windows are taken at the scheduler's rule
   (1,199); the tighter 1,136 rests on the RTL's exact step of 139 cycles. The
