@@ -149,6 +149,21 @@ check-idle-power-case:
 	@grep -q '^IDLE POWER FAIL: the high end of the idle ratio bound .* exceeds' $(CHECK_DIR)/idle_power_case.log
 	@echo "idle power fails its bad case on the ratio and its bound, as it must"
 
+# A report beside the check: the power of the idle window (POWER_GROUPS_WINDOW
+# = load for the other) by level and group of cells, on the SAIF that
+# check-idle-power wrote, into $(POWER_DIR)/idle_power_groups_WINDOW.rpt.
+POWER_GROUPS_WINDOW ?= idle
+.PHONY: idle-power-groups
+idle-power-groups:
+	LEVEL_LIBS="$(call corner_libs,typ_1p20V_25C)" LEVEL_NETLISTS="$(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST)" \
+	  LEVEL_TOP=pbl_top LEVEL_TOP_SPEF=$(POWER_TOP_SPEF) \
+	  LEVEL_BLOCK=pbl_stream LEVEL_BLOCK_SPEF=$(CHECK_STREAM_SPEF_DIR)/typ_1p20V_25C.spef \
+	  POWER_SDC="$(TOP_SDC)" POWER_SCOPE=$(POWER_SCOPE) POWER_SAIF=$(POWER_DIR)/$(POWER_GROUPS_WINDOW).saif \
+	  POWER_GROUPS_REPORT=$(POWER_DIR)/idle_power_groups_$(POWER_GROUPS_WINDOW).rpt \
+	  $(CHECK_TIMEOUT) $(PNR) $(PNR_FLAGS) scripts/idle_power_groups.tcl > $(POWER_DIR)/idle_power_groups_$(POWER_GROUPS_WINDOW).log 2>&1 || \
+	  { tail -5 $(POWER_DIR)/idle_power_groups_$(POWER_GROUPS_WINDOW).log; exit 1; }
+	@cat $(POWER_DIR)/idle_power_groups_$(POWER_GROUPS_WINDOW).rpt
+
 # CLOCK GATES
 # The workload on the RTL, with every partition's three gate enables held
 # against its units' own state. A cycle is idle once no port of the top has
