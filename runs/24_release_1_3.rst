@@ -19,8 +19,12 @@ and the idle power check only). These runs were made on 15 cores:
 * ``make signoff-layouts SIGNOFF_RELEASES="1.0 1.1 1.2"`` in a clean clone of
   c9b4a4a, and ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"
   SIGNOFF_FLAGS=--release`` in a clean clone of d3d0d35
-
-No clean ``--release`` run of release 1.3 was made; see *Not run*.
+* the release run: in a clean clone of fae3ae7, ``make signoff
+  SIGNOFF_RELEASES=1.3 SIGNOFF_FLAGS=--release``, then ``make handoff-1.3``
+  and ``make handoff-readback-1.3``; and beside it, in a second clean clone of
+  fae3ae7, ``make signoff-stream-13 SIGNOFF_FLAGS=--record`` and, once that
+  had passed, ``make signoff-top-13 SIGNOFF_FLAGS=--record`` (see *Release
+  run*)
 
 Releases 1.0 to 1.2
 -------------------
@@ -141,22 +145,109 @@ idle power                  14.89% of full load (limit 15%), bound 14.89% to 14.
 The idle power check first stopped with an error, not a figure: the spare
 gates' outputs are open, and the check asked for the name of such a pin's
 net. It now skips a pin without a net, and also a port on a net with unknown
-time (scan chain 19 ends on a spare flop, which has no reset). Its bad case
-was not run again after that change. Idle power rose from 13.71% in release
-1.2 to 14.89%, with 37.5 mW idle against 251.9 mW under load; the causes were
-not traced, and the 264 spare flops on ungated clock roots are the first
-suspect.
+time (scan chain 19 ends on a spare flop, which has no reset). With the
+changed check, releases 1.0, 1.1 and 1.2 read 13.47%, 13.57% and 13.71%, as
+before: ``make check-idle-power`` on their layouts in a working copy, which
+match ``runs/release_layouts.sha1``, with sign-off's extraction from
+``signoff run --only parasitics`` of each configuration. Idle power rose from 13.71% in release
+1.2 to 14.89%, with 37.5 mW idle against 251.9 mW under load.
+
+Idle power by group
+-------------------
+
+``make idle-power-groups`` (added after fae3ae7) weighs one window's SAIF by
+level and group of cells, with the check's design, constraints and
+annotation, taking unknown time as no toggles. It ran on the SAIF of 1.2's
+idle power check from a working copy's ``make signoff-checks-1.2``, with 1.2's
+sign-off extraction (``signoff run --only parasitics`` of both 1.2
+configurations on layouts that match ``runs/release_layouts.sha1``), and on
+the SAIF and extraction of 1.3's release run below. Its totals equal the
+check's. Idle window, typical corner, mW (cells in brackets)::
+
+    group          top 1.2        top 1.3         4 partitions 1.2   4 partitions 1.3
+    spare flop     0              0.321 (96)      0                  0.571 (168)
+    clock          10.185 (744)   10.973 (809)    6.318 (3,988)      7.387 (4,096)
+    register       11.396         11.399          6.812              6.747
+    logic          0.088          0.092           0.014              0.014
+    total          21.669         22.784          13.144             14.719
+
+Of the 2.69 mW rise, 0.89 mW is the spare flops' own clock pins and 1.86 mW
+the clock cells: 65 more at the top and 27 more in each partition. The
+report does not split the added clock cells by cause (the trunks, the
+transition limits' repair, the branches to the spare flops). The spare flops
+sit on their domain's root, ahead of the clock gates, so they and their
+branches toggle in the idle window. Under load the partitions' clock cells
+took 55.1 mW against 62.0 mW in 1.2, so full load fell to 251.9 mW from
+254.0 mW, and the ratio rose by 1.18 points. A spare flop behind a clock gate
+held closed, or fewer spare flops where the cells are sparse, would take back
+most of the 0.89 mW; neither was tried. The same report on a SAIF of another
+netlist stops (30,211 drivers missing), as it must.
 
 Read-back of the hand-off views against the first top run, with sign-off's
 cell Liberty, is within 0.1 ps in both modes at both corners; with the kit's
 Liberty it reads up to 57 ps less setup.
 
+Release run
+-----------
+
+fae3ae7 differs from c9b4a4a in documents, CI, the record and the idle power
+check only. Two clean clones of it, on 15 cores with nothing else but the
+work below running:
+
+``make signoff SIGNOFF_RELEASES=1.3 SIGNOFF_FLAGS=--release`` built both
+levels from ``rtl/``, ``tb/`` and the patches. The final DEF and netlists of
+both levels equal those of the record runs' layouts byte for byte (the GDS
+differs only in its date stamp). The partition's run, then the top's, gave
+SIGNOFF PASS with the release bars, and every own check of 1.3 passed;
+``make`` exited 0 after 105 minutes::
+
+    pbl_stream_13: SIGNOFF PASS pbl_stream_13: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    pbl_top_13: PASS  drc          3 of 3 items passed, 2660 s
+    pbl_top_13: PASS  mutants      2 of 2 items passed, 2951 s
+    pbl_top_13: PASS  levels       1 of 1 items passed, 0 s
+    pbl_top_13: PASS  record       21 of 21 items passed, 0 s
+    pbl_top_13: SIGNOFF PASS pbl_top_13: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a clone outside the project's workspace. The
+figures equal the record's: partition setup +0.352 ns, hold +0.077 ns,
+43.2 mW, latency 1,025 and symbol 637 cycles; top setup +0.449 ns, hold
++0.115 ns, 210.2 mW, 14.375 ns of bounded delay. The own checks::
+
+    FLAT TIMING PASS: func and shift at slow, typ and fast
+      (func setup +0.352 ns slow, hold +0.077 ns fast; shift setup +0.544 ns)
+    core_clk insertion 3.544 ns slow, 1.692 ns fast; skew 0.332 and 0.251 ns over 28,418 sinks
+    IDLE POWER PASS: 14.89%, bound 14.89% to 14.89%
+    CLOCK GATE PASS datapath, recon, fft (hang 40)
+    SCAN PASS: 4 chains; SCAN PASS: 22 chains
+    KNOWN PASS: every control output was 0 or 1 for 3296.4 ns after reset
+    clock slew: worst 0.297 ns (partition) and 0.279 ns (top), 0 over 0.5 ns in 12 sessions
+    lane capture: spread 0.099 to 0.106 ns slow, 0.042 to 0.044 ns fast
+    TopMetal2: 0 of 154 shapes closer than 5 um
+    REVISION PASS: 16 bits, 32 tie cells, each bit read back as a signal
+    SPARE CELLS PASS: both levels (42 and 96 groups, 137.7 and 139.1 um)
+
+``make handoff-1.3`` then built the 34 files of ``build/handoff_1.3/``; each
+equals the working copy's, the SPEF and GDS but for their date stamps.
+``make handoff-readback-1.3`` against the release run's top: within 0.1 ps
+in both modes at both corners with sign-off's cell Liberty
+(``READBACK_CELL_LIBS`` set to the flow platform's), and with the kit's
+Liberty up to 56.6 ps less setup and 24.3 ps less hold, still positive.
+
+In the same clone, the idle power check's bad case
+(``check-idle-power-case`` with 1.3's settings) failed on the ratio and its
+bound (100.99%), as it must, after the check's change.
+
+The record runs in the second clone gave SIGNOFF PASS at both levels
+(28 and 29 checks, ``record`` not applicable in a record run) and wrote rows
+equal to the committed ``runs/signoff.csv``: the clone's file was unchanged.
+
 Not run
 -------
 
-* No clean clone of a 1.3 commit ran ``make signoff SIGNOFF_RELEASES=1.3``
-  with ``--release`` or ``--record``, because a sign-off run of both levels
-  takes about two hours and the partition's and top's record runs above took
-  their place in the time there was.
-* The own checks ran on the first top run's netlists and parasitics, which
-  belong to the same layout as the second run.
+* ``make signoff`` of all eight configurations in one clean clone was not
+  run after 1.3's flow was final: 1.0 to 1.2 were signed off in a clean clone
+  of d3d0d35 and rebuilt byte for byte in one of c9b4a4a, whose flow and
+  constraints fae3ae7 keeps; 1.3 in the clean clone of fae3ae7 above.
+* The first own checks ran on the first top run's netlists and parasitics,
+  which belong to the same layout as the second run; the release run's own
+  checks ran on its own runs.

@@ -47,15 +47,16 @@ with every own check passing (run record `runs/19_release_1_2.rst`).
 
 Release 1.3 is the 160 MHz grade laid out anew with the reorder read,
 `REVISION`, spare cells, transition limits and the clock trunks, as
-`pbl_stream_13` and `pbl_top_13`. On the layouts of c9b4a4a both record runs
-in a working copy gave SIGNOFF PASS (the partition's first, then the top's
-second run, started after the partition's PASS; the top's first run, started
-beside the partition's, failed DRC for memory and LVS and levels for the
-order), and every own check of 1.3 passed. No clean `--release` run of 1.3
-was made, so 1.3 is signed off by its record runs only. Releases 1.0 to 1.2
-still rebuild byte for byte, with the same constraints, from the flow of
-c9b4a4a, and signed off again with the release bars in a clean clone of
-d3d0d35 (run record `runs/24_release_1_3.rst`).
+`pbl_stream_13` and `pbl_top_13`. It is signed off at commit fae3ae7: in a
+clean clone, `make signoff SIGNOFF_RELEASES=1.3 SIGNOFF_FLAGS=--release`
+built both levels, gave SIGNOFF PASS at both configurations with the release
+bars, and every own check of 1.3 passed; `make handoff-1.3` built its views,
+which read back within 0.1 ps of the top's run. A clean record run of the
+same commit gave SIGNOFF PASS at both levels and left `runs/signoff.csv`
+unchanged. Releases 1.0 to 1.2 still rebuild byte for byte, with the same
+constraints, from the flow of c9b4a4a, which fae3ae7 keeps, and signed off
+again with the release bars in a clean clone of d3d0d35 (run record
+`runs/24_release_1_3.rst`). `signoff/pending` is empty.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -237,37 +238,38 @@ they are and rebuild byte for byte. It adds:
   `runs/release_layouts.sha1` and the constraints that sign-off reads for
   them with `runs/release_constraints.sha1`
 
-The figures below come from the record runs of both levels on the layouts of
-c9b4a4a, and from `make signoff-checks-1.3` on the partition's run and the
-top's first run, whose netlists and parasitics are the same (run record
-`runs/24_release_1_3.rst`).
+The figures below come from the release run in a clean clone of fae3ae7:
+both levels' sign-off runs with the release bars, `make signoff-checks-1.3`
+on them, and `make handoff-readback-1.3` (run record
+`runs/24_release_1_3.rst`). The record runs in the working copy and in a
+second clean clone gave the same figures.
 
 ![Routed pbl_stream_13](doc/images/pbl_stream_13_route_small.png)
 ![Routed pbl_top_13](doc/images/pbl_top_13_route_small.png)
 
 | Target at 160 MHz | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both record runs |
+| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both release runs |
 | Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.3` |
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
-| Data transition | 1.0 ns | partition and top pass at every corner; top worst 0.697 ns, worst load 91.8 fF of 300 fF (1.2: 1.635 ns, 252 fF) | both runs, electrical |
+| Data transition | 1.0 ns | partition and top pass at every corner; top worst 0.697 ns, worst load 91.8 fF of 300 fF (1.2: 1.635 ns, 252 fF) | both release runs, electrical |
 | Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over in both modes at three corners | `make clock-slew` in `signoff-checks-1.3` |
-| Latency | at most 1,200 cycles, by the budget's bounds and by the worst phase | budget 1,199 (1,136 with the RTL's step); bench 1,025, worst of 24 lane phase scenarios | both runs, bench at 6.25 ns |
+| Latency | at most 1,200 cycles, by the budget's bounds and by the worst phase | budget 1,199 (1,136 with the RTL's step); bench 1,025, worst of 24 lane phase scenarios | both release runs, bench at 6.25 ns |
 | Symbol period | at most 640 cycles | 637 cycles | same |
 | `REVISION` | 0x0103, settable by metal alone | 0x0103 as wired from 32 kept tie cells, each bit read as a signal | `make check-revision` |
 | Spare cells | every row within 150 um of a group | partition 42 groups, 588 cells (1.56%), 137.7 um; top 96 groups, 1,344 cells (5.04%), 139.1 um | `make spare-cells` |
-| Idle standard-cell power | at most 15% of full load | 14.89% (37.5 mW idle against 251.9 mW, typical corner), bounded 14.89% to 14.89% | `make signoff-checks-1.3` |
+| Idle standard-cell power | at most 15% of full load | 14.89% (37.5 mW idle against 251.9 mW, typical corner), bounded 14.89% to 14.89%; the rise from 13.71% is spare flops (0.89 mW) and clock cells (1.86 mW) | `make signoff-checks-1.3`, `make idle-power-groups` |
 | Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners | same |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
 | Scan | every chain flushed | 4 partition chains of 1,568 flops and 22 top chains | same |
 | Four-state reset | no unknown control output | pass on 1.3's RTL | same |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 of 154 shapes closer | same |
-| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both runs |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both release runs |
 | Cells | 34,000 per partition, 20,000 top in synthesis | 31,288 per partition, 15,782 top; 37,674 placed per partition, 26,676 in the top | same |
 | Coverage, mutants | the locked bars | partition 97.0% / 92.8%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | same |
-| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both record runs |
-| DRC, LVS | clean | 0 markers, LVS clean at both levels | both record runs |
-| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty | `make handoff-readback-1.3` |
+| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both release runs |
+| DRC, LVS | clean | 0 markers, LVS clean at both levels | both release runs |
+| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty; up to 57 ps less setup with the kit's | `make handoff-readback-1.3` |
 
 ## Targets and results, release 1.0
 
@@ -367,8 +369,10 @@ Release 1.2 adds these:
 
 Release 1.3 adds these:
 
-- No clean `--release` or `--record` run of 1.3 was made; its SIGNOFF PASS
-  comes from record runs in a working copy.
+- The eight configurations were not signed off in one clean clone after
+  1.3's flow was final: 1.0 to 1.2 in a clean clone of d3d0d35 (and rebuilt
+  byte for byte in one of c9b4a4a, whose flow fae3ae7 keeps), 1.3 in one of
+  fae3ae7.
 - The latency budget holds 1,200 cycles by its bounds with 1 cycle to spare
   when both waits of back-to-back windows are taken at the scheduler's rule
   (1,199); the tighter 1,136 rests on the RTL's exact step of 139 cycles. The
@@ -393,10 +397,13 @@ Release 1.3 adds these:
   routed partition's design repair is one round on the flow's own extraction.
 - The survivors of 1.3's draws are 1.0's (partition 2, 20, 23, 90, 97, 99; top
   28, 94, 109, 110); mutant 93 is caught at 6.25 ns.
-- The idle ratio is 14.89% against 15% (13.71% in 1.2); its rise was not
-  traced, and the spare flops on ungated clock roots are the first suspect.
-  The idle power check was changed to read pins without a net, and its bad
-  case was not run again after the change.
+- The idle ratio is 14.89% against 15% (13.71% in 1.2). `make
+  idle-power-groups` puts the 2.69 mW rise in the spare flops' clock pins
+  (0.89 mW) and in the clock cells (1.86 mW; 65 more at the top, 27 more in
+  each partition), which sit ahead of the clock gates; it does not split the
+  clock cells by cause. Neither a gated spare clock nor fewer spare flops was
+  tried. The changed idle power check fails its bad case and reads 13.47%,
+  13.57% and 13.71% on 1.0 to 1.2, as before.
 - CI leaves out the 160 MHz grade's bench runs (below).
 
 ## Layout of the repository
@@ -449,16 +456,16 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make lane-capture-doc` | `doc/lane_capture.rst` from the lane capture reports, naming the run and commit (`LANE_CAPTURE_RUN`, `LANE_CAPTURE_COMMIT`) |
 | `make unit-size` | cells, flops and area by unit and placed cells by origin, from the sign-off runs (*Palawan-PBL specification*, Size) |
 | `make check-clock-gates` | the clock gate check of the workload on the RTL; `make signoff` runs it with the other own checks |
+| `make idle-power-groups` | the power of the idle window (`POWER_GROUPS_WINDOW=load` for the other) by level and group of cells, on the SAIF of the idle power check in `CHECK_DIR` and the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` |
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
 | `make proofs` | the mutant proofs and the proofs of release 1.1's detector and register block with the hang at 0 against release 1.0, with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
 
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
-CI runs `make ci`. With release 1.3's parts it took 3,335 s on 4a65ce1
-beside two sign-off runs, with the 160 MHz grade's bench runs still in it;
-they are now left out, since 1.3's bench runs at the same period on 1.1's RTL
-with 1.3's patches. CI leaves out the layout past global placement, the
+CI runs `make ci`. CI's own run of fae3ae7 passed in 1,524 s; the 160 MHz
+grade's bench runs are left out of it, since 1.3's bench runs at the same
+period on 1.1's RTL with 1.3's patches. CI leaves out the layout past global placement, the
 sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
 gate-level simulation, the own checks on the sign-off runs, and the hand-off
 views; `make signoff` and `make handoff` run those. Mutants run on 1.0's,
