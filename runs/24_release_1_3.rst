@@ -187,6 +187,20 @@ Read-back of the hand-off views against the first top run, with sign-off's
 cell Liberty, is within 0.1 ps in both modes at both corners; with the kit's
 Liberty it reads up to 57 ps less setup.
 
+Reorder-read mutant at 53
+-------------------------
+
+The record of the latency trace lists four hand-made mutants of the reorder
+read that only slow the design down and pass the full bench; the patched unit
+testbench had been tried on three. The fourth, the read-back point at 53
+(``tests/cases/read_back_late_bad.patch`` with 53 for 51, applied to a copy of
+1.3's sources in a working copy), fails it too::
+
+    tb_pbl_recon.sv:400: Assertion failed in tb_pbl_recon.fail: window 1 frame 1
+    read at 153, ready at 149 with the engine free from 76
+
+It is not kept as a case: ``make rel13-read-back-cases`` keeps the one at 51.
+
 Release run
 -----------
 

@@ -384,8 +384,10 @@ Release 1.3 adds these:
   of the sign-off bench, which also runs on netlists.
 - Four hand-made mutants of the reorder read that only make the design slower
   (read-back points 51, 53 and 57, the readable flag a cycle late) pass the
-  full bench; the patched unit testbench catches three of them, and the
-  sign-off command's draw holds none of them.
+  full bench, and the sign-off command's draw holds none of them. The patched
+  unit testbench, which CI runs and sign-off does not, fails all four on a
+  frame that waits while the engine is free (53 tried after the release run,
+  in a working copy; it is not kept as a case).
 - The top carries 3.96% spare gates (5.04% with their ties) against the
   plan's 3%, because its 480 um bands need two rows of groups. Lanes 1 and 2
   got no spare flop, and eleven groups stand in the west strip.
