@@ -25,6 +25,9 @@ and the idle power check only). These runs were made on 15 cores:
   fae3ae7, ``make signoff-stream-13 SIGNOFF_FLAGS=--record`` and, once that
   had passed, ``make signoff-top-13 SIGNOFF_FLAGS=--record`` (see *Release
   run*)
+* after it, ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"
+  SIGNOFF_FLAGS=--release`` in a clean clone of 1751a09 (see *Releases 1.0 to
+  1.2 on the final flow*)
 
 Releases 1.0 to 1.2
 -------------------
@@ -255,13 +258,31 @@ The record runs in the second clone gave SIGNOFF PASS at both levels
 (28 and 29 checks, ``record`` not applicable in a record run) and wrote rows
 equal to the committed ``runs/signoff.csv``: the clone's file was unchanged.
 
+Releases 1.0 to 1.2 on the final flow
+-------------------------------------
+
+A clean clone of 1751a09 (the flow and constraints of c9b4a4a, the idle power
+check of 4bda2bf) ran ``make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"
+SIGNOFF_FLAGS=--release``. The twelve layout files matched
+``runs/release_layouts.sha1`` and the twelve constraint sets
+``runs/release_constraints.sha1``; every configuration gave SIGNOFF PASS with
+the release bars, and every own check passed (idle power 13.47%, 13.57% and
+13.71%); ``make`` exited 0 after 96 minutes::
+
+    pbl_stream: SIGNOFF PASS pbl_stream: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    pbl_stream_hang: SIGNOFF PASS pbl_stream_hang: 30 passed; not applicable: lock, rebuilt, levels, faults
+    pbl_stream_160: SIGNOFF PASS pbl_stream_160: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    pbl_top: SIGNOFF PASS pbl_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+    pbl_top_hang: SIGNOFF PASS pbl_top_hang: 31 passed; not applicable: lock, rebuilt, faults
+    pbl_top_160: SIGNOFF PASS pbl_top_160: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
 Not run
 -------
 
-* ``make signoff`` of all eight configurations in one clean clone was not
-  run after 1.3's flow was final: 1.0 to 1.2 were signed off in a clean clone
-  of d3d0d35 and rebuilt byte for byte in one of c9b4a4a, whose flow and
-  constraints fae3ae7 keeps; 1.3 in the clean clone of fae3ae7 above.
+* ``make signoff`` of all eight configurations in one run was not made:
+  1.0 to 1.2 were signed off in the clean clone of 1751a09 above and 1.3 in
+  the clean clone of fae3ae7; 1751a09 differs from fae3ae7 in documents and
+  the idle power report only.
 * The first own checks ran on the first top run's netlists and parasitics,
   which belong to the same layout as the second run; the release run's own
   checks ran on its own runs.

@@ -54,8 +54,9 @@ bars, and every own check of 1.3 passed; `make handoff-1.3` built its views,
 which read back within 0.1 ps of the top's run. A clean record run of the
 same commit gave SIGNOFF PASS at both levels and left `runs/signoff.csv`
 unchanged. Releases 1.0 to 1.2 still rebuild byte for byte, with the same
-constraints, from the flow of c9b4a4a, which fae3ae7 keeps, and signed off
-again with the release bars in a clean clone of d3d0d35 (run record
+constraints, on the final flow: `make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"
+SIGNOFF_FLAGS=--release` in a clean clone of 1751a09 gave SIGNOFF PASS at all
+six of their configurations with every own check passing (run record
 `runs/24_release_1_3.rst`). `signoff/pending` is empty.
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
@@ -369,10 +370,9 @@ Release 1.2 adds these:
 
 Release 1.3 adds these:
 
-- The eight configurations were not signed off in one clean clone after
-  1.3's flow was final: 1.0 to 1.2 in a clean clone of d3d0d35 (and rebuilt
-  byte for byte in one of c9b4a4a, whose flow fae3ae7 keeps), 1.3 in one of
-  fae3ae7.
+- The eight configurations were signed off in two clean clones, not one run:
+  1.0 to 1.2 in one of 1751a09, 1.3 in one of fae3ae7, which differ in
+  documents and the idle power report only.
 - The latency budget holds 1,200 cycles by its bounds with 1 cycle to spare
   when both waits of back-to-back windows are taken at the scheduler's rule
   (1,199); the tighter 1,136 rests on the RTL's exact step of 139 cycles. The
