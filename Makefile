@@ -228,6 +228,8 @@ include flow/pbl_top/pbl_top.mk
 include eco/eco.mk
 include grade/grade.mk
 include rel13/rel13.mk
+include eco/rel14/rel14.mk
+include flow/pbl_stream_14/layout_14.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk
@@ -350,7 +352,7 @@ ci-bad-cases: handoff-sdc-case
 # renews runs/signoff.csv from the runs.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3
+SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4
 SIGNOFF_CHAINS   ?= 3
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) | sed 's/^/$(1): /'
@@ -366,8 +368,9 @@ signoff:
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(SIGNOFF_RELEASES))
-	$(if $(filter 3,$(words $(filter 1.0 1.1 1.2,$(SIGNOFF_RELEASES)))),$(MAKE) --no-print-directory release-constraint-sums)
+	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(sort $(SIGNOFF_RELEASES) $(if $(filter 1.4,$(SIGNOFF_RELEASES)),1.3)))
+	$(if $(filter 1.0 1.1 1.2 1.3,$(SIGNOFF_RELEASES)),$(MAKE) --no-print-directory release-constraint-sums \
+	  RELEASE_SDC_RELEASES="$(filter 1.0 1.1 1.2 1.3,$(sort $(SIGNOFF_RELEASES) $(if $(filter 1.4,$(SIGNOFF_RELEASES)),1.3)))")
 
 layouts-1.0: stream-layout top-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.0
@@ -379,6 +382,9 @@ layouts-1.2: grade-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.2
 
 layouts-1.3: rel13-flow
+	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.3
+
+layouts-1.4: rel14-flow
 
 signoff-runs-1.0:
 	@status=0; $(call signoff_run,pbl_stream) || status=1; $(call signoff_run,pbl_top) || status=1; exit $$status
@@ -392,6 +398,9 @@ signoff-runs-1.2:
 signoff-runs-1.3:
 	@status=0; $(call signoff_run,pbl_stream_13) || status=1; $(call signoff_run,pbl_top_13) || status=1; exit $$status
 
+signoff-runs-1.4:
+	@status=0; $(call signoff_run,pbl_stream_14) || status=1; $(call signoff_run,pbl_top_14) || status=1; exit $$status
+
 signoff-stream: stream-layout
 	$(call signoff_run,pbl_stream)
 
@@ -404,8 +413,8 @@ signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
 signoff-checks: checks top-lane-capture top-tm2-spacing
 
 # RELEASED LAYOUTS
-# Releases 1.0 and 1.1 must rebuild byte for byte whatever the later grades
-# add to the flow and constraints. runs/release_layouts.sha1 holds the sums of
+# Releases 1.0 to 1.3 must rebuild byte for byte whatever later releases add
+# to the flow and constraints. runs/release_layouts.sha1 holds the sums of
 # their final DEF and netlists, written by make release-layout-sums-update
 # from a build of the released commits.
 RELEASE_LAYOUTS     ?= 1.0 1.1 1.2
@@ -414,6 +423,8 @@ RELEASE_FILES_1.1   := build/pbl_stream_hang/6_final.def build/pbl_stream_hang/6
   build/pbl_top_hang/6_final.def build/pbl_top_hang/6_final.v
 RELEASE_FILES_1.2   := build/pbl_stream_160/6_final.def build/pbl_stream_160/6_final.v \
   build/pbl_top_160/6_final.def build/pbl_top_160/6_final.v
+RELEASE_FILES_1.3   := build/pbl_stream_13/6_final.def build/pbl_stream_13/6_final.v \
+  build/pbl_top_13/6_final.def build/pbl_top_13/6_final.v
 RELEASE_SUMS        := runs/release_layouts.sha1
 
 .PHONY: release-layout-sums release-layout-sums-update
@@ -422,28 +433,37 @@ release-layout-sums:
 	  || { echo "RELEASE LAYOUT FAIL: release $(RELEASE_LAYOUTS) no longer rebuilds byte for byte"; exit 1; }
 
 release-layout-sums-update:
-	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) > $(RELEASE_SUMS)
+	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3) > $(RELEASE_SUMS)
 
 # RELEASED CONSTRAINTS
-# The constraints that sign-off reads for releases 1.0 to 1.2 must stay the
+# The constraints that sign-off reads for releases 1.0 to 1.3 must stay the
 # same whatever later releases add to them. Each configuration's files are read
 # in each mode with its settings on its final layout and written back out, and
 # runs/release_constraints.sha1 holds the sums of what release 1.2's commit
-# wrote, made by make release-constraint-sums-update.
-RELEASE_SDC_DIR     := build/release_constraints
-RELEASE_SDC_SUMS    := runs/release_constraints.sha1
-RELEASE_SDC_CONFIGS := pbl_stream pbl_top pbl_stream_hang pbl_top_hang pbl_stream_160 pbl_top_160
-RELEASE_SDC_MODES   := func shift
+# wrote for 1.0 to 1.2 and release 1.3's for 1.3, made by make
+# release-constraint-sums-update. RELEASE_SDC_RELEASES picks releases.
+RELEASE_SDC_DIR      := build/release_constraints
+RELEASE_SDC_SUMS     := runs/release_constraints.sha1
+RELEASE_SDC_RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASE_SDC_MODES    := func shift
+release_sdc_configs_1.0 := pbl_stream pbl_top
+release_sdc_configs_1.1 := pbl_stream_hang pbl_top_hang
+release_sdc_configs_1.2 := pbl_stream_160 pbl_top_160
+release_sdc_configs_1.3 := pbl_stream_13 pbl_top_13
+RELEASE_SDC_CONFIGS  := $(foreach release,$(RELEASE_SDC_RELEASES),$(release_sdc_configs_$(release)))
 release_sdc_build_pbl_stream      := $(BUILD)
 release_sdc_build_pbl_top         := build/pbl_top
 release_sdc_build_pbl_stream_hang := build/pbl_stream_hang
 release_sdc_build_pbl_top_hang    := build/pbl_top_hang
 release_sdc_build_pbl_stream_160  := build/pbl_stream_160
 release_sdc_build_pbl_top_160     := build/pbl_top_160
-release_sdc_env = BUILD_DIR=$(release_sdc_build_$(1)) CORE_PERIOD_NS=$(if $(filter %_160,$(1)),$(GRADE_PERIOD_NS)) \
+release_sdc_build_pbl_stream_13   := build/pbl_stream_13
+release_sdc_build_pbl_top_13      := build/pbl_top_13
+release_sdc_env = BUILD_DIR=$(release_sdc_build_$(1)) CORE_PERIOD_NS=$(if $(filter %_160,$(1)),$(GRADE_PERIOD_NS))$(if $(filter %_13,$(1)),$(REL13_PERIOD_NS)) \
+  $(if $(filter %_13,$(1)),MAX_DATA_TRANSITION_NS=1.0 MAX_CLOCK_TRANSITION_NS=0.5) \
   $(if $(filter pbl_top%,$(1)),SDC_FILE="$(TOP_LAYOUT_SDC)" \
   MACRO_SLOW_LIBS=$(release_sdc_build_$(subst pbl_top,pbl_stream,$(1)))/pbl_stream_slow.lib)
-RELEASE_SDC_FILES   := $(foreach config,$(RELEASE_SDC_CONFIGS),$(foreach mode,$(RELEASE_SDC_MODES),$(RELEASE_SDC_DIR)/$(config)_$(mode).sdc))
+RELEASE_SDC_FILES    := $(foreach config,$(RELEASE_SDC_CONFIGS),$(foreach mode,$(RELEASE_SDC_MODES),$(RELEASE_SDC_DIR)/$(config)_$(mode).sdc))
 
 .PHONY: release-constraint-files release-constraint-sums release-constraint-sums-update
 release-constraint-files:
@@ -454,7 +474,9 @@ release-constraint-files:
 	  || { tail -5 $(RELEASE_SDC_DIR)/$(config)_$(mode).log; exit 1; };))
 
 release-constraint-sums: release-constraint-files
-	@sed 's#  build/release_constraints/#  $(RELEASE_SDC_DIR)/#' $(RELEASE_SDC_SUMS) | sha1sum -c - || { echo "RELEASE CONSTRAINTS FAIL: sign-off reads other constraints for releases 1.0 to 1.2"; exit 1; }
+	@grep -F -f <(printf '  build/release_constraints/%s\n' $(notdir $(RELEASE_SDC_FILES))) $(RELEASE_SDC_SUMS) \
+	  | sed 's#  build/release_constraints/#  $(RELEASE_SDC_DIR)/#' | sha1sum -c - \
+	  || { echo "RELEASE CONSTRAINTS FAIL: sign-off reads other constraints for release $(RELEASE_SDC_RELEASES)"; exit 1; }
 
 release-constraint-sums-update: release-constraint-files
 	sha1sum $(RELEASE_SDC_FILES) > $(RELEASE_SDC_SUMS)

@@ -16,6 +16,8 @@ CHECK_TOP_DEF         ?= $(CHECK_TOP_OUT)/layout/final.def
 CHECK_TOP_SPEF_DIR    ?= $(CHECK_TOP_OUT)/parasitics
 CHECK_STREAM_LEFS     ?= $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 CHECK_TOP_LEFS        ?= $(CHECK_STREAM_LEFS) $(TOP_PARTITION_LEF)
+CHECK_PARTITION_LIB      ?= $(TOP_PARTITION_LIB)
+CHECK_PARTITION_FAST_LIB ?= $(TOP_PARTITION_FAST_LIB)
 CHECK_DIR             ?= build/checks
 CHECK_TB              ?= tb
 
@@ -378,7 +380,7 @@ SLEW_LEVELS  ?= stream top
 SLEW_MODES   ?= func shift
 SLEW_CORNERS ?= $(CHECK_CORNERS)
 
-slew_view = $(if $(findstring slow,$(1)),$(TOP_PARTITION_LIB),$(if $(findstring fast,$(1)),$(TOP_PARTITION_FAST_LIB),$(subst _slow.lib,_typ.lib,$(TOP_PARTITION_LIB))))
+slew_view = $(if $(findstring slow,$(1)),$(CHECK_PARTITION_LIB),$(if $(findstring fast,$(1)),$(CHECK_PARTITION_FAST_LIB),$(subst _slow.lib,_typ.lib,$(CHECK_PARTITION_LIB))))
 slew_stream = LEVEL_LIBS="$(call corner_libs,$(1))" LEVEL_NETLISTS=$(CHECK_STREAM_NETLIST) LEVEL_TOP=pbl_stream \
   LEVEL_TOP_SPEF=$(CHECK_STREAM_SPEF_DIR)/$(1).spef SLEW_SDC=constraints/pbl_stream.sdc
 slew_top = LEVEL_LIBS="$(call corner_libs,$(1)) $(call slew_view,$(1))" LEVEL_NETLISTS=$(CHECK_TOP_NETLIST) LEVEL_TOP=pbl_top \

@@ -180,22 +180,66 @@ proc enable_port {net} {
   return ""
 }
 
+# USE
+# A spare is in use once its output drives logic. A flop's output counts only
+# beyond its own chain, whose delay cells and buffers lead to the next scan
+# input or a scan output.
+proc scan_only {net} {
+  foreach bterm [$net getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      return 0
+    }
+  }
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SCD"} continue
+    set inst [$load getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [master_of $inst]] || ![scan_only [[$inst findITerm X] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc in_use {inst} {
+  set flop [string match sg13g2_sdf* [master_of $inst]]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [regexp {^sg13g2_tie} [master_of $inst]]} continue
+    set net [$iterm getNet]
+    if {$flop} {
+      if {![scan_only $net]} {
+        return 1
+      }
+    } elseif {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # EACH SPARE
+# Spares in use keep their names, clock and chain, and leave their ties.
 set roots [dict create]
 set chained_spares 0
 set spare_flops 0
-set used 0
+set used [dict create]
+set left [dict create]
 foreach group [dict keys $groups] {
   foreach inst [dict get $groups $group] {
     set name [$inst getName]
     set master [master_of $inst]
+    set active [in_use $inst]
+    if {$active} {
+      dict set used $name $master
+    } elseif {![regexp {^sg13g2_tie} $master]} {
+      dict incr left $master
+    }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
       fail "$name is not fixed ([$inst getPlacementStatus])"
     }
     if {[string match sg13g2_sdf* $master]} {
       incr spare_flops
       foreach pin {D RESET_B} {
-        if {![is_tied [$inst findITerm $pin]]} {
+        if {!$active && ![is_tied [$inst findITerm $pin]]} {
           fail "$name/$pin is not tied"
         }
       }
@@ -218,17 +262,10 @@ foreach group [dict keys $groups] {
     if {$keeps_flags && ![$inst isDoNotTouch]} {
       fail "$name is not dont_touch"
     }
+    if {$active} continue
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && ![is_tied $iterm]} {
         fail "$name/[[$iterm getMTerm] getName] is not tied"
-      }
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![regexp {^sg13g2_tie} $master]} {
-        foreach load [[$iterm getNet] getITerms] {
-          if {[$load isInputSignal]} {
-            incr used
-            break
-          }
-        }
       }
     }
   }
@@ -316,8 +353,12 @@ puts "spare flops: $spare_flops, on chains: $chained_spares"
 foreach root [lsort [dict keys $roots]] {
   puts "spare flops on $root: [dict get $roots $root]"
 }
-if {$used} {
-  puts "spare gates in use: $used"
+puts "spare cells in use: [dict size $used]"
+foreach name [lsort -dictionary [dict keys $used]] {
+  puts [format "spare in use %-22s %s" $name [dict get $used $name]]
+}
+foreach master [lsort [dict keys $left]] {
+  puts [format "spare left %-18s %5d" $master [dict get $left $master]]
 }
 if {!$keeps_flags} {
   puts "dont_touch not checked: a DEF does not carry it"

@@ -5,9 +5,19 @@
 # 160 MHz grade's files come from make handoff-1.2, which builds the grade's
 # layouts first and then runs HANDOFF_RELEASE=1.2 at the grade's period, and
 # release 1.3's from make handoff-1.3 in the same way, with its transition
-# limits in the constraints.
+# limits in the constraints. make handoff-1.4 takes release 1.4's layouts,
+# the change on metal alone to 1.3's.
 HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(HANDOFF_RELEASE),1.4)
+HANDOFF        := build/handoff_1.4
+HANDOFF_LOGS   := build/handoff_1.4_logs
+HANDOFF_STREAM := $(REL14_BUILD)
+HANDOFF_TOP    := $(REL14_TOP_BUILD)
+HANDOFF_LANES  := eco14-lane-capture
+export CORE_PERIOD_NS := $(REL14_PERIOD_NS)
+export MAX_DATA_TRANSITION_NS := 1.0
+export MAX_CLOCK_TRANSITION_NS := 0.5
+else ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF        := build/handoff_1.3
 HANDOFF_LOGS   := build/handoff_1.3_logs
 HANDOFF_STREAM := $(REL13_BUILD)
@@ -36,7 +46,7 @@ HANDOFF_STREAM := $(BUILD)
 HANDOFF_TOP    := $(TOP_BUILD)
 HANDOFF_LANES  := top-lane-capture
 else
-$(error HANDOFF_RELEASE is 1.3, 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.4, 1.3, 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_STREAM_LEF := $(HANDOFF_STREAM)/pbl_stream.lef
 HANDOFF_LEVELS := pbl_stream pbl_top
@@ -185,6 +195,7 @@ READBACK_TOP_RUN_1.0 := pbl_top
 READBACK_TOP_RUN_1.1 := pbl_top_hang
 READBACK_TOP_RUN_1.2 := pbl_top_160
 READBACK_TOP_RUN_1.3 := pbl_top_13
+READBACK_TOP_RUN_1.4 := pbl_top_14
 READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(READBACK_TOP_RUN_$(HANDOFF_RELEASE))/report.json
 READBACK_CELL_LIBS ?= $(KIT)/sg13g2_stdcell/lib
 READBACK_CORNERS   := slow fast
