@@ -396,3 +396,112 @@ broke the plan as first written. The sign-off runs are those of
      - The count follows from the grid: 42 groups in a partition and 96 at
        the top.
      - ``make spare-cells`` on 1.3's final layouts (run record *Spare cells*)
+
+
+Release 1.4, the first change on metal alone
+============================================
+
+Release 1.3's sign-off left four findings, K1 to K4. K3 is answered by the
+figures it asks for, and K1, K2 and K4 stay listed. The plan of release 1.4
+was then reviewed against the register map, 1.3's integration notes, the
+testbench's expectations, the make rules of the earlier releases and the
+frozen comparison, with cases worked at the counter's limits. Rows L1 to L5
+are the cases that broke the plan as first written. The sign-off runs are
+those of the configurations ``pbl_stream_14`` and ``pbl_top_14``, and names
+such as ``backpressure`` are runs of the testbench as patched for 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **K1. The idle ratio is 14.89% against 15%.** The spare flops' clock
+       pins ahead of the clock gates (0.89 mW) and the added clock cells
+       (1.86 mW) took 1.18 of the 1.29 points that release 1.2 left at
+       13.71%.
+     - medium
+     - A release on metal alone leaves the clock cells and the spare flops'
+       clocks as they are, so the finding stays listed. Release 1.4 must
+       keep the ratio at or below 15%.
+     - The idle power check of 1.4 on the ``pbl_stream_14`` and
+       ``pbl_top_14`` runs
+   * - **K2. Lanes 1 and 2 have no spare flop.** The groups near their
+       receivers took ``core_clk``, so no change in those lane domains can be
+       made on metal alone.
+     - low
+     - Stays listed, and *Integration notes*, Changes on metal alone, says
+       so.
+     - None. Only a new layout can add them.
+   * - **K3. Release 1.3 gave no lane capture figure.** The release 1.3
+       table of *Palawan-PBL* said only that every lane met its window, with
+       no figure for the window or the spread.
+     - low
+     - The figures are given from 1.3's release run: a spread of 0.099 to
+       0.106 ns at the slow corner and 0.042 to 0.044 ns at the fast corner.
+     - The lane capture check of ``make signoff-checks-1.3`` in the release
+       run
+   * - **K4. Releases 1.0 to 1.3 were signed off in two runs.** Their eight
+       configurations passed in two clean clones, 1.0 to 1.2 in one of
+       1751a09 and 1.3 in one of fae3ae7, and not in one ``make signoff``.
+     - low
+     - Stays listed. The two commits differ in documents and the idle power
+       report only, and 1.4's ``make signoff`` compares the final layouts and
+       constraints of 1.0 to 1.3 byte for byte.
+     - The byte comparison of 1.0 to 1.3 in ``make signoff``
+   * - **L1. The planned moves read 0x0106.** The plan moved ``REVISION``
+       bit 0 to its tie-low cell and bit 2 to its tie-high cell, as the
+       example in 1.3's integration notes has it. 0x0103 ends in binary 0011
+       and 0x0104 in 0100, so bits 0, 1 and 2 change, and bit 1 left on its
+       tie-high cell gives 0x0106.
+     - high
+     - Bits 0 and 1 move to their tie-low cells and bit 2 to its tie-high
+       cell. The example in *Integration notes*, Changes on metal alone, is
+       corrected.
+     - ``make check-revision`` at 0x0104 on 1.4's final top netlist,
+       equivalence of the top, ``registers`` at both levels on 1.4's RTL and
+       netlists
+   * - **L2. The backpressure run fails once PULSE exists.** The run sends a
+       burst with impulses and a radar train, so pulse events occur, then
+       writes 0x100 to ``STATUS``, which clears ``LOST`` only, and expects 0.
+       In 1.4 the read gives 0x200.
+     - high
+     - 1.4's bench patch changes existing expectations only where the new bit
+       shows: the register model's ``STATUS[9]`` and ``REVISION``, and the
+       reads of ``STATUS`` after runs with pulses, each listed with its
+       reason. The backpressure read then expects 0x200, which also shows
+       that clearing ``LOST`` leaves ``PULSE``.
+     - ``backpressure`` and ``registers`` on 1.4's RTL and netlists at both
+       levels
+   * - **L3. Patches beside 1.1's reach 1.1 to 1.3.** The make rules of 1.1
+       to 1.3 apply every patch in ``eco/rtl`` and ``eco/tb``, so 1.4's
+       patches placed there would add ``PULSE`` to the earlier releases and
+       change their layouts.
+     - high
+     - 1.4's patches stand in a folder of their own, ``eco/rel14``, with its
+       own make include, and are applied only to 1.4's copy of 1.3's
+       sources.
+     - The byte comparison of 1.0 to 1.3's final layouts and constraints in
+       ``make signoff``, and CI's function checks of 1.1 and 1.3
+   * - **L4. Renamed spares fail the frozen comparison.** The comparison with
+       1.3 counts cells by instance name, so spares given the RTL's names
+       read as cells removed and added. The clock tree item would see a
+       changed sink, and the spare check, which finds a group's cells by
+       name, would find the group short.
+     - medium
+     - The used spares keep their instance names, and equivalence pairs the
+       RTL's new register with the spare flop that holds it.
+     - The frozen figures of ``pbl_stream_14`` and ``pbl_top_14`` (cells
+       added, removed, moved and resized all 0), ``make spare-cells`` on
+       1.4's layouts
+   * - **L5. PULSE is not "the count has moved".** Defined so, the flag
+       would stay clear on a pulse at a saturated count, since
+       ``PULSE_COUNT`` stays at 0xFFFF, and a write to the counter, which
+       moves it without a pulse, would need a rule of its own.
+     - low
+     - ``PULSE`` is set by every pulse event, also while the counter is
+       saturated, and a write to the counter leaves it alone.
+     - 1.4's bench cases of a pulse at a saturated count and of a counter
+       write with ``PULSE`` clear

@@ -185,9 +185,50 @@ chain between two other flops. A change on metal alone:
   reset net where the new state needs a reset,
 * moves a ``REVISION`` bit by taking its net off one tie cell of its pair
   (``u_regs/gen_revision[i].u_bit.u_high`` or ``u_low``) and onto the other,
-  for example 0x0104 moves bit 0 to ``u_low`` and bit 2 to ``u_high``,
+  for example 0x0103 to 0x0104 moves bits 0 and 1 to ``u_low`` and bit 2 to
+  ``u_high``,
 * is routed on the released database with its base layers held, and signed
   off with a ``[frozen]`` table that keeps the placement.
+
+Lanes 1 and 2 have no spare flop, because the groups near their receivers
+took ``core_clk``, so no change in their lane domains can be made on metal
+alone. Lanes 0 and 3 have two each (chains 16 and 19, see *Scan*).
+
+
+Release 1.4
+===========
+
+Release 1.4 is the first change on metal alone, made on release 1.3's routed
+layouts (*Palawan-PBL specification*, Release 1.4). Every cell stands where
+1.3 placed it, and the outline, pins, abstracts, keep-out, power straps,
+clocks, modes, scan chains and port budgets are 1.3's. For the integrator it
+changes the following:
+
+* Registers. ``STATUS[9]`` of each stream is ``PULSE`` (*Palawan-PBL
+  interfaces*, Stream registers), and ``REVISION`` reads 0x0000_0104.
+* Layout and views. The partition's GDS, netlist and parasitics carry the
+  change's nets, and the top's carry the three moved ``REVISION`` nets and
+  the 1.4 partition. The timing views follow from them.
+
+The change takes spare cells in the partition only: the flop of group
+``spare_25``, the nearest to the register block, and the gates
+named in *Palawan-PBL specification*, Release 1.4. A later change that needs
+state beside the register block therefore takes the flop of a neighbouring
+group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - Used in 1.4
+     - Left after 1.4
+   * - partition
+     - one flop and the gates named in the specification
+     - 41 flops and 414 gates in 42 groups
+   * - top
+     - none
+     - 96 flops and 960 gates in 96 groups, as in 1.3
 
 
 Clocks

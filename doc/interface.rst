@@ -15,6 +15,8 @@ Release 1.1 keeps every port and register of release 1.0 and adds the field
 registers, handshakes and every count given in cycles are release 1.1's, so
 the register port acknowledges in the same number of ``core_clk`` cycles,
 each 6.25 ns long, and a sample arrives every eight cycles instead of seven.
+Release 1.3 adds the global register ``REVISION``, and release 1.4 the flag
+``STATUS.PULSE`` of each stream.
 
 
 Ports of ``pbl_top``
@@ -548,10 +550,10 @@ Global registers
    * - 0x03
      - ``REVISION``
      - RO
-     - 0x0000_0103
+     - 0x0000_0103 (1.3), 0x0000_0104 (1.4)
      - release 1.3 and later: ``[15:8]`` major and ``[7:0]`` minor release
-       number, 0x0103 in release 1.3. Each bit is set by metal alone (see
-       *Palawan-PBL specification*, *Release 1.3*)
+       number, 0x0103 in release 1.3 and 0x0104 in release 1.4. Each bit is
+       set by metal alone (see *Palawan-PBL specification*, *Release 1.3*)
    * - 0x04 + k
      - ``LANE_OVERFLOW[k]``
      - RO, write clears
@@ -594,10 +596,11 @@ Offsets from ``0x80 + 0x20*k``. Offsets 0x0A to 0x1F read 0.
        only (1.0 reads 0 and ignores writes), ``[31:24]`` read 0
    * - 0x02
      - ``STATUS``
-     - RO, bit 8 write 1 to clear
+     - RO, bits 8 and 9 write 1 to clear
      - 0
      - ``[0]`` receive window open, ``[3:1]`` windows in flight, ``[4]`` set
-       being written, ``[8]`` ``LOST``, sticky
+       being written, ``[8]`` ``LOST``, sticky, ``[9]`` ``PULSE``, sticky, in
+       1.4 (1.0 to 1.3 read 0)
    * - 0x03
      - ``LOADED_SET``
      - RO
@@ -644,6 +647,15 @@ after the last sample that passed its threshold test, as specified in
 *Palawan-PBL specification*, Detector. Both releases read the same ``ID``, so
 software tells them apart by writing a nonzero ``hang`` and reading it back,
 which gives 0 in 1.0.
+
+``STATUS.PULSE`` (1.4) is set by every pulse event, the one-cycle event that
+``PULSE_COUNT`` counts, also while the counter stands at 0xFFFF. A write to
+``PULSE_COUNT`` leaves the flag alone. Writing 1 to ``STATUS[9]`` clears it,
+and a write with bit 8 alone set clears ``LOST`` and leaves ``PULSE``, as one
+with bit 9 alone leaves ``LOST``. The flag is 0 after ``rst_n`` and, like
+every register, keeps its value through a lane's soft reset. With it,
+software tells with one read whether a pulse has come since it last cleared
+the flag, without clearing the counter.
 
 
 Resets at the ports
@@ -725,6 +737,8 @@ Where requests meet
      - Either the old or the new value is read. The increment is not lost.
    * - write 1 to ``STATUS.LOST`` in the cycle of a new loss
      - ``LOST`` stays set.
+   * - write 1 to ``STATUS.PULSE`` in the cycle of a pulse event (1.4)
+     - ``PULSE`` stays set, as ``LOST`` does.
    * - ``CTRL.modulation`` written in the cycle a window starts
      - The order is free. The window takes the old or the new value.
    * - ``DETECT.hang`` written during a hang (1.1)

@@ -35,8 +35,11 @@ floorplan (see *Speed grade 160 MHz*). The 140 MHz grade keeps release 1.1's
 layouts. Release 1.3 is the 160 MHz grade laid out anew with its latency held
 within the limit by the budget's bounds, a revision register, spare cells for
 changes on metal alone and transition limits on every net (see *Release 1.3*).
-Releases 1.0 to 1.2 keep their layouts. A rule that holds for one release or
-grade only names it, and every other rule holds for all of them.
+Release 1.4 is the first such change, made on 1.3's routed layouts. It adds
+the flag ``STATUS.PULSE`` to every stream and reads 0x0104 in ``REVISION``
+(see *Release 1.4*). Releases 1.0 to 1.3 keep their layouts. A rule that
+holds for one release or grade only names it, and every other rule holds for
+all of them.
 
 
 Data flow of one stream
@@ -601,12 +604,12 @@ Revision register
 -----------------
 
 Global address 0x03 is ``REVISION`` (read only): ``[15:8]`` the major and
-``[7:0]`` the minor release number, 0x0103 in release 1.3 (see *Palawan-PBL
-interfaces*, *Global registers*). It reads 0 in releases 1.0 to 1.2. Each bit
-comes from a cell pair of its own, a tie-high and a tie-low cell that are kept
-through synthesis and layout, with the bit's net on one of them. The read-back
-takes the 16 nets as signals, so a new value is a change of metal alone: a
-bit's net moves to the other cell of its pair.
+``[7:0]`` the minor release number, 0x0103 in release 1.3 and 0x0104 in
+release 1.4 (see *Palawan-PBL interfaces*, *Global registers*). It reads 0 in
+releases 1.0 to 1.2. Each bit comes from a cell pair of its own, a tie-high
+and a tie-low cell that are kept through synthesis and layout, with the bit's
+net on one of them. The read-back takes the 16 nets as signals, so a new value
+is a change of metal alone: a bit's net moves to the other cell of its pair.
 
 Spare cells
 -----------
@@ -687,6 +690,71 @@ clocks with repeaters placed along the strips:
 The top's long nets (register read-back, stream slices, control split and
 output merge, and ``scan_out``) have drivers sized for their wire and
 repeaters on the upper layers, so that they meet the data limit.
+
+
+Release 1.4
+===========
+
+Release 1.4 is the first change made on metal alone. It takes release 1.3's
+routed databases of both levels, adds the flag ``STATUS.PULSE`` (bit 9) to the
+register block of every partition and sets ``REVISION`` to 0x0104 at the top.
+Its levels are ``pbl_stream_14`` and ``pbl_top_14``. The ports, clocks, modes,
+floorplan, scan chains, cycle counts and every other register are 1.3's. Its
+RTL and bench changes are patches of their own in ``eco/rel14``, applied only
+to 1.4's copy of 1.3's sources, so releases 1.0 to 1.3 still rebuild byte for
+byte.
+
+Pulse flag
+----------
+
+``PULSE`` lets software see with one read whether a pulse has come since the
+flag was last cleared, without clearing ``PULSE_COUNT``. It is sticky and set
+by every pulse event, the one-cycle event on the free clock that
+``PULSE_COUNT`` counts, and it is cleared by writing 1 to ``STATUS[9]``. Its
+rules are given in *Palawan-PBL interfaces*, *Stream registers* and *Where
+requests meet*.
+
+In ``pbl_ctl`` the flag sits beside ``lost_flag``, on the same free clock and
+reset. It takes the same write decode, a write to offset 0x02, with
+``cfg_wdata[9]`` in place of ``cfg_wdata[8]``, and its set term follows the
+clear as that of ``lost_flag`` does.
+
+Cells of the change
+-------------------
+
+Every cell of both levels stays as 1.3 placed it. No cell is added, removed,
+resized or moved, and only the change's own nets are rerouted, with the base
+layers held. The sign-off of both levels compares them with 1.3's final
+layouts and netlists and requires 0 cells added, removed, moved and resized.
+
+In the partition the change takes the spare flop of the group nearest the
+register block, ``spare_25`` (81.6 um from ``lost_flag``), and six of its
+spare gates:
+
+* The spare flop holds ``PULSE``. Its D input moves from its tie to
+  the set and clear logic, and its ``RESET_B`` from its tie to the register
+  block's reset net, which gains one load. The flop keeps its clock, which is
+  already the free ``core_clk`` of the register block, its ``SCE`` on
+  ``scan_en``, its scan input and its place in its chain, so every chain keeps
+  its length and order.
+* ``spare_25_nand2_a`` combines the 0x02 decode with ``cfg_wdata[9]``,
+  ``spare_25_o21ai`` holds the flag unless a write clears it, and
+  ``spare_25_inv_a`` with ``spare_25_nand2_b`` sets it on a pulse event.
+* ``spare_25_inv_b`` and ``spare_25_mux2`` put the flag on bit 9 of the
+  read-back when offset 0x02 is read. Bit 9 reads 0 there in 1.3, so the
+  mux leaves every other offset as it was.
+
+The used spares keep their instance names, because the frozen comparison
+counts cells by name and the spare check finds spares by theirs. Equivalence
+of 1.4's RTL with the changed netlist pairs the new register with the spare
+flop that holds it.
+
+At the top the change is the revision alone. 0x0103 ends in binary 0011 and
+0x0104 in 0100, so three bits change: bits 0 and 1 move from their tie-high
+cell (``u_high``) to their tie-low cell (``u_low``), and bit 2 from ``u_low``
+to ``u_high``. The top takes no spare cell. It holds 1.4's partition, whose
+pins and abstract are 1.3's.
+
 
 Clocks, resets and modes
 ========================
