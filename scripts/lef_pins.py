@@ -32,5 +32,5 @@ if shared != [name for name in new if name in old]:
 for line in failures[:20]:
     print("FAIL", line)
 if failures:
-    sys.exit(f"LEF PINS FAIL: {len(failures)} of {len(old)} pins differ")
+    sys.exit(f"LEF PINS FAIL: {len(failures)} findings over {len(old)} pins")
 print(f"LEF PINS PASS: {len(old)} pins with the same shapes in {sys.argv[1]} and {sys.argv[2]}")

@@ -70,6 +70,16 @@ $(REL14_BUILD)/$(DESIGN)_%.lib: $(REL14_BUILD)/6_final.odb $(FLOW)/views.tcl $(F
 eco14-lef-pins: $(REL14_BUILD)/$(DESIGN).lef
 	python3 scripts/lef_pins.py $(BUILD)/$(DESIGN).lef $(REL14_BUILD)/$(DESIGN).lef
 
+# The case moves one pin and swaps the order of two.
+.PHONY: lef-pins-case
+lef-pins-case:
+	@mkdir -p build/ci
+	@if python3 scripts/lef_pins.py tests/cases/lef_pins_start.lef tests/cases/lef_pins_bad.lef > build/ci/lef_pins_bad.log 2>&1; then \
+	  echo "pin comparison passed its bad case"; exit 1; fi
+	@grep -q '^FAIL pin cfg_wdata\[9\] differs' build/ci/lef_pins_bad.log && grep -q '^FAIL the pins stand in another order' build/ci/lef_pins_bad.log \
+	  || { cat build/ci/lef_pins_bad.log; exit 1; }
+	@echo "pin comparison fails its bad case on a moved pin and the order, as it must"
+
 eco14-stream-layout: $(REL14_BUILD)/6_final.gds $(REL14_BUILD)/$(DESIGN).lef $(REL14_VIEW_LIBS) eco14-lef-pins
 
 # TOP
