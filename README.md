@@ -260,7 +260,7 @@ second clean clone gave the same figures.
 | `REVISION` | 0x0103, settable by metal alone | 0x0103 as wired from 32 kept tie cells, each bit read as a signal | `make check-revision` |
 | Spare cells | every row within 150 um of a group | partition 42 groups, 588 cells (1.56%), 137.7 um; top 96 groups, 1,344 cells (5.04%), 139.1 um | `make spare-cells` |
 | Idle standard-cell power | at most 15% of full load | 14.89% (37.5 mW idle against 251.9 mW, typical corner), bounded 14.89% to 14.89%; the rise from 13.71% is spare flops (0.89 mW) and clock cells (1.86 mW) | `make signoff-checks-1.3`, `make idle-power-groups` |
-| Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners | same |
+| Lane capture and spread | window met, at most 0.3 ns | every lane inside its window at both corners, clock minus data spread 0.099 to 0.106 ns slow and 0.042 to 0.044 ns fast; least margin to the window 1.075 ns setup and 1.414 ns hold slow, 1.172 ns and 1.490 ns fast | same; the margins from the same check on the working copy's layout, which equals the release run's byte for byte |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
 | Scan | every chain flushed | 4 partition chains of 1,568 flops and 22 top chains | same |
 | Four-state reset | no unknown control output | pass on 1.3's RTL | same |
