@@ -2,7 +2,7 @@ include = "signoff/pbl_stream_160.limits.toml"
 design = "designs/pbl_stream_14.json"
 
 [files]
-synth = "build/pbl_stream_14/1_synth.v"
+synth = "build/pbl_stream_14/1_reference.v"
 def = "build/pbl_stream_14/6_final.def"
 gds = "build/pbl_stream_14/6_final.gds"
 

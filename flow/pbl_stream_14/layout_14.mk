@@ -30,6 +30,21 @@ $(REL14_BUILD)/1_synth.v: $(REL14_BUILD)/1_synth.sum
 	$(call rel14_step,RTL_FILES="$(REL14_RTL_FILES)" NETLIST=$@ SYNTH_STAGES=$(REL14_BUILD)/synth_stages \
 	  $(SYNTH) $(SYNTH_SCRIPT),1_synth,$(REL14_BUILD))
 
+# Synthesis of the whole partition moves the gates of every module when one
+# module changes, and the engine's multipliers from 1.4's synthesis then
+# resist the equivalence proof against 1.3's gates (17 product bits of
+# u_fft.u_rotator_2 undecided). The reference therefore takes the engine's
+# modules, whose RTL 1.4 does not change, from 1.3's synthesis, and the rest
+# from 1.4's.
+REL14_REFERENCE_MODULES := pbl_fft*
+REL14_REFERENCE_RTL     := $(filter %/pbl_fft.sv %/pbl_fft_rotator.sv %/pbl_fft_stage.sv %/pbl_fft_twiddle.sv,$(REL14_RTL_FILES))
+
+$(REL14_BUILD)/1_reference.v: $(REL14_BUILD)/1_synth.v $(BUILD)/1_synth.v scripts/splice_modules.py
+	@for file in $(REL14_REFERENCE_RTL); do cmp -s $$file $(REL13_SRC)/rtl/$$(basename $$file) \
+	  || { echo "$$file differs from release 1.3's"; exit 1; }; done
+	python3 scripts/splice_modules.py --base $(REL14_BUILD)/1_synth.v --source $(BUILD)/1_synth.v \
+	  $(addprefix --module ,$(REL14_REFERENCE_MODULES)) --output $@
+
 # PARTITION EDIT AND ROUTE
 REL14_STREAM_ENV := BUILD_DIR=$(REL14_BUILD) STREAM_FLOW=$(FLOW)
 
@@ -165,7 +180,7 @@ eco14-images: $(REL14_BUILD)/6_final.odb $(REL14_TOP_BUILD)/6_final.odb
 # ENTRY POINTS
 .PHONY: rel14-layout rel14-top-layout rel14-flow
 rel14-layout: rel13-layout rel14-sources
-	$(REL13_MAKE) eco14-stream-synth eco14-stream-layout
+	$(REL13_MAKE) eco14-stream-synth $(REL14_BUILD)/1_reference.v eco14-stream-layout
 
 rel14-top-layout: rel14-layout rel13-top-layout
 	$(REL13_MAKE) eco14-top-synth eco14-top-layout
