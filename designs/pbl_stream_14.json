@@ -71,7 +71,7 @@
       "+test=lane_reset",
       "+test=resets",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=registers",
+      "+test=registers,pulse +watchdog_us=5000",
       "+test=scan",
       "+test=hang,erased"
     ],
