@@ -247,25 +247,27 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels in
-# releases 1.0, 1.1 and 1.3, the partition's flow through placement with its
-# floorplan check and equivalence for releases 1.0, 1.2 and 1.3, the early
-# constraint checks of both levels and of the 160 MHz and 1.3 partitions on
-# their placements, the own checks on their bad cases, and the proofs with
-# theirs.
+# releases 1.0, 1.1 and 1.4, release 1.4's unit cases and proofs, the
+# partition's flow through placement with its floorplan check and equivalence
+# for releases 1.0, 1.2 and 1.3, the early constraint checks of both levels
+# and of the 160 MHz and 1.3 partitions on their placements, the own checks on
+# their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_HANG      := lock,design,bench,mutants
 CI_GRADE     := lock,design,bench
 CI_13        := lock,design,bench,mutants
+CI_14        := lock,design,bench,mutants
 
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
   ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-function-top-13 ci-function-stream-13 ci-layout-13 \
+  ci-function-top-14 ci-function-stream-14 ci-cases-14 \
   ci-early ci-bad-cases
 ci:
-	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources
+	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources rel14-sources
 	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-	  ci-function-top-13 ci-function-stream-13 ci-layout ci-layout-160 ci-layout-13
+	  ci-function-top-14 ci-function-stream-14 ci-layout ci-layout-160 ci-layout-13 ci-cases-14
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -299,11 +301,25 @@ ci-function-stream-160: grade-sources
 	$(SIGNOFF) run signoff/pbl_stream_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160
 
 # Release 1.3's function checks with its mutants, since its RTL adds to 1.1's.
+# CI leaves them out, since release 1.4's sources are 1.3's with two patches
+# and its runs below take their place, and make signoff runs them.
 ci-function-top-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_top_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_13
 
 ci-function-stream-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13
+
+# Release 1.4's function checks with its mutants.
+ci-function-top-14: rel14-sources
+	$(SIGNOFF) run signoff/pbl_top_14.toml --only $(CI_14) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_14
+
+ci-function-stream-14: rel14-sources
+	$(SIGNOFF) run signoff/pbl_stream_14.toml --only $(CI_14) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_14
+
+# Release 1.4's unit testbench of the hang write, the proofs of the mutant
+# survivors and the clock gate check on 1.4's RTL, each with its bad cases.
+ci-cases-14: rel14-sources
+	$(MAKE) --no-print-directory -j 1 rel14-unit-hang rel14-hang-cases rel14-proofs rel14-proofs-cases rel14-clock-gate-cases
 
 # Release 1.3's partition through placement, with spare cells and local tie
 # cells, and its early checks, and its reconstruction unit's testbench with
@@ -337,6 +353,7 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-clock-slew-case
 	$(MAKE) --no-print-directory check-revision-case
 	$(MAKE) --no-print-directory spare-cells-case
+	$(MAKE) --no-print-directory lef-pins-case
 
 # SIGN-OFF
 # Every release from its sources to GDS: release 1.0, release 1.1 by the

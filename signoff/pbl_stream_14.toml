@@ -49,8 +49,11 @@ reason = "the partition's registers are at most 24 bits wide, so the top byte of
 
 # CHANGE ON METAL ALONE
 # Release 1.4 is made on release 1.3's final database. Every cell keeps its
-# master and place, and only the change's own nets are routed anew: one spare flop and six spare gates of the group nearest the register block are reconnected, with the reset, address decode, write strobe, write data, pulse event and read-back nets they join, the group's three tie nets and six new nets.
-# The run record derives the count of 16 nets.
+# master and place, and only the change's own nets are routed anew: one spare
+# flop and six spare gates of the group nearest the register block are
+# reconnected, with the reset, address decode, write strobe, write data, pulse
+# event and read-back nets they join, the group's three tie nets and six new
+# nets. The run record derives the count of 16 nets.
 [frozen]
 start = "build/pbl_stream_13/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]

@@ -89,8 +89,9 @@ reason = "asynchronous assertion, released through a pbl_rst_sync in each domain
 
 # CHANGE ON METAL ALONE
 # Release 1.4 is made on release 1.3's final database. Every cell keeps its
-# master and place, and only the change's own nets are routed anew: the loads of REVISION bits 0, 1 and 2 move between the tie cells of their pairs, which changes both nets of each pair.
-# The run record derives the count of 6 nets.
+# master and place, and only the change's own nets are routed anew: the loads
+# of REVISION bits 0, 1 and 2 move between the tie cells of their pairs, which
+# changes both nets of each pair. The run record derives the count of 6 nets.
 [frozen]
 start = "build/pbl_top_13/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
