@@ -460,7 +460,8 @@ such as ``backpressure`` are runs of the testbench as patched for 1.4.
      - Bits 0 and 1 move to their tie-low cells and bit 2 to its tie-high
        cell. The example in *Integration notes*, Changes on metal alone, is
        corrected.
-     - ``make check-revision`` at 0x0104 on 1.4's final top netlist,
+     - The revision check of ``make signoff-checks-1.4`` at 0x0104 on 1.4's
+       final top netlist, which fails at 0x0103,
        equivalence of the top, ``registers`` at both levels on 1.4's RTL and
        netlists
    * - **L2. The backpressure run fails once PULSE exists.** The run sends a
@@ -484,7 +485,8 @@ such as ``backpressure`` are runs of the testbench as patched for 1.4.
        own make include, and are applied only to 1.4's copy of 1.3's
        sources.
      - The byte comparison of 1.0 to 1.3's final layouts and constraints in
-       ``make signoff``, and CI's function checks of 1.1 and 1.3
+       ``make signoff``, and CI's function checks of 1.1 and 1.4, whose
+       sources are 1.3's with 1.4's patches
    * - **L4. Renamed spares fail the frozen comparison.** The comparison with
        1.3 counts cells by instance name, so spares given the RTL's names
        read as cells removed and added. The clock tree item would see a
@@ -495,7 +497,7 @@ such as ``backpressure`` are runs of the testbench as patched for 1.4.
        RTL's new register with the spare flop that holds it.
      - The frozen figures of ``pbl_stream_14`` and ``pbl_top_14`` (cells
        added, removed, moved and resized all 0), ``make spare-cells`` on
-       1.4's layouts
+       1.4's layouts in ``make signoff-checks-1.4``
    * - **L5. PULSE is not "the count has moved".** Defined so, the flag
        would stay clear on a pulse at a saturated count, since
        ``PULSE_COUNT`` stays at 0xFFFF, and a write to the counter, which

@@ -8,7 +8,8 @@ by the sign-off command. The rows of releases 1.0 and 1.1 come from
 rows equal those of 77081c4, and those of the 160 MHz grade from ``--record``
 runs of both grade configurations on the layouts of c40669a, committed in
 78437db, and those of release 1.3 from the record runs of both its
-configurations on the layouts of c9b4a4a. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+configurations on the layouts of c9b4a4a, and those of release 1.4 from the
+record runs of both its configurations in a clean clone of fc61218. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -68,4 +69,9 @@ release 1.3, pbl_stream_13            sign-off     +0.352    0         +0.077   
                                                                                                     1.66 mm2
 release 1.3, pbl_top_13                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    24_release_1_3.rst
 release 1.3, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               24_release_1_3.rst
+release 1.4, metal-only change         route        +0.318    0         +0.088     0         0      16 and 6 nets     25_release_1_4.rst
+release 1.4, pbl_stream_14             sign-off     +0.352    0         +0.077     0         0      55.7% of          25_release_1_4.rst
+                                                                                                    1.66 mm2
+release 1.4, pbl_top_14                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    25_release_1_4.rst
+release 1.4, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               25_release_1_4.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

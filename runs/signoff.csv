@@ -35,6 +35,24 @@ pbl_stream_13,setup_slack_ns,0.352194
 pbl_stream_13,synth_cells,31288
 pbl_stream_13,timed_endpoints,27986
 pbl_stream_13,wire_length_um,1.64105e+06
+pbl_stream_14,bench_idle_end_ns,154235
+pbl_stream_14,bench_idle_start_ns,137760
+pbl_stream_14,bench_latency_cycles,1025
+pbl_stream_14,bench_load_end_ns,129385
+pbl_stream_14,bench_load_start_ns,109423
+pbl_stream_14,bench_symbol_cycles,637
+pbl_stream_14,cell_area_um2,684755
+pbl_stream_14,core_area_um2,1.66457e+06
+pbl_stream_14,die_area_um2,1.72023e+06
+pbl_stream_14,excepted_endpoints,0
+pbl_stream_14,exceptions,2
+pbl_stream_14,hold_slack_ns,0.076727
+pbl_stream_14,period_ns,6.25
+pbl_stream_14,power_mw,43.2193
+pbl_stream_14,setup_slack_ns,0.352193
+pbl_stream_14,synth_cells,31250
+pbl_stream_14,timed_endpoints,27990
+pbl_stream_14,wire_length_um,1.642e+06
 pbl_stream_160,bench_idle_end_ns,154235
 pbl_stream_160,bench_idle_start_ns,138510
 pbl_stream_160,bench_latency_cycles,1192
@@ -109,6 +127,25 @@ pbl_top_13,setup_slack_ns,0.448596
 pbl_top_13,synth_cells,15782
 pbl_top_13,timed_endpoints,23341
 pbl_top_13,wire_length_um,3.53343e+06
+pbl_top_14,bench_idle_end_ns,154235
+pbl_top_14,bench_idle_start_ns,137760
+pbl_top_14,bench_latency_cycles,1025
+pbl_top_14,bench_load_end_ns,129385
+pbl_top_14,bench_load_start_ns,109423
+pbl_top_14,bench_symbol_cycles,637
+pbl_top_14,cell_area_um2,516275
+pbl_top_14,core_area_um2,9.90947e+06
+pbl_top_14,die_area_um2,1.01834e+07
+pbl_top_14,excepted_endpoints,1404
+pbl_top_14,exceptions,26
+pbl_top_14,hold_slack_ns,0.115018
+pbl_top_14,max_delays_ns,14.375
+pbl_top_14,period_ns,6.25
+pbl_top_14,power_mw,210.153
+pbl_top_14,setup_slack_ns,0.449294
+pbl_top_14,synth_cells,15784
+pbl_top_14,timed_endpoints,23341
+pbl_top_14,wire_length_um,3.53344e+06
 pbl_top_160,bench_idle_end_ns,154235
 pbl_top_160,bench_idle_start_ns,138510
 pbl_top_160,bench_latency_cycles,1192

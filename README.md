@@ -10,7 +10,7 @@ decision and a reliability for every subcarrier, and the blanked samples.
 It is built in IHP SG13G2 at 140 MHz as four hardened `pbl_stream`
 partitions, each with three SRAM macros, under the top level `pbl_top`, and
 in a second speed grade at 160 MHz (release 1.2), laid out anew for
-metal-only changes in release 1.3.
+metal-only changes in release 1.3 and changed on metal alone in release 1.4.
 
 ![Routed pbl_stream partition](doc/images/pbl_stream_route_small.png)
 
@@ -58,6 +58,17 @@ constraints, on the final flow: `make signoff SIGNOFF_RELEASES="1.0 1.1 1.2"
 SIGNOFF_FLAGS=--release` in a clean clone of 1751a09 gave SIGNOFF PASS at all
 six of their configurations with every own check passing (run record
 `runs/24_release_1_3.rst`). `signoff/pending` is empty.
+
+Release 1.4 is the first change on metal alone: `STATUS.PULSE` in every
+partition and `REVISION` 0x0104 at the top, made on 1.3's routed databases
+as `pbl_stream_14` and `pbl_top_14` with no cell added, removed, resized or
+moved. In record runs in a clean clone of fc61218 both levels gave SIGNOFF PASS
+(29 and 30 checks) with the frozen goals met, `make signoff-checks-1.4`
+passed every own check of 1.4 on the same layouts, and the rows are now in
+`runs/signoff.csv`. The release run with the release bars is still to be
+made on a commit that holds those rows, so release 1.4 is not released yet.
+Releases 1.0 to 1.3 rebuilt byte for byte, with the same constraints, in a
+clean clone of fc61218 (run record `runs/25_release_1_4.rst`).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -272,6 +283,65 @@ second clean clone gave the same figures.
 | DRC, LVS | clean | 0 markers, LVS clean at both levels | both release runs |
 | Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty; up to 57 ps less setup with the kit's | `make handoff-readback-1.3` |
 
+## Release 1.4
+
+Release 1.4 makes the first change on metal alone to release 1.3
+(*Palawan-PBL specification*, Release 1.4): `STATUS[9]` becomes `PULSE` in
+every partition, sticky, set by every pulse event and cleared by writing 1,
+and `REVISION` reads 0x0104. Releases 1.0 to 1.3 stay as they are. It adds:
+
+- its sources in `eco/rel14/`: two RTL patches and the bench patches,
+  applied by `eco/rel14/rel14.mk` to a copy of 1.3's sources in
+  `build/src_14/` and never to 1.1 to 1.3; the design files
+  `designs/pbl_*_14.json` and the configurations `signoff/pbl_stream_14.toml`
+  and `signoff/pbl_top_14.toml`, which include the locked 160 MHz limits and
+  a `[frozen]` table against 1.3's final layout of their level
+- the change on the layout, scripted for each level
+  (`flow/pbl_stream_14/`, `flow/pbl_top_14/`, `flow/common/metal_eco*.tcl`):
+  the edit finds its nets and spares in 1.3's final netlist and stops on one
+  that is missing or in use, the router routes the changed nets alone with
+  every other wire held, and the finish runs no placement, tree, repair or
+  fill step. The partition takes spare group 25 (one flop, six gates) and
+  changes 16 nets; the top moves `REVISION` bits 0 and 1 to their tie-low
+  cells and bit 2 to its tie-high cell (6 nets)
+- the pulse run in the sign-off bench at both levels, the changed
+  expectations of the register model and the backpressure run, a unit
+  testbench that pins the sample on which a `hang` write acts, and proofs of
+  three mutant survivors (`make rel14-unit-hang`, `make rel14-proofs`)
+- the spare check's report of spares in use and left, the revision check at
+  0x0104 with its failure at 0x0103, the partition's pins against 1.3's, and
+  the chain lengths against 1.3's, in `make signoff-checks-1.4`
+
+The figures below come from the record runs of both levels in a clean clone
+of fc61218 (`signoff run ... --record`, partition then top), and from
+`make signoff-checks-1.4` on the first sign-off runs of the same layouts,
+which equal the clone's byte for byte (run record `runs/25_release_1_4.rst`).
+
+| Target at 160 MHz | Limit | Release 1.4 | Run |
+|---|---|---|---|
+| Change on metal alone | no cell added, removed, resized or moved; only the change's nets rerouted | partition 0, 0, 0, 0 and 16 nets; top 0, 0, 0, 0 and 6 nets; pins, pin order, ports, outline, base layers and clock tree as in 1.3 | both record runs, frozen |
+| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both record runs |
+| Paths of the change | no negative slack | to the spare flop's D +3.742 ns setup, +0.256 ns hold; its `RESET_B` +2.483 ns recovery, +0.282 ns removal; from it +4.472 ns and +0.167 ns | `make rel14-record` |
+| Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.4` |
+| core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
+| Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over | same |
+| Latency, symbol period | 1,200 and 640 cycles | 1,025 and 637 cycles in the bench | both record runs |
+| `REVISION` | 0x0104 | 0x0104 as wired from 32 kept tie cells; the check fails against 0x0103 | `make signoff-checks-1.4` |
+| `STATUS.PULSE` | as *Palawan-PBL interfaces* states | the pulse run passes at both levels in RTL and on both netlists | both record runs, bench and gate-level simulation |
+| Spare cells | every row within 150 um of a group | partition 7 in use (group 25), 41 flops and 414 gates left; top none in use; 137.7 um and 139.1 um | `make signoff-checks-1.4` |
+| Idle standard-cell power | at most 15% of full load | 14.89%, bounded 14.89% to 14.89% | same |
+| Lane capture and spread | window met, at most 0.3 ns | spread 0.099 to 0.106 ns slow, 0.042 to 0.044 ns fast | same |
+| Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
+| Scan | every chain flushed, lengths as in 1.3 | 4 partition chains of 1,568 flops and 22 top chains, each of 1.3's length | same |
+| Partition pins | as in 1.3 | 286 pins with 1.3's shapes and order | same |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both record runs |
+| Coverage, mutants | the locked bars | partition 97.0% / 92.9%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | both record runs; mutants also in CI's run |
+| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both record runs |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top 0 markers, LVS clean | both record runs |
+| Hand-off read-back | sign-off's slack | with the kit's cell Liberty up to 57 ps less setup and 24 ps less hold, all positive (sign-off's cell Liberty not tried) | `make handoff-1.4` and `make handoff-readback-1.4` in the working copy, against the top's record run |
+
+![Changed wires of the 1.4 partition](runs/images/25_eco_partition.png)
+
 ## Targets and results, release 1.0
 
 
@@ -334,7 +404,9 @@ Release 1.1 adds these:
   as the specification states.
 - The testbench places the first sample on which a `hang` write acts only
   within about 15 candidates, since that sample is not visible at the ports.
-  A write that takes effect one sample late would not be seen.
+  Release 1.4's unit testbench of the detector and register block pins it
+  exactly (`make rel14-unit-hang`), and a write acting one sample or one
+  cycle late fails it.
 - The mutant draws of 1.1 leave release 1.0's survivors and none in the new
   logic (partition 2, 23, 90, 97 and 99; top 28, 94, 110 and 111), answered
   as in 1.0. Faults planted by hand in the new logic were each seen to fail
@@ -408,17 +480,54 @@ Release 1.3 adds these:
   13.57% and 13.71% on 1.0 to 1.2, as before.
 - CI leaves out the 160 MHz grade's bench runs (below).
 
+Release 1.4 adds these:
+
+- Release 1.4 has no release run yet. The record check needs 1.4's rows in
+  `runs/signoff.csv`, which only a record run can write, so the release run
+  of fc61218 was stopped and the record runs made in its clone; the release
+  run of the commit that adds the rows, and with it K4's one `make signoff`
+  of all ten configurations, are open. 1.0 to 1.3 were rebuilt and compared
+  byte for byte at fc61218 but not signed off again there; their sign-off
+  runs stand from 1751a09 and fae3ae7 on the same layouts and constraints.
+- The idle ratio stays at 14.89% of 15% (K1): a change on metal alone can
+  not move the clock cells or the spare flops' clocks.
+- Lanes 1 and 2 still have no spare flop (K2), so no change in their lane
+  domains can be made on metal alone.
+- The equivalence reference of the partition takes the engine's modules
+  from 1.3's synthesis: with 1.4's own synthesis, whose gates all moved, 17
+  product bits of a rotator stayed undecided. The sign-off's `rtl` check
+  compares the final netlist with 1.4's RTL directly.
+- The survivors of 1.4's draws are 1.3's. Mutant 97 (the equalizer's busy
+  term) stays open, with a new proof on the reconstruction unit and engine
+  undecided after 600 s. The proofs of 2, 94 and 110 rest on input rules
+  argued from the RTL (the scheduler's push rule and the equalizer's write
+  order; a stale write to address 0 rewritten before a read; no channel set
+  load meeting a read), and 28 and 99 are caught only by the clock gate
+  check. The proof of 23 is taken on 1.0's `pbl_ctl`, not on 1.4's.
+- The pulse run's lane soft reset case has no mutant that can fail it,
+  since `pbl_ctl` takes no signal from a lane's soft reset; it was seen to
+  fail on 1.3's RTL only. Its sweep of write offsets (13 to 21 cycles) is
+  tied to 1.3's cycle counts.
+- The frontend unit testbench has not built under its own make rules since
+  release 1.1, whose `hang` port it leaves open; its four `STATUS`
+  expectations were changed for 1.4 and checked with that lint warning made
+  non-fatal.
+- The change's nets are long for their drivers (`cfg_wdata_q[9]` from 81 to
+  313 um, the read term 173 um), because group 25 stands 135 to 220 um from
+  the register block's read logic; their paths keep at least 0.79 ns of
+  setup and 0.17 ns of hold slack.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only inside the `pbl_sram_*`, `pbl_clk_*`, `pbl_sync` and `pbl_rst_sync` wrappers |
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
-| `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO |
+| `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO; `eco/rel14/` holds release 1.4's patches, unit cases and proofs, applied to a copy of 1.3's sources only |
 | `grade/` | the 160 MHz grade of release 1.2: the make rules that copy its sources, build both levels at 6.25 ns with the released flow, sign them off and write their hand-off views |
 | `rel13/` | release 1.3: its RTL and bench patches and new files, and the make rules that copy its sources, build both levels at 6.25 ns, trace the frame grants, sign them off and write their hand-off views |
 | `constraints/` | SDC of both levels, func and shift modes |
-| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, and the hand-off views |
+| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, release 1.4's change on metal alone (`flow/pbl_stream_14/`, `flow/pbl_top_14/`, `flow/common/metal_eco*.tcl`), and the hand-off views |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
@@ -436,12 +545,12 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in releases 1.0, 1.1 and 1.3, the partition's flow through placement with its floorplan check and equivalence for 1.0, 1.2 and 1.3, the early constraint checks of both levels and of the 160 MHz and 1.3 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in releases 1.0, 1.1 and 1.4, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0, 1.2 and 1.3, the early constraint checks of both levels and of the 160 MHz and 1.3 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
 | `make top-flow` | the top level, once the partition's views exist |
 | `make handoff` | every view that chip integration takes, of both levels of release 1.1, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` (see *Integration notes*) |
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
-| `make signoff` | releases 1.0 to 1.3 from a clean checkout to GDS, the byte comparison of 1.0's to 1.2's layouts and constraints, then the sign-off command on all eight configurations and the own checks of each release; `SIGNOFF_RELEASES=1.3` (or any list of 1.0, 1.1, 1.2, 1.3) asks for a subset, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | releases 1.0 to 1.4 from a clean checkout to GDS, the byte comparison of 1.0's to 1.3's layouts and constraints, then the sign-off command on all ten configurations and the own checks of each release; `SIGNOFF_RELEASES=1.4` (or any list of 1.0 to 1.4) asks for a subset, 1.4 building 1.3 first, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make grade-flow` | both levels of the 160 MHz grade at 6.25 ns into `build/pbl_stream_160/` and `build/pbl_top_160/` |
 | `make signoff-checks-1.2` | the own checks on the grade's layouts and sign-off runs, with the workloads at 6.25 ns |
 | `make handoff-1.2` | the grade's hand-off views in `build/handoff_1.2/`; `make handoff-readback-1.2` times them against the grade's top sign-off run |
@@ -450,7 +559,11 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make signoff-checks-1.3` | release 1.3's own checks, with the clock-slew, `REVISION` and spare cell checks |
 | `make handoff-1.3` | release 1.3's hand-off views in `build/handoff_1.3/`; `make handoff-readback-1.3` times them against its top sign-off run |
 | `make rel13-grant-trace` | the latency run at 6.25 ns with the engine's frame grants printed |
-| `make release-constraint-sums` | the constraints that sign-off reads for releases 1.0 to 1.2 against `runs/release_constraints.sha1` |
+| `make rel14-flow` | release 1.4 on 1.3's routed databases into `build/pbl_stream_14/` and `build/pbl_top_14/`: the reference synthesis, the edit, the routing of the changed nets alone, finish, GDS and views |
+| `make signoff-checks-1.4` | release 1.4's own checks, with the revision check at 0x0104 and its failure at 0x0103, the spare cells in use, the partition's pins and the chain lengths against 1.3 |
+| `make handoff-1.4` | release 1.4's hand-off views in `build/handoff_1.4/`; `make handoff-readback-1.4` times them against its top sign-off run |
+| `make rel14-record` | the paths through the changed nets at both corners and a picture of each level's changed wires |
+| `make release-constraint-sums` | the constraints that sign-off reads for releases 1.0 to 1.3 against `runs/release_constraints.sha1` |
 | `make hang-layout` | release 1.1's partition by ECO on 1.0's routed database, into `build/pbl_stream_hang/`, with its views and pictures |
 | `make top-hang-layout` | the top on the 1.1 partition's views, with the merged GDS, in `build/pbl_top_hang/` |
 | `make signoff-checks-hang` | the own checks on release 1.1's RTL, testbench and sign-off runs |
@@ -465,11 +578,15 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
-CI runs `make ci`. CI's own run of fae3ae7 passed in 1,524 s; the 160 MHz
-grade's bench runs are left out of it, since 1.3's bench runs at the same
-period on 1.1's RTL with 1.3's patches. CI leaves out the layout past global placement, the
-sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
-gate-level simulation, the own checks on the sign-off runs, and the hand-off
-views; `make signoff` and `make handoff` run those. Mutants run on 1.0's,
-1.1's and 1.3's RTL and not on the 160 MHz grade's, which equals 1.1's, and
-coverage on 1.0's.
+CI runs `make ci`. CI's own run of fae3ae7 passed in 1,524 s. A local run of
+`.ci/run` with an empty `HOME` in a clean clone of fc61218 passed in 2,735 s,
+beside three sign-off runs on the same machine; a run alone was not timed.
+The 160 MHz grade's bench runs and 1.3's function checks are left out of it,
+since 1.3's bench runs at the grade's period on 1.1's RTL with 1.3's patches,
+and 1.4's sources are 1.3's with two RTL patches, whose function checks CI
+runs. CI leaves out the layout past global placement, the sign-off checks on
+layouts (timing, power, IR, DRC, LVS and the rest), gate-level simulation,
+the own checks on the sign-off runs, and the hand-off views; `make signoff`
+and `make handoff` run those. Mutants run on 1.0's, 1.1's and 1.4's RTL and
+not on the 160 MHz grade's, which equals 1.1's, nor on 1.3's, and coverage on
+1.0's.
