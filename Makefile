@@ -229,6 +229,7 @@ include eco/eco.mk
 include grade/grade.mk
 include rel13/rel13.mk
 include eco/rel14/rel14.mk
+include eco/rel15/rel15.mk
 include flow/pbl_stream_14/layout_14.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
