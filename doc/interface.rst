@@ -304,9 +304,9 @@ bits ``[23-3j : 21-3j]`` with ``data[2]`` the highest of the three.
      - 0
 
 The receiver opens the receive window at the first frame mark and sends the
-window start with the first complete word. When 8 lane cycles (two sample
-periods) pass without a frame mark, it closes the window and sends the
-window-end marker after the last word.
+window start with the first complete word. When more than 8 lane cycles pass
+without a frame mark (a mark 8 lane cycles after the last one keeps it open),
+it closes the window and sends the window-end marker after the last word.
 
 A frame mark that arrives while a word is only partly assembled starts a new
 word. The partial word is discarded and counted in ``LANE_ALIGN_ERR[k]``.
@@ -433,8 +433,9 @@ in the queue.
 ``overrun`` is set on every beat of a window whose first sample was overwritten
 in the sample memory (256 samples written from sample ``p`` on, across receive
 windows) before its last refill read, so its values cannot be trusted. It does
-not occur when the modem follows the rules below and the output is not held
-back for long.
+not occur when the modem follows the rules below and the output is never held
+back. Any hold of the spectrum output can cause it, since samples keep
+arriving while the windows wait.
 
 
 Blanked-sample stream
@@ -677,7 +678,7 @@ Resets at the ports
    * - ``m_axis_spec_*``
      - ``m_axis_spec_tvalid`` 0
      - stream ``k`` sends drop packets for positions whose samples never
-       arrived
+       arrived. Positions for a window that has not opened wait for it.
    * - ``m_axis_blank_*``
      - ``m_axis_blank_tvalid`` 0
      - stream ``k``'s open packet ends with TLAST on its last sample
@@ -718,7 +719,10 @@ Where requests meet
    * - set whose TLAST is not on its 64th word, a header inside a set, or
        channel words without a header
      - ``LOADED_SET.valid`` stays 0 until a complete set arrives, and
-       ``CTL_ERRORS`` counts at least one error.
+       ``CTL_ERRORS`` counts at least one error. A header inside a set starts a
+       new set. Channel words without a header are dropped and leave the loaded
+       set valid. A set discarded while a window is in flight leaves the loaded
+       set valid.
    * - reserved control beat (type 3)
      - Ignored and counted in ``CTL_ERRORS``. It does not count as a channel
        word.
@@ -767,6 +771,8 @@ Rules for the modem
 ===================
 
 * Send window positions of one stream in increasing order of ``p``.
+* Keep the positions of one stream at least 76 samples apart, counted across
+  receive windows.
 * Keep at most 8 positions of one stream outstanding, counting a position from
   when it is sent until the first beat of its spectrum or drop packet arrives.
 * Send a channel set only after the spectrum packets of every older window of

@@ -417,9 +417,10 @@ The scheduler follows these rules:
 Latency budget
 --------------
 
-The latency requirement is at most 1,200 ``core_clk`` cycles from the lane clock
-edge that launches the last beat of sample ``p+63`` to the first
-``m_axis_spec_tvalid`` of that window, with one stream active and the output
+The latency requirement is at most 1,200 ``core_clk`` cycles from the time the
+last beat of sample ``p+63`` is driven on the lane pins, a quarter lane cycle
+before the edge that captures it, to the first ``m_axis_spec_tvalid`` of that
+window, with one stream active and the output
 always ready. One step of the chain is a frame of 64 cycles, 4 cycles of memory
 read and refill, at most 78 cycles of engine latency, at most 10 cycles of
 reconstruction pipeline and at most 4 cycles of turnaround, 160 in all. The
@@ -515,7 +516,12 @@ latency, as defined above, over the latency run (limit 1,200).
 ``FIGURE symbol_cycles N`` comes from the sustained workload run with all four
 streams active and is the largest over the streams of the mean number of core
 cycles between the first beats of consecutive cleaned symbols, rounded to the
-nearest cycle (limit 560 at 140 MHz and 640 at 160 MHz).
+nearest cycle (limit 560 at 140 MHz and 640 at 160 MHz). While the block keeps
+up, the figure equals the input's symbol period. The workload run drives each
+lane at a period between 12.45 and 12.48 ns, faster than the nominal 12.5 ns,
+at which the symbol period is 560.07 cycles at 140 MHz and 640.0 at 160 MHz.
+The figure therefore shows that the block keeps up with that faster input, not
+a margin of its own.
 
 Output load
 -----------

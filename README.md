@@ -149,7 +149,7 @@ those of the own checks from the record run (run record
 | Flat timing over both levels | no negative slack | func: setup +0.325 ns slow, hold +0.099 ns fast; shift: setup +1.964 ns slow, hold +0.099 ns fast | `make signoff-checks-hang` |
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.908 ns slow, 1.777 ns fast; skew 0.334 ns slow, 0.189 ns fast over 28,158 sinks | same |
 | Lane capture and spread | window met, at most 0.3 ns | setup at least 1.073 ns, hold at least 1.412 ns; spread 0.107 ns slow, 0.045 ns fast | same |
-| Latency and symbol period | at most 1,200 and 560 cycles | 1,104 and 556 cycles | testbench, 1.1 |
+| Latency and symbol period | at most 1,200 and 560 cycles | 1,104 and 556 cycles (workload lanes at 12.45 to 12.48 ns; 560.07 at 12.5 ns) | testbench, 1.1 |
 | Idle standard-cell power | at most 15% of full load | 13.57% (31.4 mW idle against 231.3 mW, typical corner), bounded 13.57% to 13.57% | `make signoff-checks-hang` |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 in the workload | same |
 | Scan | every chain flushed | 4 partition and 22 top chains, the partition's chains 2 and 3 now 1,562 and 1,567 flops | same |
@@ -200,7 +200,7 @@ of the same layouts (run record `runs/19_release_1_2.rst`).
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.953 ns slow, 1.796 ns fast; skew 0.333 ns slow, 0.163 ns fast over 28,158 sinks | same |
 | Lane capture and spread | window met, at most 0.3 ns | setup at least 1.077 ns, hold at least 1.414 ns; spread 0.105 ns slow, 0.044 ns fast | same |
 | Latency | at most 1,200 cycles | 1,192 cycles (back-to-back windows; a window alone about 1,099) | testbench at 6.25 ns |
-| Symbol period | at most 640 cycles | 626 cycles | testbench at 6.25 ns |
+| Symbol period | at most 640 cycles | 626 cycles (workload lanes at 12.45 to 12.48 ns; 640.0 at 12.5 ns) | testbench at 6.25 ns |
 | Idle standard-cell power | at most 15% of full load | 13.71% (34.8 mW idle against 254.0 mW, typical corner, 160 MHz activity), bounded 13.71% to 13.71% | `make signoff-checks-1.2` |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 in the workload at 6.25 ns | same |
 | Scan | every chain flushed | 4 partition and 22 top chains, partition chains of 1,557 and 1,558 flops | same |
@@ -267,7 +267,7 @@ second clean clone gave the same figures.
 | Data transition | 1.0 ns | partition and top pass at every corner; top worst 0.697 ns, worst load 91.8 fF of 300 fF (1.2: 1.635 ns, 252 fF) | both release runs, electrical |
 | Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over in both modes at three corners | `make clock-slew` in `signoff-checks-1.3` |
 | Latency | at most 1,200 cycles, by the budget's bounds and by the worst phase | budget 1,199 (1,136 with the RTL's step); bench 1,025, worst of 24 lane phase scenarios | both release runs, bench at 6.25 ns |
-| Symbol period | at most 640 cycles | 637 cycles | same |
+| Symbol period | at most 640 cycles | 637 cycles (workload lanes at 12.45 to 12.48 ns; 640.0 at 12.5 ns) | same |
 | `REVISION` | 0x0103, settable by metal alone | 0x0103 as wired from 32 kept tie cells, each bit read as a signal | `make check-revision` |
 | Spare cells | every row within 150 um of a group | partition 42 groups, 588 cells (1.56%), 137.7 um; top 96 groups, 1,344 cells (5.04%), 139.1 um | `make spare-cells` |
 | Idle standard-cell power | at most 15% of full load | 14.89% (37.5 mW idle against 251.9 mW, typical corner), bounded 14.89% to 14.89%; the rise from 13.71% is spare flops (0.89 mW) and clock cells (1.86 mW) | `make signoff-checks-1.3`, `make idle-power-groups` |
@@ -325,7 +325,7 @@ which equal the clone's byte for byte (run record `runs/25_release_1_4.rst`).
 | Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.4` |
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
 | Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over | same |
-| Latency, symbol period | 1,200 and 640 cycles | 1,025 and 637 cycles in the bench | both record runs |
+| Latency, symbol period | 1,200 and 640 cycles | 1,025 and 637 cycles in the bench (workload lanes at 12.45 to 12.48 ns; 640.0 at 12.5 ns) | both record runs |
 | `REVISION` | 0x0104 | 0x0104 as wired from 32 kept tie cells; the check fails against 0x0103 | `make signoff-checks-1.4` |
 | `STATUS.PULSE` | as *Palawan-PBL interfaces* states | the pulse run passes at both levels in RTL and on both netlists | both record runs, bench and gate-level simulation |
 | Spare cells | every row within 150 um of a group | partition 7 in use (group 25), 41 flops and 414 gates left; top none in use; 137.7 um and 139.1 um | `make signoff-checks-1.4` |
@@ -354,7 +354,7 @@ which equal the clone's byte for byte (run record `runs/25_release_1_4.rst`).
 | Lane capture window | met at both corners | setup at least 1.073 ns, hold at least 1.412 ns | `make top-lane-capture` |
 | Clock minus data spread per lane | at most 0.3 ns | 0.107 ns slow, 0.045 ns fast | same |
 | Latency, last sample to first cleaned subcarrier | at most 1,200 cycles | 1,104 cycles | testbench `latency` run |
-| Throughput, symbol period | at most 560 cycles | 556 cycles | testbench `workload` run |
+| Throughput, symbol period | at most 560 cycles | 556 cycles (workload lanes at 12.45 to 12.48 ns; 560.07 at 12.5 ns) | testbench `workload` run |
 | Idle standard-cell power | at most 15% of full load | 13.47%, an estimate from testbench activity (31.1 mW idle against 230.7 mW under load, typical corner); bounded 13.47% to 13.47% by the activity that stays unknown | `make check-idle-power` |
 | Static IR drop | 2% in a partition, 1% at the top | partition 0.054%, top 0.147% (ideal supplies at every TopMetal1 pin of the partition and every TopMetal2 pin of the top) | both levels' sign-off runs |
 | Stream port delays | 3.2 ns in, 3.6 ns out | met at the top with these budgets | top sign-off run |
@@ -448,7 +448,8 @@ Release 1.3 adds these:
 - The latency budget holds 1,200 cycles by its bounds with 1 cycle to spare
   when both waits of back-to-back windows are taken at the scheduler's rule
   (1,199); the tighter 1,136 rests on the RTL's exact step of 139 cycles. The
-  symbol period is 637 cycles of 640, and between 6.4 and 6.9 ns the
+  symbol period is 637 cycles of 640 with the workload's lanes at 12.45 to
+  12.48 ns (640.0 at 12.5 ns, so it shows no margin of the design's own), and between 6.4 and 6.9 ns the
   latency run reads up to 1,127 cycles. The reorder read shortens the wait
   behind the younger window's first frame to 9 cycles but does not remove it.
 - The latency run re-phases lane 0 alone; lanes 1 to 3 keep their start-up
