@@ -230,7 +230,6 @@ include grade/grade.mk
 include rel13/rel13.mk
 include eco/rel14/rel14.mk
 include eco/rel15/rel15.mk
-include flow/pbl_stream_14/layout_14.mk
 include flow/handoff/handoff.mk
 include scripts/checks.mk
 include proofs/proofs.mk
@@ -248,27 +247,27 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 
 # CONTINUOUS INTEGRATION
 # The repository's test command: the function checks of both levels in
-# releases 1.0, 1.1 and 1.4, release 1.4's unit cases and proofs, the
-# partition's flow through placement with its floorplan check and equivalence
-# for releases 1.0, 1.2 and 1.3, the early constraint checks of both levels
-# and of the 160 MHz and 1.3 partitions on their placements, the own checks on
-# their bad cases, and the proofs with theirs.
+# release 1.0 and in both grades of release 1.5, release 1.4's unit cases and
+# proofs, the partition's flow through placement with its floorplan check and
+# equivalence for releases 1.0, 1.3 and both grades of 1.5, the early
+# constraint checks of both levels and of the 1.3 and 1.5 partitions on their
+# placements, the own checks on their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_HANG      := lock,design,bench,mutants
 CI_GRADE     := lock,design,bench
 CI_13        := lock,design,bench,mutants
-CI_14        := lock,design,bench,mutants
+CI_15        := lock,design,bench,mutants
 
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
   ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-function-top-13 ci-function-stream-13 ci-layout-13 \
-  ci-function-top-14 ci-function-stream-14 ci-cases-14 \
-  ci-early ci-bad-cases
+  ci-function-top-15-140 ci-function-stream-15-140 ci-function-top-15-160 ci-function-stream-15-160 \
+  ci-cases-14 ci-layout-15 ci-early ci-bad-cases
 ci:
-	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources rel14-sources
-	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
-	  ci-function-top-14 ci-function-stream-14 ci-layout ci-layout-160 ci-layout-13 ci-cases-14
+	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources rel14-sources rel15-sources
+	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-15-140 ci-function-stream-15-140 \
+	  ci-function-top-15-160 ci-function-stream-15-160 ci-layout ci-layout-13 ci-layout-15 ci-cases-14
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -284,17 +283,17 @@ ci-function-top:
 ci-function-stream:
 	$(SIGNOFF) run signoff/pbl_stream.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream
 
-# Release 1.1's function checks on the patched copies.
+# Release 1.1's function checks on the patched copies. CI leaves them out,
+# since the 140 MHz grade of release 1.5 is 1.1's function with three mends.
 ci-function-top-hang: hang-sources
 	$(SIGNOFF) run signoff/pbl_top_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_hang
 
 ci-function-stream-hang: hang-sources
 	$(SIGNOFF) run signoff/pbl_stream_hang.toml --only $(CI_HANG) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_hang
 
-# The 160 MHz grade's function checks. Its RTL is release 1.1's, whose mutants
-# run above, so the grade runs the bench alone. CI leaves them out, since
-# release 1.3's bench runs at the same period on 1.1's RTL with 1.3's
-# patches, and make signoff runs them.
+# The 160 MHz grade's function checks of release 1.2, on release 1.1's RTL.
+# CI leaves them out, since release 1.5's 160 MHz grade runs its bench at the
+# same period.
 ci-function-top-160: grade-sources
 	$(SIGNOFF) run signoff/pbl_top_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_160
 
@@ -302,20 +301,26 @@ ci-function-stream-160: grade-sources
 	$(SIGNOFF) run signoff/pbl_stream_160.toml --only $(CI_GRADE) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160
 
 # Release 1.3's function checks with its mutants, since its RTL adds to 1.1's.
-# CI leaves them out, since release 1.4's sources are 1.3's with two patches
-# and its runs below take their place, and make signoff runs them.
+# CI leaves them out, since release 1.5's 160 MHz grade holds 1.3's sources
+# with 1.4's and 1.5's patches.
 ci-function-top-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_top_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_13
 
 ci-function-stream-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13
 
-# Release 1.4's function checks with its mutants.
-ci-function-top-14: rel14-sources
-	$(SIGNOFF) run signoff/pbl_top_14.toml --only $(CI_14) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_14
+# Release 1.5's function checks with its mutants, in both grades.
+ci-function-top-15-140: rel15-sources-140
+	$(SIGNOFF) run signoff/pbl_top_15_140.toml --only $(CI_15) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_15_140
 
-ci-function-stream-14: rel14-sources
-	$(SIGNOFF) run signoff/pbl_stream_14.toml --only $(CI_14) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_14
+ci-function-stream-15-140: rel15-sources-140
+	$(SIGNOFF) run signoff/pbl_stream_15_140.toml --only $(CI_15) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_15_140
+
+ci-function-top-15-160: rel15-sources-160
+	$(SIGNOFF) run signoff/pbl_top_15_160.toml --only $(CI_15) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_15_160
+
+ci-function-stream-15-160: rel15-sources-160
+	$(SIGNOFF) run signoff/pbl_stream_15_160.toml --only $(CI_15) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_15_160
 
 # Release 1.4's unit testbench of the hang write, the proofs of the mutant
 # survivors and the clock gate check on 1.4's RTL, each with its bad cases.
@@ -330,7 +335,17 @@ ci-layout-13: rel13-place
 	$(MAKE) --no-print-directory rel13-unit-recon rel13-read-back-cases
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --early $(REL13_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13_early
 
+# Release 1.5's partitions through placement in both grades, with their
+# early checks.
+ci-layout-15: rel15-place-140 rel15-place-160
+	$(REL15_140_MAKE) check-floorplan equivalence
+	$(REL15_160_MAKE) check-floorplan equivalence
+	$(SIGNOFF) run signoff/pbl_stream_15_140.toml --early $(REL15_140_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_15_140_early
+	$(SIGNOFF) run signoff/pbl_stream_15_160.toml --early $(REL15_160_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_15_160_early
+
 # The grade's partition through placement at 6.25 ns, with its early checks.
+# CI leaves it out, since release 1.3 and release 1.5's 160 MHz grade take the
+# same flow at the same period.
 ci-layout-160: grade-place
 	$(GRADE_MAKE) check-floorplan equivalence
 	$(SIGNOFF) run signoff/pbl_stream_160.toml --early $(GRADE_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_160_early
@@ -354,29 +369,27 @@ ci-bad-cases: handoff-sdc-case
 	$(MAKE) --no-print-directory check-clock-slew-case
 	$(MAKE) --no-print-directory check-revision-case
 	$(MAKE) --no-print-directory spare-cells-case
-	$(MAKE) --no-print-directory lef-pins-case
 
 # SIGN-OFF
-# Every release from its sources to GDS: release 1.0, release 1.1 by the
-# partition ECO on release 1.0's database, the 160 MHz grade of release 1.2 and
-# release 1.3, both laid out anew. The layouts are built one after another
-# first, and 1.0's to 1.2's final DEF and netlists are compared with the sums
-# in runs/, and with all three, the constraints that sign-off reads for them.
-# The releases' sign-off runs then go side by side, each release's partition
-# before its top, whose levels check reads the partition's run, and the own
-# checks of each release follow. SIGNOFF_RELEASES asks for a subset, for
-# example make signoff SIGNOFF_RELEASES=1.3. Every part runs even when an
-# earlier one fails, and the target fails if any did. SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv from the runs.
+# Release 1.5 in both grades from its sources to GDS, each laid out anew. The
+# layouts are built one after another first. The grades' sign-off runs then
+# go side by side, each grade's partition before its top, whose levels check
+# reads the partition's run, and the own checks of each grade follow.
+# SIGNOFF_RELEASES can also name the layouts that the flow still builds
+# anew, 1.0, 1.2 and 1.3, whose final DEF and netlists are then compared with
+# the sums in runs/, and the constraints that sign-off reads for them. The
+# ECOs of releases 1.1 and 1.4 run at the commits that released them. Every
+# part runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the runs.
 SIGNOFF_OUT      := build/signoff
 SIGNOFF_FLAGS    ?=
-SIGNOFF_RELEASES ?= 1.0 1.1 1.2 1.3 1.4
-SIGNOFF_CHAINS   ?= 3
+SIGNOFF_RELEASES ?= 1.5-140 1.5-160
+SIGNOFF_CHAINS   ?= 2
 
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(1) | sed 's/^/$(1): /'
 
-.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.1 signoff-runs-1.2 signoff-runs-1.3 signoff-stream signoff-top \
-  signoff-checks signoff-checks-1.0 signoff-checks-1.1 signoff-checks-1.2 layouts-1.0 layouts-1.1 layouts-1.2 layouts-1.3
+.PHONY: signoff signoff-layouts signoff-runs-1.0 signoff-runs-1.2 signoff-runs-1.3 signoff-runs-1.5-140 signoff-runs-1.5-160 \
+  signoff-stream signoff-top signoff-checks signoff-checks-1.0 layouts-1.0 layouts-1.2 layouts-1.3 layouts-1.5-140 layouts-1.5-160
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-layouts || status=1; \
@@ -386,15 +399,12 @@ signoff:
 	exit $$status
 
 signoff-layouts:
-	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(sort $(SIGNOFF_RELEASES) $(if $(filter 1.4,$(SIGNOFF_RELEASES)),1.3)))
-	$(if $(filter 1.0 1.1 1.2 1.3,$(SIGNOFF_RELEASES)),$(MAKE) --no-print-directory release-constraint-sums \
-	  RELEASE_SDC_RELEASES="$(filter 1.0 1.1 1.2 1.3,$(sort $(SIGNOFF_RELEASES) $(if $(filter 1.4,$(SIGNOFF_RELEASES)),1.3)))")
+	$(MAKE) --no-print-directory -j 1 $(addprefix layouts-,$(SIGNOFF_RELEASES))
+	$(if $(filter 1.0 1.2 1.3,$(SIGNOFF_RELEASES)),$(MAKE) --no-print-directory release-constraint-sums \
+	  RELEASE_SDC_RELEASES="$(filter 1.0 1.2 1.3,$(SIGNOFF_RELEASES))")
 
 layouts-1.0: stream-layout top-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.0
-
-layouts-1.1: hang-layout top-hang-layout
-	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.1
 
 layouts-1.2: grade-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.2
@@ -402,13 +412,12 @@ layouts-1.2: grade-flow
 layouts-1.3: rel13-flow
 	$(MAKE) --no-print-directory release-layout-sums RELEASE_LAYOUTS=1.3
 
-layouts-1.4: rel14-flow
+layouts-1.5-140: rel15-flow-140
+
+layouts-1.5-160: rel15-flow-160
 
 signoff-runs-1.0:
 	@status=0; $(call signoff_run,pbl_stream) || status=1; $(call signoff_run,pbl_top) || status=1; exit $$status
-
-signoff-runs-1.1:
-	@status=0; $(call signoff_run,pbl_stream_hang) || status=1; $(call signoff_run,pbl_top_hang) || status=1; exit $$status
 
 signoff-runs-1.2:
 	@status=0; $(call signoff_run,pbl_stream_160) || status=1; $(call signoff_run,pbl_top_160) || status=1; exit $$status
@@ -416,8 +425,11 @@ signoff-runs-1.2:
 signoff-runs-1.3:
 	@status=0; $(call signoff_run,pbl_stream_13) || status=1; $(call signoff_run,pbl_top_13) || status=1; exit $$status
 
-signoff-runs-1.4:
-	@status=0; $(call signoff_run,pbl_stream_14) || status=1; $(call signoff_run,pbl_top_14) || status=1; exit $$status
+signoff-runs-1.5-140:
+	@status=0; $(call signoff_run,pbl_stream_15_140) || status=1; $(call signoff_run,pbl_top_15_140) || status=1; exit $$status
+
+signoff-runs-1.5-160:
+	@status=0; $(call signoff_run,pbl_stream_15_160) || status=1; $(call signoff_run,pbl_top_15_160) || status=1; exit $$status
 
 signoff-stream: stream-layout
 	$(call signoff_run,pbl_stream)
@@ -431,14 +443,13 @@ signoff-checks: CHECK_TOP_OUT := $(SIGNOFF_OUT)/pbl_top
 signoff-checks: checks top-lane-capture top-tm2-spacing
 
 # RELEASED LAYOUTS
-# Releases 1.0 to 1.3 must rebuild byte for byte whatever later releases add
-# to the flow and constraints. runs/release_layouts.sha1 holds the sums of
+# Releases 1.0, 1.2 and 1.3 must rebuild byte for byte whatever later releases
+# add to the flow and constraints. runs/release_layouts.sha1 holds the sums of
 # their final DEF and netlists, written by make release-layout-sums-update
-# from a build of the released commits.
-RELEASE_LAYOUTS     ?= 1.0 1.1 1.2
+# from a build of the released commits. Its rows of release 1.1, an ECO that
+# runs at its own commit, are no longer read.
+RELEASE_LAYOUTS     ?= 1.0 1.2 1.3
 RELEASE_FILES_1.0   := $(BUILD)/6_final.def $(BUILD)/6_final.v build/pbl_top/6_final.def build/pbl_top/6_final.v
-RELEASE_FILES_1.1   := build/pbl_stream_hang/6_final.def build/pbl_stream_hang/6_final.v \
-  build/pbl_top_hang/6_final.def build/pbl_top_hang/6_final.v
 RELEASE_FILES_1.2   := build/pbl_stream_160/6_final.def build/pbl_stream_160/6_final.v \
   build/pbl_top_160/6_final.def build/pbl_top_160/6_final.v
 RELEASE_FILES_1.3   := build/pbl_stream_13/6_final.def build/pbl_stream_13/6_final.v \
@@ -451,7 +462,7 @@ release-layout-sums:
 	  || { echo "RELEASE LAYOUT FAIL: release $(RELEASE_LAYOUTS) no longer rebuilds byte for byte"; exit 1; }
 
 release-layout-sums-update:
-	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.1) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3) > $(RELEASE_SUMS)
+	sha1sum $(RELEASE_FILES_1.0) $(RELEASE_FILES_1.2) $(RELEASE_FILES_1.3) > $(RELEASE_SUMS)
 
 # RELEASED CONSTRAINTS
 # The constraints that sign-off reads for releases 1.0 to 1.3 must stay the
@@ -462,17 +473,14 @@ release-layout-sums-update:
 # release-constraint-sums-update. RELEASE_SDC_RELEASES picks releases.
 RELEASE_SDC_DIR      := build/release_constraints
 RELEASE_SDC_SUMS     := runs/release_constraints.sha1
-RELEASE_SDC_RELEASES ?= 1.0 1.1 1.2 1.3
+RELEASE_SDC_RELEASES ?= 1.0 1.2 1.3
 RELEASE_SDC_MODES    := func shift
 release_sdc_configs_1.0 := pbl_stream pbl_top
-release_sdc_configs_1.1 := pbl_stream_hang pbl_top_hang
 release_sdc_configs_1.2 := pbl_stream_160 pbl_top_160
 release_sdc_configs_1.3 := pbl_stream_13 pbl_top_13
 RELEASE_SDC_CONFIGS  := $(foreach release,$(RELEASE_SDC_RELEASES),$(release_sdc_configs_$(release)))
 release_sdc_build_pbl_stream      := $(BUILD)
 release_sdc_build_pbl_top         := build/pbl_top
-release_sdc_build_pbl_stream_hang := build/pbl_stream_hang
-release_sdc_build_pbl_top_hang    := build/pbl_top_hang
 release_sdc_build_pbl_stream_160  := build/pbl_stream_160
 release_sdc_build_pbl_top_160     := build/pbl_top_160
 release_sdc_build_pbl_stream_13   := build/pbl_stream_13
@@ -499,21 +507,6 @@ release-constraint-sums: release-constraint-files
 release-constraint-sums-update: release-constraint-files
 	sha1sum $(RELEASE_SDC_FILES) > $(RELEASE_SDC_SUMS)
 
-# RELEASE 1.1 SIGN-OFF
-# Each configuration alone, and the own checks again on the 1.1 RTL,
-# testbench and layouts. The clock gate check runs its workload with a hang
-# time set.
-.PHONY: signoff-stream-hang signoff-top-hang signoff-checks-hang
-signoff-checks-1.1: signoff-checks-hang
-signoff-stream-hang: hang-layout
-	$(call signoff_run,pbl_stream_hang)
-
-signoff-top-hang: top-hang-layout
-	$(call signoff_run,pbl_top_hang)
-
+# The clock gate check runs its workload with a hang time set, from release
+# 1.1 on.
 CHECK_HANG_TIME := 40
-signoff-checks-hang: hang-sources
-	$(MAKE) --no-print-directory -k checks top-hang-lane-capture top-hang-tm2-spacing \
-	  CHECK_STREAM_OUT=$(SIGNOFF_OUT)/pbl_stream_hang CHECK_TOP_OUT=$(SIGNOFF_OUT)/pbl_top_hang \
-	  CHECK_DIR=build/checks_hang CHECK_TB=$(HANG_SRC)/tb TOP_PARTITION_LEF=$(HANG_BUILD)/pbl_stream.lef \
-	  CLOCK_GATE_RTL="$(HANG_RTL_FILES)" FOUR_STATE_RTL="$(HANG_RTL_FILES)" CLOCK_GATE_ARGS=+hang=$(CHECK_HANG_TIME)

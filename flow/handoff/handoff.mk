@@ -1,20 +1,25 @@
 # HAND-OFF
 # Everything that chip integration takes from both levels, in one folder that
-# is built and never committed. make handoff builds release 1.1's files, and
-# HANDOFF_RELEASE=1.0 builds release 1.0's into a folder of their own. The
-# 160 MHz grade's files come from make handoff-1.2, which builds the grade's
-# layouts first and then runs HANDOFF_RELEASE=1.2 at the grade's period, and
-# release 1.3's from make handoff-1.3 in the same way, with its transition
-# limits in the constraints. make handoff-1.4 takes release 1.4's layouts,
-# the change on metal alone to 1.3's.
-HANDOFF_RELEASE ?= 1.1
-ifeq ($(HANDOFF_RELEASE),1.4)
-HANDOFF        := build/handoff_1.4
-HANDOFF_LOGS   := build/handoff_1.4_logs
-HANDOFF_STREAM := $(REL14_BUILD)
-HANDOFF_TOP    := $(REL14_TOP_BUILD)
-HANDOFF_LANES  := eco14-lane-capture
-export CORE_PERIOD_NS := $(REL14_PERIOD_NS)
+# is built and never committed. make handoff-1.5-140 and make handoff-1.5-160
+# build release 1.5's files of each grade from the make of that grade, whose
+# build folders are the main ones. make handoff builds release 1.0's files,
+# and make handoff-1.2 and make handoff-1.3 those of the layouts that the flow
+# still builds anew, at their period and with their transition limits. The
+# views of the ECO releases 1.1 and 1.4 are built at their own commits.
+HANDOFF_RELEASE ?= 1.0
+ifeq ($(HANDOFF_RELEASE),1.5-140)
+HANDOFF        := build/handoff_1.5_140
+HANDOFF_LOGS   := build/handoff_1.5_140_logs
+HANDOFF_STREAM := $(BUILD)
+HANDOFF_TOP    := $(TOP_BUILD)
+HANDOFF_LANES  := top-lane-capture
+else ifeq ($(HANDOFF_RELEASE),1.5-160)
+HANDOFF        := build/handoff_1.5_160
+HANDOFF_LOGS   := build/handoff_1.5_160_logs
+HANDOFF_STREAM := $(BUILD)
+HANDOFF_TOP    := $(TOP_BUILD)
+HANDOFF_LANES  := top-lane-capture
+export CORE_PERIOD_NS := $(REL13_PERIOD_NS)
 export MAX_DATA_TRANSITION_NS := 1.0
 export MAX_CLOCK_TRANSITION_NS := 0.5
 else ifeq ($(HANDOFF_RELEASE),1.3)
@@ -33,12 +38,6 @@ HANDOFF_STREAM := $(GRADE_BUILD)
 HANDOFF_TOP    := $(GRADE_TOP_BUILD)
 HANDOFF_LANES  := grade-lane-capture
 export CORE_PERIOD_NS := $(GRADE_PERIOD_NS)
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF        := build/handoff
-HANDOFF_LOGS   := build/handoff_logs
-HANDOFF_STREAM := $(HANG_BUILD)
-HANDOFF_TOP    := $(TOP_HANG_BUILD)
-HANDOFF_LANES  := top-hang-lane-capture
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF        := build/handoff_1.0
 HANDOFF_LOGS   := build/handoff_1.0_logs
@@ -46,7 +45,7 @@ HANDOFF_STREAM := $(BUILD)
 HANDOFF_TOP    := $(TOP_BUILD)
 HANDOFF_LANES  := top-lane-capture
 else
-$(error HANDOFF_RELEASE is 1.4, 1.3, 1.2, 1.1 or 1.0, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.5-160, 1.5-140, 1.3, 1.2 or 1.0, not $(HANDOFF_RELEASE))
 endif
 HANDOFF_STREAM_LEF := $(HANDOFF_STREAM)/pbl_stream.lef
 HANDOFF_LEVELS := pbl_stream pbl_top
@@ -137,9 +136,8 @@ $(HANDOFF)/lane_capture_slow.rpt $(HANDOFF)/lane_capture_fast.rpt &: $(HANDOFF_L
 # Each Liberty view and each SDC comes from a session with one mode and one
 # corner. The partition's views are timed on the extraction that the top was
 # signed off on, and are the same as the layout's views apart from the library
-# name: in 1.0 and the 160 MHz grade the flow's extraction, in 1.1 the ECO's
-# extraction of each corner. The top's views take the partition's view of the
-# same mode.
+# name, on the flow's extraction. The top's views take the partition's view
+# of the same mode.
 handoff_env_pbl_stream = BUILD_DIR=$(HANDOFF_STREAM)
 handoff_env_pbl_top = $(TOP_ENV) BUILD_DIR=$(HANDOFF_TOP) MACRO_SLOW_LIBS=$(HANDOFF)/pbl_stream_$(1)_slow.lib \
   MACRO_TYP_LIBS=$(HANDOFF)/pbl_stream_$(1)_typ.lib MACRO_FAST_LIBS=$(HANDOFF)/pbl_stream_$(1)_fast.lib
@@ -147,11 +145,7 @@ handoff_env_pbl_top = $(TOP_ENV) BUILD_DIR=$(HANDOFF_TOP) MACRO_SLOW_LIBS=$(HAND
 handoff_inputs_pbl_stream = $(HANDOFF_STREAM)/6_final.odb $(COMMON_TCL)
 handoff_inputs_pbl_top = $(HANDOFF_TOP)/6_final.odb $(FLOW_COMMON)/stage.tcl $(TOP_LAYOUT_SDC) $(HANDOFF)/pbl_stream_$(1)_$(2).lib
 
-ifeq ($(HANDOFF_RELEASE),1.1)
-handoff_view_spef_pbl_stream = $(HANG_BUILD)/6_final$(if $(filter typ,$(1)),,_$(1)).spef
-else
 handoff_view_spef_pbl_stream = $(HANDOFF_STREAM)/6_final.spef
-endif
 handoff_view_spef_pbl_top = $(HANDOFF)/pbl_top_$(1).spef
 
 # The written SDC must read back in OpenSTA against the hand-off netlist with
@@ -192,10 +186,10 @@ handoff-sdc-case: tests/cases/sdc_readback_bad.v tests/cases/sdc_readback_bad.sd
 # folder of cell Liberty, such as the one sign-off times with.
 READBACK_DIR       := $(HANDOFF)_readback
 READBACK_TOP_RUN_1.0 := pbl_top
-READBACK_TOP_RUN_1.1 := pbl_top_hang
 READBACK_TOP_RUN_1.2 := pbl_top_160
 READBACK_TOP_RUN_1.3 := pbl_top_13
-READBACK_TOP_RUN_1.4 := pbl_top_14
+READBACK_TOP_RUN_1.5-140 := pbl_top_15_140
+READBACK_TOP_RUN_1.5-160 := pbl_top_15_160
 READBACK_SIGNOFF   ?= $(SIGNOFF_OUT)/$(READBACK_TOP_RUN_$(HANDOFF_RELEASE))/report.json
 READBACK_CELL_LIBS ?= $(KIT)/sg13g2_stdcell/lib
 READBACK_CORNERS   := slow fast
