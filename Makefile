@@ -249,9 +249,10 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 # The repository's test command: the function checks of both levels in
 # release 1.0 and in both grades of release 1.5, release 1.4's unit cases and
 # proofs, the partition's flow through placement with its floorplan check and
-# equivalence for releases 1.0, 1.3 and both grades of 1.5, the early
-# constraint checks of both levels and of the 1.3 and 1.5 partitions on their
-# placements, the own checks on their bad cases, and the proofs with theirs.
+# equivalence for release 1.0 and both grades of 1.5, release 1.3's
+# reconstruction unit testbench with its cases, the early constraint checks of
+# both levels and of the 1.5 partitions on their placements, the own checks on
+# their bad cases, and the proofs with theirs.
 SIGNOFF      := signoff
 SIGNOFF_JOBS := 7
 CI_FUNCTION  := lock,design,bench,coverage,mutants
@@ -263,11 +264,11 @@ CI_15        := lock,design,bench,mutants
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
   ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-function-top-13 ci-function-stream-13 ci-layout-13 \
   ci-function-top-15-140 ci-function-stream-15-140 ci-function-top-15-160 ci-function-stream-15-160 \
-  ci-cases-14 ci-layout-15 ci-early ci-bad-cases
+  ci-cases-13 ci-cases-14 ci-layout-15 ci-early ci-bad-cases
 ci:
 	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources rel14-sources rel15-sources
 	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-15-140 ci-function-stream-15-140 \
-	  ci-function-top-15-160 ci-function-stream-15-160 ci-layout ci-layout-13 ci-layout-15 ci-cases-14
+	  ci-function-top-15-160 ci-function-stream-15-160 ci-layout ci-layout-15 ci-cases-13 ci-cases-14
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
@@ -328,12 +329,15 @@ ci-cases-14: rel14-sources
 	$(MAKE) --no-print-directory -j 1 rel14-unit-hang rel14-hang-cases rel14-proofs rel14-proofs-cases rel14-clock-gate-cases
 
 # Release 1.3's partition through placement, with spare cells and local tie
-# cells, and its early checks, and its reconstruction unit's testbench with
-# the read-back cases.
+# cells, and its early checks. CI leaves it out, since release 1.5's 160 MHz
+# grade takes the same flow at the same period.
 ci-layout-13: rel13-place
 	$(REL13_MAKE) check-floorplan equivalence
-	$(MAKE) --no-print-directory rel13-unit-recon rel13-read-back-cases
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --early $(REL13_BUILD)/5_place.def -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13_early
+
+# Release 1.3's reconstruction unit testbench with the read-back cases.
+ci-cases-13: rel13-sources
+	$(MAKE) --no-print-directory rel13-unit-recon rel13-read-back-cases
 
 # Release 1.5's partitions through placement in both grades, with their
 # early checks.

@@ -67,7 +67,12 @@ REL15_140_TOP_BUILD := build/pbl_top_15_140
 REL15_160_BUILD     := build/pbl_stream_15_160
 REL15_160_TOP_BUILD := build/pbl_top_15_160
 
-rel15_make = $(MAKE) --no-print-directory BUILD=$(1) RTL_FILES="$(3)" \
+# The outline is frozen, and the owed-TLAST ring's 256 flops in each
+# partition raise its starting utilization from 52% to 54%, the floorplan
+# check's target for release 1.5.
+REL15_UTILIZATION := 0.54
+
+rel15_make = $(MAKE) --no-print-directory BUILD=$(1) RTL_FILES="$(3)" CORE_UTILIZATION=$(REL15_UTILIZATION) \
   TOP_BUILD=$(2) TOP_RTL="$(filter-out %/pbl_stream.sv,$(3))" \
   TOP_PARTITION_LEF=$(1)/pbl_stream.lef TOP_PARTITION_LIB=$(1)/pbl_stream_slow.lib \
   TOP_PARTITION_FAST_LIB=$(1)/pbl_stream_fast.lib TOP_PARTITION_GDS=$(1)/6_final.gds
