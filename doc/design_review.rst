@@ -507,3 +507,54 @@ such as ``backpressure`` are runs of the testbench as patched for 1.4.
        saturated, and a write to the counter leaves it alone.
      - 1.4's bench cases of a pulse at a saturated count and of a counter
        write with ``PULSE`` clear
+
+
+Release 1.5, three mends in both grades
+=======================================
+
+Three faults were found in every release with the failing cases of rows M1
+to M3, worked at the ports of ``pbl_top`` in both grades. Release 1.5 mends
+them in the 140 MHz grade (1.1's function) and the 160 MHz grade (1.4's), and
+lays each grade out anew. The sign-off runs are those of
+``pbl_stream_15_140``, ``pbl_top_15_140``, ``pbl_stream_15_160`` and
+``pbl_top_15_160``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 28 22
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - **M1. A second owed TLAST is lost.** Window A of 400 samples with the
+       blanked output held for 230 to 245 samples from sample 155, then
+       window B of 3 to 6 samples 10 lane cycles later: B's fillers carry no
+       TLAST, and B joins the next window's packet. With A of 584 samples
+       held for 394 to 444 sample periods from sample 200, A's last samples
+       are lost and its packet ends without TLAST.
+     - high
+     - Each owed filler keeps its sample's TLAST in a ring of 256 bits. A
+       lost sample's TLAST goes to the newest owed filler.
+     - The bench cases of both failing cases, on RTL and netlists at both
+       levels of both grades
+   * - **M2. A position whose window has ended never turns stale.** With
+       ``p`` = 416 on a set that never arrives, in a window of 504 samples,
+       and later windows of 504 samples, ``n_written`` restarts at every
+       window and never reaches 516, so the position blocks its stream until
+       ``rst_n``.
+     - high
+     - Once its window has ended, a position turns stale at the write of
+       sample ``p+99``, counted by the sample memory's write address, which
+       runs on across windows.
+     - The bench case of the blocked queue, and the drops run's cases of
+       positions that wait across windows
+   * - **M3. A malformed set in flight is not counted.** A header while a
+       window is in flight sends the parser to its skip state, where no word
+       is checked, so a short set, a header inside a set or a long set leave
+       ``CTL_ERRORS`` unchanged.
+     - medium
+     - Every header clears the word count and counts as an error in any state
+       but idle, and the skip state checks each word's TLAST against the 64th
+       word.
+     - The bench case of the three malformed sets in flight

@@ -370,9 +370,12 @@ A window that cannot be served is dropped. It sends a one-beat drop packet in
 its place in the output order and counts in ``WIN_DROPPED``. A window is
 dropped in these cases:
 
-* It is stale, when ``n_written - p``, taken modulo 2^16 and read as signed, is
-  100 or more while the window has not started. A position more than 32,767
-  samples ahead therefore reads as stale.
+* It is stale, when 100 samples have been written from sample ``p`` on while
+  the window has not started. In its own receive window the count is
+  ``n_written - p``, taken modulo 2^16 and read as signed, so a position more
+  than 32,767 samples ahead reads as stale. Once its receive window has ended,
+  the count goes on across the later receive windows, so that a position
+  waiting at the head is dropped at the write of sample ``p+99`` (1.5).
 * It is incomplete, when its receive window ended before sample ``p+63``
   arrived.
 
@@ -468,9 +471,12 @@ queued. It counts in ``BLANK_DROPPED`` and is later replaced, in its place, by a
 filler beat (``0x3000_0000``: filler and erasure set, weight and data 0) that
 carries the dropped sample's TLAST. While fillers are owed, new samples are
 also replaced by fillers so that the order is kept. Up to 255 fillers can be
-owed. Samples beyond that are lost without a placeholder, count in
-``BLANK_DROPPED`` and set ``STATUS.LOST``. Only one owed TLAST is kept, so a
-modem that holds the stream for a whole receive window breaks the interface.
+owed, and each keeps the TLAST of the sample it replaces (1.5). Samples beyond
+that are lost without a placeholder, count in ``BLANK_DROPPED`` and set
+``STATUS.LOST``. When a receive window's last sample is lost, its TLAST goes on
+the last beat that the window sends, which is its newest owed filler, so that
+its packet still ends before the next window's first beat (1.5). A window
+whose samples are all lost sends nothing.
 Back-pressure on this stream never affects the detector, the sample memory or
 the spectrum.
 
@@ -719,7 +725,8 @@ Where requests meet
    * - set whose TLAST is not on its 64th word, a header inside a set, or
        channel words without a header
      - ``LOADED_SET.valid`` stays 0 until a complete set arrives, and
-       ``CTL_ERRORS`` counts at least one error. A header inside a set starts a
+       ``CTL_ERRORS`` counts at least one error, also while a window is in
+       flight (1.5). A header inside a set starts a
        new set. Channel words without a header are dropped and leave the loaded
        set valid. A set discarded while a window is in flight leaves the loaded
        set valid.

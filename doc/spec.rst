@@ -37,7 +37,10 @@ within the limit by the budget's bounds, a revision register, spare cells for
 changes on metal alone and transition limits on every net (see *Release 1.3*).
 Release 1.4 is the first such change, made on 1.3's routed layouts. It adds
 the flag ``STATUS.PULSE`` to every stream and reads 0x0104 in ``REVISION``
-(see *Release 1.4*). Releases 1.0 to 1.3 keep their layouts. A rule that
+(see *Release 1.4*). Release 1.5 mends three faults of the blanked stream's
+TLAST, the staleness of positions and the error count of channel sets in
+both grades, each laid out anew (see *Release 1.5*). Releases 1.0 to 1.4 keep
+their layouts. A rule that
 holds for one release or grade only names it, and every other rule holds for
 all of them.
 
@@ -760,6 +763,39 @@ At the top the change is the revision alone. 0x0103 ends in binary 0011 and
 cell (``u_high``) to their tie-low cell (``u_low``), and bit 2 from ``u_low``
 to ``u_high``. The top takes no spare cell. It holds 1.4's partition, whose
 pins and abstract are 1.3's.
+
+
+Release 1.5
+===========
+
+Release 1.5 mends three faults that every earlier release has, in both
+grades. The 140 MHz grade is release 1.1's function with the mends, as
+``pbl_stream_15_140`` and ``pbl_top_15_140``, and the 160 MHz grade is release
+1.4's, as ``pbl_stream_15_160`` and ``pbl_top_15_160``. Each grade is laid out
+anew with the flow and settings of its last layout, 1.0's at 140 MHz and 1.3's
+at 160 MHz, since the ring adds 256 flops to each partition. The outlines
+stay frozen, so the partition's starting utilization rises from 52% to 54.1%.
+Ports, registers, clocks, modes, floorplan and cycle counts are those of the
+release each grade starts from, and ``REVISION`` keeps 1.4's value in the 160 MHz
+grade. The changes are RTL patches in ``eco/rel15``, applied to copies of 1.1's
+and 1.4's sources.
+
+* Owed TLAST. Each owed filler keeps the TLAST of the sample it replaces, in
+  a ring of 256 bits that is read at the filler sent next and written at the
+  one owed next. A lost sample that carries TLAST sets the bit of the newest
+  owed filler.
+* Stale positions. In its own receive window a position is compared on
+  ``n_written - p``. Once that window has ended, it turns stale at the write of
+  sample ``p+99`` into the sample memory. The write address runs on across
+  windows, so one subtraction of 99 from the written address and a compare
+  with each entry's address suffice.
+* Channel sets. Every header clears the word count and counts as an error in
+  any state but idle, and in the skip state each word's TLAST is checked
+  against the 64th word, so a malformed set that is discarded in flight counts
+  in ``CTL_ERRORS``.
+
+The rules are given in *Palawan-PBL interfaces*, *Blanked-sample stream*,
+*Window positions* and *Where requests meet*.
 
 
 Clocks, resets and modes
