@@ -146,3 +146,9 @@ handoff-1.5-160: rel15-flow-160
 
 handoff-readback-1.5-160: handoff-1.5-160
 	$(REL15_160_MAKE) handoff-readback HANDOFF_RELEASE=1.5-160
+
+# PICTURES
+.PHONY: rel15-doc-images
+rel15-doc-images: rel15-flow
+	$(REL15_140_MAKE) doc-images DOC_IMAGE_GRADE=_15_140
+	$(REL15_160_MAKE) doc-images DOC_IMAGE_GRADE=_15_160
