@@ -100,9 +100,10 @@ check-flat-timing-case:
 # the testbench and print its windows, then once for each window with its
 # switching recorded. Standard-cell power at the typical corner is weighed in
 # each window. POWER_FIGURES may name another log with the window figures.
-# The bench first writes every entry of the position queues, which have no
-# reset, and the time that stays unknown is bounded at no toggles and at each
-# pin's own rate under load. Both the ratio and the high end of its bound must
+# The bench first writes every entry of the position queues and, from release
+# 1.5 on, of the blankers' owed-TLAST rings, which have no reset, and the time
+# that stays unknown is bounded at no toggles and at each pin's own rate under
+# load. Both the ratio and the high end of its bound must
 # stay within the limit.
 POWER_DIR         ?= $(CHECK_DIR)/idle_power
 POWER_FIGURES     ?= $(POWER_DIR)/workload.log
@@ -112,7 +113,7 @@ POWER_SCOPE       := power_window_tb.bench.dut
 POWER_BENCH       := $(CHECK_TB)/pbl_model_pkg.sv $(CHECK_TB)/pbl_tb_pkg.sv $(CHECK_TB)/pbl_tb.sv $(CHECK_TB)/checks/power_window_tb.sv
 
 power_sim = $(CHECK_TIMEOUT) $(SIM) $(SIM_FLAGS) $(SIM_NETLIST) $(SIM_LIST) tb/checks/cells.f $(SIM_INCLUDE)$(CHECK_TB) $(POWER_BENCH) \
-  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=$(CHECK_PERIOD_NS) +fill_position_queues
+  $(CHECK_STREAM_NETLIST) $(POWER_TOP_NETLIST) $(SIM_TOP) power_window_tb +test=workload +period_ns=$(CHECK_PERIOD_NS) +fill_position_queues +fill_owed_rings
 power_figure = $$(sed -n 's/^FIGURE $(1) //p' $(POWER_FIGURES))
 
 check-idle-power:
