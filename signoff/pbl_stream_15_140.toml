@@ -1,6 +1,10 @@
 include = "signoff/pbl_stream.limits.toml"
 design = "designs/pbl_stream_15_140.json"
 
+# The bench model takes most of an hour to compile when several sign-off
+# runs share the machine, past the time-out that the default patience gives.
+patience = 6
+
 [files]
 synth = "build/pbl_stream_15_140/1_synth.v"
 def = "build/pbl_stream_15_140/6_final.def"
