@@ -363,23 +363,55 @@ on 1.3's record runs, passed every own check with the changed spare check
 CI: ``.ci/run`` with an empty ``HOME`` in a third clean clone of fc61218
 passed in 2,735 s, beside three sign-off runs on the same machine.
 
+Release run
+-----------
+
+A clean clone of 8dd03f6, the commit that adds 1.4's rows to
+``runs/signoff.csv``, ran ``make signoff SIGNOFF_RELEASES=1.4
+SIGNOFF_FLAGS=--release`` on 15 cores, beside the layouts and sign-off runs of
+release 1.5 on the same machine, from 09:19 to about 14:50. It built 1.3's
+layouts, whose final DEF and netlists matched ``runs/release_layouts.sha1``,
+and 1.4's on them. Both levels gave SIGNOFF PASS with the release bars, the
+frozen goals and the record within 2%::
+
+    pbl_stream_14: PASS  frozen       6 of 6 items passed, 219 s
+    pbl_stream_14: PASS  record       20 of 20 items passed, 0 s
+    pbl_stream_14: SIGNOFF PASS pbl_stream_14: 30 passed; not applicable: lock, rebuilt, levels, faults
+    pbl_top_14: PASS  frozen       6 of 6 items passed, 263 s
+    pbl_top_14: PASS  levels       1 of 1 items passed, 0 s
+    pbl_top_14: PASS  record       21 of 21 items passed, 0 s
+    pbl_top_14: SIGNOFF PASS pbl_top_14: 31 passed; not applicable: lock, rebuilt, faults
+
+The figures equal the record runs': partition setup +0.352 ns, hold
++0.077 ns, 43.2 mW, IR 0.060%, coverage 97.0% and 92.9%, mutants 90% and
+85%; top setup +0.449 ns, hold +0.115 ns, 210.2 mW, IR 0.165%, coverage
+97.6% and 94.3%, mutants 96.7% and 85%; latency 1,025 and symbol 637 cycles.
+Every own check of 1.4 passed in the same run::
+
+    FLAT TIMING PASS: func and shift at slow, typ and fast
+    IDLE POWER PASS: 14.89%, bound 14.89% to 14.89%
+    CLOCK GATE PASS datapath, recon, fft
+    SCAN PASS: 4 chains; SCAN PASS: 22 chains
+    KNOWN PASS: every control output was 0 or 1 for 3296.4 ns after reset
+    REVISION PASS: 16 bits, 32 tie cells, each bit read back as a signal
+    SPARE CELLS PASS: build/pbl_stream_14/6_final.odb; SPARE CELLS PASS: build/pbl_top_14/6_final.odb
+    LEF PINS PASS: 286 pins with the same shapes in build/pbl_stream_13/pbl_stream.lef and build/pbl_stream_14/pbl_stream.lef
+    CHAIN LENGTHS PASS: 4 partition and 22 top chains as in release 1.3
+
+In the same clone ``make handoff-1.4`` built the 34 files of
+``build/handoff_1.4/`` in 168 s, and ``make handoff-readback-1.4`` read back
+the top's slack within 0.1 ps of the release run in both modes at both
+corners with sign-off's cell Liberty (``READBACK_CELL_LIBS`` set to the flow
+platform's), and with the kit's up to 57.3 ps less setup and 24.3 ps less
+hold, all positive.
+
 Not run
 -------
 
-* The release run with the release bars (``--release``) of a commit that
-  holds 1.4's rows in ``runs/signoff.csv``. The rows come from the record
-  runs above, so the run of fc61218 could not pass; a clean clone of the
-  commit that adds them has not been run yet.
 * One ``make signoff`` of all ten configurations (K4). 1.0 to 1.3 were
   rebuilt and compared byte for byte at fc61218, not signed off again there;
   their sign-off runs stand from 1751a09 and fae3ae7, on the same layouts and
   constraints.
-* ``make handoff-1.4`` and its read-back in a clean clone. In the working
-  copy ``make handoff-1.4`` built the 34 files (69 s), and
-  ``make handoff-readback-1.4`` against the clone's top record run read, with
-  the kit's cell Liberty, up to 57 ps less setup and 24 ps less hold than
-  sign-off, all positive; the read-back with sign-off's cell Liberty was not
-  run.
 * The proof of survivor 23 (``ctl_entry_ended``) on 1.4's ``pbl_ctl``, which
   adds ``PULSE`` beside the proved register; it is taken on 1.0's file.
 * A CI run alone on the machine; the 2,735 s above were measured beside

@@ -9,7 +9,10 @@ rows equal those of 77081c4, and those of the 160 MHz grade from ``--record``
 runs of both grade configurations on the layouts of c40669a, committed in
 78437db, and those of release 1.3 from the record runs of both its
 configurations on the layouts of c9b4a4a, and those of release 1.4 from the
-record runs of both its configurations in a clean clone of fc61218. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+record runs of both its configurations in a clean clone of fc61218, and
+those of release 1.5's 140 MHz grade from the record runs of both its
+configurations on the layouts of d3eacbe, which later commits leave as they
+are. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -74,4 +77,12 @@ release 1.4, pbl_stream_14             sign-off     +0.352    0         +0.077  
                                                                                                     1.66 mm2
 release 1.4, pbl_top_14                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    25_release_1_4.rst
 release 1.4, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               25_release_1_4.rst
+release 1.4, release run              sign-off     +0.352    0         +0.077     0         0      55.7% of          25_release_1_4.rst
+                                                                                                    1.66 mm2
+1.5 layouts, flow, 140 and 160 MHz     route        -0.013    -0.017    +0.073     0         0      57% / 58% of      26_release_1_5.rst
+                                                                                                    1.66 mm2
+release 1.5, pbl_stream_15_140         sign-off     +0.844    0         +0.079     0         0      57.1% of          26_release_1_5.rst
+                                                                                                    1.66 mm2
+release 1.5, pbl_stream_15_160         sign-off     +0.544    0         +0.087     0         0      57.7% of          26_release_1_5.rst
+(bench and coverage timed out)                                                                      1.66 mm2
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

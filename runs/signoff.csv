@@ -53,6 +53,24 @@ pbl_stream_14,setup_slack_ns,0.352193
 pbl_stream_14,synth_cells,31250
 pbl_stream_14,timed_endpoints,27990
 pbl_stream_14,wire_length_um,1.642e+06
+pbl_stream_15_140,bench_idle_end_ns,155142
+pbl_stream_15_140,bench_idle_start_ns,140366
+pbl_stream_15_140,bench_latency_cycles,1104
+pbl_stream_15_140,bench_load_end_ns,130296
+pbl_stream_15_140,bench_load_start_ns,110334
+pbl_stream_15_140,bench_symbol_cycles,556
+pbl_stream_15_140,cell_area_um2,707774
+pbl_stream_15_140,core_area_um2,1.66457e+06
+pbl_stream_15_140,die_area_um2,1.72023e+06
+pbl_stream_15_140,excepted_endpoints,0
+pbl_stream_15_140,exceptions,2
+pbl_stream_15_140,hold_slack_ns,0.078858
+pbl_stream_15_140,period_ns,7.142
+pbl_stream_15_140,power_mw,41.9564
+pbl_stream_15_140,setup_slack_ns,0.843501
+pbl_stream_15_140,synth_cells,33064
+pbl_stream_15_140,timed_endpoints,28920
+pbl_stream_15_140,wire_length_um,1.7554e+06
 pbl_stream_160,bench_idle_end_ns,154235
 pbl_stream_160,bench_idle_start_ns,138510
 pbl_stream_160,bench_latency_cycles,1192
