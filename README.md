@@ -11,6 +11,7 @@ It is built in IHP SG13G2 at 140 MHz as four hardened `pbl_stream`
 partitions, each with three SRAM macros, under the top level `pbl_top`, and
 in a second speed grade at 160 MHz (release 1.2), laid out anew for
 metal-only changes in release 1.3 and changed on metal alone in release 1.4.
+Release 1.5 mends three faults in both grades, each laid out anew.
 
 ![Routed pbl_stream partition](doc/images/pbl_stream_route_small.png)
 
@@ -62,13 +63,29 @@ six of their configurations with every own check passing (run record
 Release 1.4 is the first change on metal alone: `STATUS.PULSE` in every
 partition and `REVISION` 0x0104 at the top, made on 1.3's routed databases
 as `pbl_stream_14` and `pbl_top_14` with no cell added, removed, resized or
-moved. In record runs in a clean clone of fc61218 both levels gave SIGNOFF PASS
-(29 and 30 checks) with the frozen goals met, `make signoff-checks-1.4`
-passed every own check of 1.4 on the same layouts, and the rows are now in
-`runs/signoff.csv`. The release run with the release bars is still to be
-made on a commit that holds those rows, so release 1.4 is not released yet.
-Releases 1.0 to 1.3 rebuilt byte for byte, with the same constraints, in a
-clean clone of fc61218 (run record `runs/25_release_1_4.rst`).
+moved. It is signed off at commit 8dd03f6: in a clean clone, `make signoff
+SIGNOFF_RELEASES=1.4 SIGNOFF_FLAGS=--release` built 1.3's layouts, which
+matched their sums, and 1.4's, gave SIGNOFF PASS at both levels (30 and 31
+checks) with the release bars and the frozen goals met, and every own check
+of 1.4 passed; `make handoff-1.4` then built its 34 files, which read back
+within 0.1 ps of the top's run with sign-off's cell Liberty. Releases 1.0 to
+1.3 rebuilt byte for byte, with the same constraints, in a clean clone of
+fc61218 (run record `runs/25_release_1_4.rst`).
+
+Release 1.5 mends three faults of every earlier release in both grades:
+a second owed TLAST on the blanked stream, a position whose window has ended
+and whose set never arrives, and `CTL_ERRORS` for a malformed set in flight.
+The 140 MHz grade (1.1's function) and the 160 MHz grade (1.4's) are laid out
+anew as `pbl_stream_15_140`, `pbl_top_15_140`, `pbl_stream_15_160` and
+`pbl_top_15_160`, and `make signoff` now builds and signs off these four.
+The 140 MHz grade's partition gave SIGNOFF PASS in its record run, and its
+top passed 25 of its checks before the run was stopped, together with the
+160 MHz top's, with DRC, LVS, mutants and the levels check unfinished; every own check of the grade
+passed. The 160 MHz grade's partition passed 27 checks and failed bench and
+coverage on the time-out of their model builds, and its top was not run to
+the end. Release 1.5 is therefore not signed off (run record
+`runs/26_release_1_5.rst`, `signoff/pending`). The ECO stages of 1.1 and
+1.4 have left the build and run at their release commits (see *Building*).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -132,9 +149,10 @@ and the erased-window rule (*Palawan-PBL specification*, Releases). It adds:
 - the proofs that 1.1's detector with the hang at 0, and its register block
   with the hang held at 0, equal 1.0's (`make proofs`)
 
-`make signoff` builds both releases from a clean checkout and signs off all
-four configurations with the own checks of both releases; `make handoff`
-builds 1.1's views. The figures below come from the release runs, and
+Release 1.1's ECO targets named here run at 88a0ce9, since the ECO has left
+the build. At that commit `make signoff` builds both releases from a clean
+checkout and signs off all four configurations with the own checks of both
+releases, and `make handoff` builds 1.1's views. The figures below come from the release runs, and
 those of the own checks from the record run (run record
 `runs/15_release_1_1.rst`); the ECO's figures are in
 `runs/14_partition_eco.rst`.
@@ -312,35 +330,82 @@ and `REVISION` reads 0x0104. Releases 1.0 to 1.3 stay as they are. It adds:
   0x0104 with its failure at 0x0103, the partition's pins against 1.3's, and
   the chain lengths against 1.3's, in `make signoff-checks-1.4`
 
-The figures below come from the record runs of both levels in a clean clone
-of fc61218 (`signoff run ... --record`, partition then top), and from
-`make signoff-checks-1.4` on the first sign-off runs of the same layouts,
-which equal the clone's byte for byte (run record `runs/25_release_1_4.rst`).
+The figures below come from the release run in a clean clone of 8dd03f6,
+which equal those of the record runs in a clean clone of fc61218 on the same
+layouts (run record `runs/25_release_1_4.rst`). Release 1.4's make targets
+named here run at 8dd03f6, since its change on metal alone has left the build.
 
 | Target at 160 MHz | Limit | Release 1.4 | Run |
 |---|---|---|---|
-| Change on metal alone | no cell added, removed, resized or moved; only the change's nets rerouted | partition 0, 0, 0, 0 and 16 nets; top 0, 0, 0, 0 and 6 nets; pins, pin order, ports, outline, base layers and clock tree as in 1.3 | both record runs, frozen |
-| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both record runs |
+| Change on metal alone | no cell added, removed, resized or moved; only the change's nets rerouted | partition 0, 0, 0, 0 and 16 nets; top 0, 0, 0, 0 and 6 nets; pins, pin order, ports, outline, base layers and clock tree as in 1.3 | both release runs, frozen |
+| Clock | 6.25 ns, uncertainty 0.188 ns | partition setup +0.352 ns slow, hold +0.077 ns fast, shift setup +19.792 ns; top setup +0.449 ns, hold +0.115 ns in both modes | both release runs |
 | Paths of the change | no negative slack | to the spare flop's D +3.742 ns setup, +0.256 ns hold; its `RESET_B` +2.483 ns recovery, +0.282 ns removal; from it +4.472 ns and +0.167 ns | `make rel14-record` |
 | Flat timing over both levels | no negative slack | func: setup +0.352 ns slow, hold +0.077 ns fast; shift: setup +0.544 ns, hold +0.077 ns | `make signoff-checks-1.4` |
 | core_clk insertion and skew, flat | at most 5.1 ns and 0.7 ns | 3.544 ns slow, 1.692 ns fast; skew 0.332 ns and 0.251 ns over 28,418 sinks | same |
 | Clock-path transition | 0.5 ns | worst 0.297 ns (partition) and 0.279 ns (top) at slow, 0 pins over | same |
-| Latency, symbol period | 1,200 and 640 cycles | 1,025 and 637 cycles in the bench (workload lanes at 12.45 to 12.48 ns; 640.0 at 12.5 ns) | both record runs |
+| Latency, symbol period | 1,200 and 640 cycles | 1,025 and 637 cycles in the bench (workload lanes at 12.45 to 12.48 ns; 640.0 at 12.5 ns) | both release runs |
 | `REVISION` | 0x0104 | 0x0104 as wired from 32 kept tie cells; the check fails against 0x0103 | `make signoff-checks-1.4` |
-| `STATUS.PULSE` | as *Palawan-PBL interfaces* states | the pulse run passes at both levels in RTL and on both netlists | both record runs, bench and gate-level simulation |
+| `STATUS.PULSE` | as *Palawan-PBL interfaces* states | the pulse run passes at both levels in RTL and on both netlists | both release runs, bench and gate-level simulation |
 | Spare cells | every row within 150 um of a group | partition 7 in use (group 25), 41 flops and 414 gates left; top none in use; 137.7 um and 139.1 um | `make signoff-checks-1.4` |
 | Idle standard-cell power | at most 15% of full load | 14.89%, bounded 14.89% to 14.89% | same |
 | Lane capture and spread | window met, at most 0.3 ns | spread 0.099 to 0.106 ns slow, 0.042 to 0.044 ns fast | same |
 | Clock gates, hang set | closed in idle, open with work | pass with a hang of 40 at 6.25 ns | same |
 | Scan | every chain flushed, lengths as in 1.3 | 4 partition chains of 1,568 flops and 22 top chains, each of 1.3's length | same |
 | Partition pins | as in 1.3 | 286 pins with 1.3's shapes and order | same |
-| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both record runs |
-| Coverage, mutants | the locked bars | partition 97.0% / 92.9%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | both record runs; mutants also in CI's run |
-| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both record runs |
-| DRC, LVS | clean | partition 0 markers, LVS clean; top 0 markers, LVS clean | both record runs |
-| Hand-off read-back | sign-off's slack | with the kit's cell Liberty up to 57 ps less setup and 24 ps less hold, all positive (sign-off's cell Liberty not tried) | `make handoff-1.4` and `make handoff-readback-1.4` in the working copy, against the top's record run |
+| Static IR drop | 2% in a partition, 1% at the top | partition 0.060%, top 0.165% | both release runs |
+| Coverage, mutants | the locked bars | partition 97.0% / 92.9%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 85% | both release runs |
+| Power | none | partition 43.2 mW, top 210.2 mW, typical, workload at 160 MHz | both release runs |
+| DRC, LVS | clean | partition 0 markers, LVS clean; top 0 markers, LVS clean | both release runs |
+| Hand-off read-back | sign-off's slack | within 0.1 ps in both modes at both corners with sign-off's cell Liberty; with the kit's up to 57 ps less setup and 24 ps less hold, all positive | `make handoff-1.4` and `make handoff-readback-1.4` in the release run's clone |
 
 ![Changed wires of the 1.4 partition](runs/images/25_eco_partition.png)
+
+## Release 1.5
+
+Release 1.5 mends three faults that every earlier release has, in both
+grades (*Palawan-PBL specification*, Release 1.5): each owed filler of the
+blanked stream keeps its sample's TLAST, and a lost last sample's TLAST goes
+on its window's last beat; a position whose window has ended turns stale at
+sample p+99 counted across windows; and `CTL_ERRORS` counts a malformed set
+that arrives while a window is in flight. It adds:
+
+- the RTL and bench patches in `eco/rel15/`, applied by `eco/rel15/rel15.mk`
+  to a copy of 1.1's sources (`build/src_15_140/`) and of 1.4's
+  (`build/src_15_160/`); the four bench cases are parts of the `backpressure`,
+  `drops` and `channel` runs, and each fails in both grades without its mend
+- both levels of both grades laid out anew (`make rel15-flow`), the 140 MHz
+  grade with release 1.0's settings and the 160 MHz grade with 1.3's, into
+  `build/pbl_stream_15_140/`, `build/pbl_top_15_140/`,
+  `build/pbl_stream_15_160/` and `build/pbl_top_15_160/`
+- the design files `designs/pbl_*_15_*.json` and the configurations
+  `signoff/pbl_stream_15_140.toml`, `signoff/pbl_top_15_140.toml`,
+  `signoff/pbl_stream_15_160.toml` and `signoff/pbl_top_15_160.toml` with the
+  locked limits of their grade, and the own checks of each grade
+  (`make signoff-checks-1.5-140`, `make signoff-checks-1.5-160`)
+
+The figures below come from the record runs of the working copy at the layouts of d3eacbe and from
+`make signoff-checks-1.5-140` on them (run record
+`runs/26_release_1_5.rst`).
+
+![Routed pbl_stream_15_140](doc/images/pbl_stream_15_140_route_small.png)
+![Routed pbl_top_15_140](doc/images/pbl_top_15_140_route_small.png)
+
+| Target | Limit | Release 1.5 | Run |
+|---|---|---|---|
+| Mends at the ports | as *Palawan-PBL interfaces* states | the four cases pass in both grades in the simulator and in the sign-off bench; without its mend each fails in both grades | `make rel15-bench-140`, `-160`; 140 MHz record runs, bench and gate-level simulation |
+| Clock, 140 MHz grade | 7.142 ns | partition setup +0.844 ns slow, hold +0.079 ns fast, shift setup +19.727 ns; top setup +0.459 ns, hold +0.150 ns in a timing-only run of the same layout; the record run passed slack, clocks and electrical before it was stopped | 140 MHz record runs |
+| Flat timing, 140 MHz grade | no negative slack | func: setup +0.565 ns slow, hold +0.079 ns fast; shift: setup +2.004 ns slow; core_clk insertion 3.732 ns slow, 1.660 ns fast, skew 0.371 ns and 0.167 ns over 29,178 sinks | `make signoff-checks-1.5-140` |
+| Idle standard-cell power, 140 MHz grade | at most 15% of full load | 13.96%, bounded 13.96% to 13.96%, with the bench writing every place of the owed-TLAST rings first | same |
+| Clock gates, scan, four-state, lane capture, TopMetal2, 140 MHz grade | as in release 1.1 | clock gates pass with a hang of 40; 4 partition chains of 1,621 and 1,622 flops and 22 top chains flushed; every control output known after reset; every lane inside its window at both corners; 0 of 154 TopMetal2 shapes closer than 5 um | same |
+| Latency and symbol period, 140 MHz grade | 1,200 and 560 cycles | 1,104 and 556 cycles (workload lanes at 12.45 to 12.48 ns; 560.07 at 12.5 ns) | partition record run |
+| Static IR drop, 140 MHz grade | 2% in a partition, 1% at the top | partition 0.046%; the top passed its IR check | 140 MHz record runs |
+| Cells, 140 MHz grade | 34,000 per partition, 20,000 top in synthesis | 33,064 per partition, 15,721 top; 38,605 placed per partition (6,485 flops) | same |
+| Coverage, mutants, 140 MHz grade | the locked bars | partition 97.0% / 92.9%, 90% / 85%; the top passed coverage, bench and gate-level simulation, and its mutants did not finish | same |
+| Power, 140 MHz grade | none | partition 42.0 mW, typical | same |
+| DRC, LVS, 140 MHz grade | clean | partition 0 markers, LVS clean; the top's DRC and LVS did not finish | same |
+| Clock, 160 MHz grade | 6.25 ns | partition setup +0.544 ns slow, hold +0.087 ns fast, shift setup +20.054 ns; top +0.132 ns setup and +0.146 ns hold in a timing-only run | partition record run; `--only slack,clocks,electrical` on the top |
+| Partition sign-off, 160 MHz grade | SIGNOFF PASS | 27 checks passed, among them gate-level simulation, mutants (90% / 85%), DRC, LVS, IR (0.055%) and power (44.6 mW); bench and coverage failed when their model builds passed the time-out beside four other sign-off runs | partition record run |
+| Top sign-off and own checks, 160 MHz grade | SIGNOFF PASS, every own check | not run to the end | open |
 
 ## Targets and results, release 1.0
 
@@ -483,13 +548,11 @@ Release 1.3 adds these:
 
 Release 1.4 adds these:
 
-- Release 1.4 has no release run yet. The record check needs 1.4's rows in
-  `runs/signoff.csv`, which only a record run can write, so the release run
-  of fc61218 was stopped and the record runs made in its clone; the release
-  run of the commit that adds the rows, and with it K4's one `make signoff`
-  of all ten configurations, are open. 1.0 to 1.3 were rebuilt and compared
-  byte for byte at fc61218 but not signed off again there; their sign-off
-  runs stand from 1751a09 and fae3ae7 on the same layouts and constraints.
+- K4's one `make signoff` of all ten configurations was not made. 1.4's
+  release run of 8dd03f6 signed off 1.4 alone, and 1.0 to 1.3 were rebuilt
+  and compared byte for byte at fc61218 but not signed off again there;
+  their sign-off runs stand from 1751a09 and fae3ae7 on the same layouts and
+  constraints. From release 1.5 on, `make signoff` builds 1.5's grades only.
 - The idle ratio stays at 14.89% of 15% (K1): a change on metal alone can
   not move the clock cells or the spare flops' clocks.
 - Lanes 1 and 2 still have no spare flop (K2), so no change in their lane
@@ -518,17 +581,46 @@ Release 1.4 adds these:
   the register block's read logic; their paths keep at least 0.79 ns of
   setup and 0.17 ns of hold slack.
 
+Release 1.5 adds these:
+
+- Release 1.5 is not signed off. The 160 MHz partition's bench and coverage
+  failed on model builds that passed the 60-minute time-out beside four other
+  sign-off runs, the 160 MHz top was stopped before its end, and the 140 MHz
+  top's record run was stopped with it, at 6,008 s, before DRC, LVS, mutants
+  and the levels check finished. `signoff/pending` lists each miss. The four
+  configurations now set `patience = 6`, which has not been run yet. The own
+  checks of the 160 MHz grade, the release runs and the hand-off views of
+  both grades were not run.
+- `stale_behind_waiting` in the drops run passes with or without the stale
+  mend: under the new rule its head position could not wait across a window
+  long enough to make the others stale. The new rule is held by the second
+  `wait_across_windows` case and by case C. Case C checks that position 416
+  is dropped after sample p+99 has left the lane and by the end of the next
+  window, but not the exact cycle, since its drop packet leaves behind the
+  first window's spectra.
+- Case C builds each of its three bursts in a function of its own, because
+  in Verilator 5.046 pushes through an array of class handles indexed in a
+  loop landed in the wrong elements (reproduced in a small test).
+- The frontend unit testbench expects exact `CTL_ERRORS` counts, which the
+  set mend raises (a stray word in the skip state now counts); it does not
+  build under its own make rules since 1.1 and was not changed or run.
+- The owed-TLAST ring has no reset. The idle power check therefore has the
+  bench write every place of the rings first (`+fill_owed_rings`); without
+  it the check failed, 3,164 pins having no known rate.
+- `REVISION` reads 0x0104 in the 160 MHz grade of release 1.5 as in 1.4,
+  since the release adds no register change.
+
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; kit cells and macros only inside the `pbl_sram_*`, `pbl_clk_*`, `pbl_sync` and `pbl_rst_sync` wrappers |
 | `tb/` | the bit-exact stream model and the self-checking top-level testbench; `tb/unit/` holds the unit testbenches |
-| `eco/` | release 1.1's patches to the RTL, model and testbench, and the make rules that apply them and run the ECO; `eco/rel14/` holds release 1.4's patches, unit cases and proofs, applied to a copy of 1.3's sources only |
+| `eco/` | release 1.1's patches to the RTL, model and testbench and the make rules that apply them; `eco/rel14/` holds release 1.4's patches, unit cases and proofs, applied to a copy of 1.3's sources, and `eco/rel15/` release 1.5's mends and bench cases with the make rules that copy both grades' sources and lay them out |
 | `grade/` | the 160 MHz grade of release 1.2: the make rules that copy its sources, build both levels at 6.25 ns with the released flow, sign them off and write their hand-off views |
 | `rel13/` | release 1.3: its RTL and bench patches and new files, and the make rules that copy its sources, build both levels at 6.25 ns, trace the frame grants, sign them off and write their hand-off views |
 | `constraints/` | SDC of both levels, func and shift modes |
-| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, release 1.1's ECO stages, release 1.4's change on metal alone (`flow/pbl_stream_14/`, `flow/pbl_top_14/`, `flow/common/metal_eco*.tcl`), and the hand-off views |
+| `flow/` | the layout stages of both levels, with the floorplan, grid and clock tree designed in them, and the hand-off views; release 1.1's ECO stages and release 1.4's change on metal alone (`flow/pbl_stream_hang/`, `flow/pbl_top_hang/`, `flow/pbl_stream_14/`, `flow/pbl_top_14/`, `flow/common/metal_eco*.tcl`) stay here outside the build |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions (see `tools/README.rst`) |
 | `signoff/` | sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `scripts/` | the project's own checks: floorplan and scan targets, TopMetal2 spacing, lane capture, flat timing, idle power, scan shift, the read-back of the hand-off SDC and views; the lane capture document, the size tables and the report of worst paths by class |
@@ -546,28 +638,25 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in releases 1.0, 1.1 and 1.4, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0, 1.2 and 1.3, the early constraint checks of both levels and of the 160 MHz and 1.3 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
-| `make stream-layout` | the partition to GDS, with its abstract and timing views at three corners |
-| `make top-flow` | the top level, once the partition's views exist |
-| `make handoff` | every view that chip integration takes, of both levels of release 1.1, in `build/handoff/`; `HANDOFF_RELEASE=1.0` builds 1.0's in `build/handoff_1.0/` (see *Integration notes*) |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in both grades of release 1.5 with coverage and mutants, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0 and both grades of 1.5, the early constraint checks of both levels and of the 1.5 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make signoff` | release 1.5 in both grades from a clean checkout to GDS, then the sign-off command on its four configurations and the own checks of each grade; `SIGNOFF_RELEASES` takes a list of `1.5-140`, `1.5-160`, `1.0`, `1.2` and `1.3`, the last three compared byte for byte with their released layouts and constraints, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make rel15-flow` | both levels of both grades of release 1.5 into `build/pbl_stream_15_140/`, `build/pbl_top_15_140/`, `build/pbl_stream_15_160/` and `build/pbl_top_15_160/`; `rel15-flow-140` and `rel15-flow-160` build one grade |
+| `make signoff-checks-1.5-140`, `make signoff-checks-1.5-160` | the own checks of each grade on its RTL, bench and sign-off runs |
+| `make handoff-1.5-140`, `make handoff-1.5-160` | each grade's hand-off views in `build/handoff_1.5_140/` and `build/handoff_1.5_160/`; `make handoff-readback-1.5-140` and `-1.5-160` time them against the grade's top sign-off run |
+| `make rel15-bench-140`, `make rel15-bench-160` | the sign-off bench on a grade's RTL in the simulator, with the runs in `REL15_BENCH_ARGS` |
+| `make stream-layout` | the partition of release 1.0 to GDS, with its abstract and timing views at three corners |
+| `make top-flow` | the top level of release 1.0, once the partition's views exist |
+| `make handoff` | release 1.0's hand-off views in `build/handoff_1.0/` (see *Integration notes*) |
 | `make handoff-readback` | the top's worst slack from the hand-off views alone, beside a sign-off run of the top |
-| `make signoff` | releases 1.0 to 1.4 from a clean checkout to GDS, the byte comparison of 1.0's to 1.3's layouts and constraints, then the sign-off command on all ten configurations and the own checks of each release; `SIGNOFF_RELEASES=1.4` (or any list of 1.0 to 1.4) asks for a subset, 1.4 building 1.3 first, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make grade-flow` | both levels of the 160 MHz grade at 6.25 ns into `build/pbl_stream_160/` and `build/pbl_top_160/` |
-| `make signoff-checks-1.2` | the own checks on the grade's layouts and sign-off runs, with the workloads at 6.25 ns |
-| `make handoff-1.2` | the grade's hand-off views in `build/handoff_1.2/`; `make handoff-readback-1.2` times them against the grade's top sign-off run |
-| `make grade-path-classes` | the grade's worst paths by class from its sign-off runs |
+| `make grade-flow` | both levels of release 1.2 at 6.25 ns into `build/pbl_stream_160/` and `build/pbl_top_160/` |
+| `make signoff-checks-1.2` | release 1.2's own checks, with the workloads at 6.25 ns |
+| `make handoff-1.2` | release 1.2's hand-off views in `build/handoff_1.2/`; `make handoff-readback-1.2` times them against its top sign-off run |
+| `make grade-path-classes` | release 1.2's worst paths by class from its sign-off runs |
 | `make rel13-flow` | both levels of release 1.3 at 6.25 ns into `build/pbl_stream_13/` and `build/pbl_top_13/` |
 | `make signoff-checks-1.3` | release 1.3's own checks, with the clock-slew, `REVISION` and spare cell checks |
 | `make handoff-1.3` | release 1.3's hand-off views in `build/handoff_1.3/`; `make handoff-readback-1.3` times them against its top sign-off run |
 | `make rel13-grant-trace` | the latency run at 6.25 ns with the engine's frame grants printed |
-| `make rel14-flow` | release 1.4 on 1.3's routed databases into `build/pbl_stream_14/` and `build/pbl_top_14/`: the reference synthesis, the edit, the routing of the changed nets alone, finish, GDS and views |
-| `make signoff-checks-1.4` | release 1.4's own checks, with the revision check at 0x0104 and its failure at 0x0103, the spare cells in use, the partition's pins and the chain lengths against 1.3 |
-| `make handoff-1.4` | release 1.4's hand-off views in `build/handoff_1.4/`; `make handoff-readback-1.4` times them against its top sign-off run |
-| `make rel14-record` | the paths through the changed nets at both corners and a picture of each level's changed wires |
-| `make release-constraint-sums` | the constraints that sign-off reads for releases 1.0 to 1.3 against `runs/release_constraints.sha1` |
-| `make hang-layout` | release 1.1's partition by ECO on 1.0's routed database, into `build/pbl_stream_hang/`, with its views and pictures |
-| `make top-hang-layout` | the top on the 1.1 partition's views, with the merged GDS, in `build/pbl_top_hang/` |
-| `make signoff-checks-hang` | the own checks on release 1.1's RTL, testbench and sign-off runs |
+| `make release-constraint-sums` | the constraints that sign-off reads for releases 1.0, 1.2 and 1.3 against `runs/release_constraints.sha1` |
 | `make doc-images` | the README's pictures of both routed levels |
 | `make lane-capture-doc` | `doc/lane_capture.rst` from the lane capture reports, naming the run and commit (`LANE_CAPTURE_RUN`, `LANE_CAPTURE_COMMIT`) |
 | `make unit-size` | cells, flops and area by unit and placed cells by origin, from the sign-off runs (*Palawan-PBL specification*, Size) |
@@ -576,18 +665,27 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make path-classes` | the worst setup and hold path of each class of path, for the partition alone, the top alone and both levels flat, from the sign-off runs named by `CHECK_STREAM_OUT` and `CHECK_TOP_OUT` (run record *Worst paths by class*) |
 | `make proofs` | the mutant proofs and the proofs of release 1.1's detector and register block with the hang at 0 against release 1.0, with Yosys and ABC; `make proofs-cases` runs their bad cases and `make proofs-partition` the two that are still undecided |
 
+The ECOs of releases 1.1 and 1.4 are no longer part of the build. Their
+stages stay in the tree and run at the commits that released them: release
+1.1's partition ECO (`flow/pbl_stream_hang/`, `flow/pbl_top_hang/`,
+`scripts/eco_patch.py`, `scripts/eco_touched.py`) with `make hang-layout` and
+`make top-hang-layout` at 88a0ce9, and release 1.4's change on metal alone
+(`flow/pbl_stream_14/`, `flow/pbl_top_14/`, `flow/common/metal_eco*.tcl`,
+`scripts/lef_pins.py`, `scripts/splice_modules.py`) with `make rel14-flow` at
+8dd03f6. Both grades of release 1.5 are laid out anew from their sources.
+
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
-CI runs `make ci`. CI's own run of fae3ae7 passed in 1,524 s. A local run of
-`.ci/run` with an empty `HOME` in a clean clone of fc61218 passed in 2,735 s,
-beside three sign-off runs on the same machine; a run alone was not timed.
-The 160 MHz grade's bench runs and 1.3's function checks are left out of it,
-since 1.3's bench runs at the grade's period on 1.1's RTL with 1.3's patches,
-and 1.4's sources are 1.3's with two RTL patches, whose function checks CI
-runs. CI leaves out the layout past global placement, the sign-off checks on
-layouts (timing, power, IR, DRC, LVS and the rest), gate-level simulation,
-the own checks on the sign-off runs, and the hand-off views; `make signoff`
-and `make handoff` run those. Mutants run on 1.0's, 1.1's and 1.4's RTL and
-not on the 160 MHz grade's, which equals 1.1's, nor on 1.3's, and coverage on
-1.0's.
+CI runs `make ci`: the function checks of both levels in both grades of
+release 1.5 with coverage and mutants, 1.4's unit cases and proofs, 1.3's
+reconstruction unit cases, the partitions of 1.0 and of both 1.5 grades
+through placement with their floorplan checks, equivalence and early checks,
+the top's early check on 1.0's placement, the own checks on their bad cases
+and the mutant proofs. CI's own run of fae3ae7 passed in 1,524 s and that of
+8dd03f6 in 2,253 s; the present list was not timed as a whole. Releases 1.0
+to 1.4 are no longer run by CI, since both grades of 1.5 hold their RTL with
+the later patches. CI leaves out the layout past global placement, the
+sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
+gate-level simulation, the own checks on the sign-off runs, and the hand-off
+views; `make signoff` and the hand-off targets run those.
