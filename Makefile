@@ -246,10 +246,11 @@ doc-images: $(BUILD)/6_final.odb $(TOP_BUILD)/6_final.odb
 	  IMAGE_RESOLUTION=5.0 $(IMAGE) $(IMAGE_FLAGS) $(TOP_FLOW)/image.tcl > $(TOP_BUILD)/logs/doc_image.log 2>&1
 
 # CONTINUOUS INTEGRATION
-# The repository's test command: the function checks of both levels in both
-# grades of release 1.5, with coverage and mutants, release 1.4's unit cases and
-# proofs, the partition's flow through placement with its floorplan check and
-# equivalence for release 1.0 and both grades of 1.5, release 1.3's
+# The repository's test command: the function checks of both levels in
+# release 1.0 with coverage and in both grades of release 1.5 with mutants,
+# release 1.4's unit cases and proofs, the partition's flow through placement
+# with its floorplan check and equivalence for release 1.0 and both grades of
+# 1.5, release 1.3's
 # reconstruction unit testbench with its cases, the early constraint checks of
 # both levels and of the 1.5 partitions on their placements, the own checks on
 # their bad cases, and the proofs with theirs.
@@ -259,7 +260,7 @@ CI_FUNCTION  := lock,design,bench,coverage,mutants
 CI_HANG      := lock,design,bench,mutants
 CI_GRADE     := lock,design,bench
 CI_13        := lock,design,bench,mutants
-CI_15        := lock,design,bench,coverage,mutants
+CI_15        := lock,design,bench,mutants
 
 .PHONY: ci ci-layout ci-function ci-function-top ci-function-stream ci-function-top-hang ci-function-stream-hang \
   ci-function-top-160 ci-function-stream-160 ci-layout-160 ci-function-top-13 ci-function-stream-13 ci-layout-13 \
@@ -267,15 +268,14 @@ CI_15        := lock,design,bench,coverage,mutants
   ci-cases-13 ci-cases-14 ci-layout-15 ci-early ci-bad-cases
 ci:
 	$(MAKE) --no-print-directory hang-sources grade-sources rel13-sources rel14-sources rel15-sources
-	$(MAKE) --no-print-directory -j 9 ci-function-top-15-140 ci-function-stream-15-140 \
+	$(MAKE) --no-print-directory -j 9 ci-function-top ci-function-stream ci-function-top-15-140 ci-function-stream-15-140 \
 	  ci-function-top-15-160 ci-function-stream-15-160 ci-layout ci-layout-15 ci-cases-13 ci-cases-14
 
 # The layout part runs beside the function checks, one step after another.
 ci-layout:
 	$(MAKE) --no-print-directory -j 1 ci-flow ci-early ci-bad-cases proofs proofs-cases
 
-# Release 1.0's function checks, the two levels side by side. CI leaves them
-# out, since release 1.5's grades hold 1.0's RTL with the later patches.
+# The two levels' function checks run side by side, each on half the cores.
 ci-function:
 	$(MAKE) --no-print-directory -j 2 ci-function-top ci-function-stream
 
@@ -311,7 +311,7 @@ ci-function-top-13: rel13-sources
 ci-function-stream-13: rel13-sources
 	$(SIGNOFF) run signoff/pbl_stream_13.toml --only $(CI_13) -j $(SIGNOFF_JOBS) --out build/signoff/ci_stream_13
 
-# Release 1.5's function checks with coverage and mutants, in both grades.
+# Release 1.5's function checks with their mutants, in both grades.
 ci-function-top-15-140: rel15-sources-140
 	$(SIGNOFF) run signoff/pbl_top_15_140.toml --only $(CI_15) -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_15_140
 

@@ -638,7 +638,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in both grades of release 1.5 with coverage and mutants, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0 and both grades of 1.5, the early constraint checks of both levels and of the 1.5 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in release 1.0 with coverage and in both grades of release 1.5 with mutants, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0 and both grades of 1.5, the early constraint checks of both levels and of the 1.5 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make signoff` | release 1.5 in both grades from a clean checkout to GDS, then the sign-off command on its four configurations and the own checks of each grade; `SIGNOFF_RELEASES` takes a list of `1.5-140`, `1.5-160`, `1.0`, `1.2` and `1.3`, the last three compared byte for byte with their released layouts and constraints, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make rel15-flow` | both levels of both grades of release 1.5 into `build/pbl_stream_15_140/`, `build/pbl_top_15_140/`, `build/pbl_stream_15_160/` and `build/pbl_top_15_160/`; `rel15-flow-140` and `rel15-flow-160` build one grade |
 | `make signoff-checks-1.5-140`, `make signoff-checks-1.5-160` | the own checks of each grade on its RTL, bench and sign-off runs |
@@ -677,13 +677,14 @@ stages stay in the tree and run at the commits that released them: release
 Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
-CI runs `make ci`: the function checks of both levels in both grades of
-release 1.5 with coverage and mutants, 1.4's unit cases and proofs, 1.3's
+CI runs `make ci`: the function checks of both levels in release 1.0 with
+coverage and in both grades of release 1.5, with mutants, 1.4's unit cases
+and proofs, 1.3's
 reconstruction unit cases, the partitions of 1.0 and of both 1.5 grades
 through placement with their floorplan checks, equivalence and early checks,
 the top's early check on 1.0's placement, the own checks on their bad cases
 and the mutant proofs. CI's own run of fae3ae7 passed in 1,524 s and that of
-8dd03f6 in 2,253 s; the present list was not timed as a whole. Releases 1.0
+8dd03f6 in 2,253 s; the present list was not timed as a whole. Releases 1.1
 to 1.4 are no longer run by CI, since both grades of 1.5 hold their RTL with
 the later patches. CI leaves out the layout past global placement, the
 sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
