@@ -164,6 +164,25 @@ pbl_top_14,setup_slack_ns,0.449294
 pbl_top_14,synth_cells,15784
 pbl_top_14,timed_endpoints,23341
 pbl_top_14,wire_length_um,3.53344e+06
+pbl_top_15_140,bench_idle_end_ns,155142
+pbl_top_15_140,bench_idle_start_ns,140366
+pbl_top_15_140,bench_latency_cycles,1104
+pbl_top_15_140,bench_load_end_ns,130296
+pbl_top_15_140,bench_load_start_ns,110334
+pbl_top_15_140,bench_symbol_cycles,556
+pbl_top_15_140,cell_area_um2,459796
+pbl_top_15_140,core_area_um2,9.90947e+06
+pbl_top_15_140,die_area_um2,1.01834e+07
+pbl_top_15_140,excepted_endpoints,1404
+pbl_top_15_140,exceptions,26
+pbl_top_15_140,hold_slack_ns,0.150377
+pbl_top_15_140,max_delays_ns,15.713
+pbl_top_15_140,period_ns,7.142
+pbl_top_15_140,power_mw,202.285
+pbl_top_15_140,setup_slack_ns,0.458934
+pbl_top_15_140,synth_cells,15717
+pbl_top_15_140,timed_endpoints,23149
+pbl_top_15_140,wire_length_um,3.486e+06
 pbl_top_160,bench_idle_end_ns,154235
 pbl_top_160,bench_idle_start_ns,138510
 pbl_top_160,bench_latency_cycles,1192
