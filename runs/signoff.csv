@@ -71,6 +71,24 @@ pbl_stream_15_140,setup_slack_ns,0.843501
 pbl_stream_15_140,synth_cells,33064
 pbl_stream_15_140,timed_endpoints,28920
 pbl_stream_15_140,wire_length_um,1.7554e+06
+pbl_stream_15_160,bench_idle_end_ns,154235
+pbl_stream_15_160,bench_idle_start_ns,137760
+pbl_stream_15_160,bench_latency_cycles,1025
+pbl_stream_15_160,bench_load_end_ns,129385
+pbl_stream_15_160,bench_load_start_ns,109423
+pbl_stream_15_160,bench_symbol_cycles,637
+pbl_stream_15_160,cell_area_um2,717706
+pbl_stream_15_160,core_area_um2,1.66457e+06
+pbl_stream_15_160,die_area_um2,1.72023e+06
+pbl_stream_15_160,excepted_endpoints,0
+pbl_stream_15_160,exceptions,2
+pbl_stream_15_160,hold_slack_ns,0.08661
+pbl_stream_15_160,period_ns,6.25
+pbl_stream_15_160,power_mw,44.6194
+pbl_stream_15_160,setup_slack_ns,0.544409
+pbl_stream_15_160,synth_cells,33186
+pbl_stream_15_160,timed_endpoints,29010
+pbl_stream_15_160,wire_length_um,1.7229e+06
 pbl_stream_160,bench_idle_end_ns,154235
 pbl_stream_160,bench_idle_start_ns,138510
 pbl_stream_160,bench_latency_cycles,1192
