@@ -125,9 +125,9 @@ The 140 MHz top gave +0.459 ns and +0.150 ns in the same check.
 Sign-off
 --------
 
-The record runs were made in the working copy on 15 cores, beside the
-release run of 1.4 and the bench runs of the cases: both partitions from
-10:53, the tops from 13:09 (``make signoff-stream-15-140``,
+First record runs. They were made in the working copy on 15 cores, beside
+the release run of 1.4 and the bench runs of the cases: both partitions
+from 10:53, the tops from 13:09 (``make signoff-stream-15-140``,
 ``signoff-stream-15-160``, ``signoff-top-15-140`` and ``signoff-top-15-160``
 with ``SIGNOFF_FLAGS=--record``). The 140 MHz partition gave SIGNOFF PASS::
 
@@ -145,37 +145,68 @@ reset, ``step_start`` in ``present_base``, the equalizer's ``busy`` and
 ``read_pending`` stuck at 1), answered as in the earlier releases, and none
 lies in the mended logic.
 
-The 160 MHz partition's run failed two checks, both on the time-out of a
-model build, and passed the other 27::
+The 160 MHz partition's first run failed bench and coverage on the time-out
+of their model builds (60 minutes, ``patience = 3``) beside four other
+sign-off runs, and passed the other 27 checks (setup +0.544 ns, hold
++0.087 ns, 44.6 mW, IR 0.055%, mutants 90% and 85%). The four release 1.5
+configurations now set ``patience = 6``. Both tops' first runs were stopped
+at 15:00, having shared a process group; the 140 MHz top had passed 25
+checks by then.
 
-    pbl_stream_15_160: SIGNOFF FAIL pbl_stream_15_160 (not signed off): 27 passed; failed: bench, coverage; not applicable: frozen, rebuilt, levels, faults, record
-    bench:    make had not finished after 60 minutes (patience = 3 triples every time-out)
-    coverage: make had not finished after 60 minutes (patience = 3 triples every time-out)
+Second record runs. They were made in the same build at the same layouts on
+a machine otherwise quiet but for a local CI run (17:10 to 18:06):
+``pbl_top_15_140`` from 16:34, ``pbl_stream_15_160`` from 16:34. The 140 MHz
+top's run passed every check and failed only on ``signoff/pending``, whose
+rows still named its DRC, LVS, mutants and levels as unfinished::
 
-Its other figures: setup +0.544 ns, hold +0.087 ns, 44.6 mW, IR 0.055%,
-mutants 90% and 85% with the same survivors, gate-level simulation 24 of 24.
-The same bench had passed 15 of 15 runs in 3,356 s in a bench-only run of
-the command. The four release 1.5 configurations now set ``patience = 6``.
-The 160 MHz top's run could not pass its levels check after this, so it was
-stopped at 15:00 to leave the machine to the 140 MHz top; its timing-only run
-had given +0.132 ns setup and +0.146 ns hold. Its rows are not in
-``runs/signoff.csv``, and ``signoff/pending`` lists the three misses.
+    pbl_top_15_140: FAIL  lvs          10 of 11 items passed, 2087 s
+    lvs: nothing fails under the pending row pbl_top_15_140:lvs: remove the row
 
-The 140 MHz top's record run was stopped at 15:00, together with the 160 MHz
-top's run, which had been started from the same shell and shared its process
-group. By then 25 checks had passed, among them::
+The partition's run was stopped at 18:38 for the same reason: its bench and
+coverage rows would have failed it in the same way. The rows were taken out
+and both runs started again at 18:40, with ``pbl_top_15_160`` from 19:06,
+once the partition's run had gone 26 minutes.
 
-    pbl_top_15_140: PASS  bench        20 of 20 items passed, 5309 s
-    pbl_top_15_140: PASS  coverage     3 of 3 items passed, 5654 s
-    pbl_top_15_140: PASS  slack        39 of 39 items passed, 5687 s
-    pbl_top_15_140: PASS  electrical   19 of 19 items passed, 5687 s
-    pbl_top_15_140: PASS  power        7 of 7 items passed, 5876 s
-    pbl_top_15_140: PASS  gatesim      24 of 24 items passed, 5957 s
-    pbl_top_15_140: PASS  ir           2 of 2 items passed, 6008 s
+The 140 MHz top gave SIGNOFF PASS::
 
-DRC, LVS, mutants and the levels, goals and record checks did not finish, so
-no report and no rows were written. The timing-only run of the same layout
-had given +0.459 ns setup and +0.150 ns hold.
+    pbl_top_15_140: PASS  lvs          10 of 10 items passed, 3847 s
+    pbl_top_15_140: PASS  bench        20 of 20 items passed, 6043 s
+    pbl_top_15_140: PASS  mutants      2 of 2 items passed, 6343 s
+    pbl_top_15_140: PASS  drc          3 of 3 items passed, 7407 s
+    pbl_top_15_140: PASS  levels       1 of 1 items passed, 0 s
+    pbl_top_15_140: SIGNOFF PASS pbl_top_15_140: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.459 ns at slow and hold +0.150 ns at fast in both modes
+(shift setup +0.529 ns), 202.3 mW, IR 0.247% of VDD, coverage 97.6% of
+lines and 94.3% of branches, mutants 96.7% and 80% (survivors 28, 94, 95,
+111 and 112 of the drawn set, in the same places as 1.4's top survivors),
+DRC 0 markers over 862 rules, LVS clean with the partition black-boxed on
+its own run's PASS. Its rows replace those of the first run in
+``runs/signoff.csv``.
+
+The 160 MHz partition gave SIGNOFF PASS, with bench and coverage built
+within ``patience = 6``::
+
+    pbl_stream_15_160: PASS  lvs          11 of 11 items passed, 3408 s
+    pbl_stream_15_160: PASS  slack        42 of 42 items passed, 7500 s
+    pbl_stream_15_160: PASS  bench        15 of 15 items passed, 7825 s
+    pbl_stream_15_160: PASS  coverage     3 of 3 items passed, 7954 s
+    pbl_stream_15_160: PASS  drc          3 of 3 items passed, 10085 s
+    pbl_stream_15_160: PASS  mutants      2 of 2 items passed, 11094 s
+    pbl_stream_15_160: PASS  gatesim      24 of 24 items passed, 11422 s
+    pbl_stream_15_160: SIGNOFF PASS pbl_stream_15_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.544 ns at slow, hold +0.087 ns at fast, shift setup
++20.054 ns, 44.6 mW, IR 0.055%, coverage 97.0% of lines and 93.0% of
+branches, mutants 90% and 85% with the 140 MHz grade's survivors (1, 20, 23,
+90, 97, 99), latency 1,025 cycles and a symbol of 637, utilization 57.7%.
+
+The 160 MHz top's second record run had not ended at 22:10, after 184
+minutes, when it was stopped with the working session: its gate-level
+simulation models were still being built. The command reports only at a
+run's end, so none of its checks has a report. Its timing-only run of the
+same layout had given +0.132 ns setup and +0.146 ns hold, and its design check passes in
+CI. ``signoff/pending`` lists it.
 
 Own checks
 ----------
@@ -206,15 +237,51 @@ then passed with every other own check (exit 0)::
     lane capture: every lane within its window and spread at slow and at fast
     TopMetal2: 154 shapes, 0 closer than 5 um
 
-The own checks of the 160 MHz grade were not run, since its top has no
-sign-off run.
+``make signoff-checks-1.5-160`` ran on the partition's and the top's second
+record runs, once both had written their netlists and parasitics (19:37),
+and passed every own check of the grade (exit 0)::
+
+    FLAT TIMING PASS: func and shift at slow, typ and fast
+      (func setup +0.090 ns slow, hold +0.087 ns fast; shift setup +0.547 ns slow)
+    core_clk insertion 3.401 ns slow, 1.583 ns fast; skew 0.388 and 0.214 ns over 29,439 sinks
+    IDLE POWER PASS: 14.58%, bound 14.58% to 14.58%
+    CLOCK GATE PASS datapath, recon, fft (hang 40)
+    SCAN PASS: 4 chains (1,632 flops each); SCAN PASS: 22 chains
+    KNOWN PASS: every control output was 0 or 1 for 3296.4 ns after reset
+    clock slew: worst 0.288 ns in the partition, 0.207 ns at the top, limit 0.5 ns
+    lane capture: every lane within its window and spread at slow and at fast
+    TopMetal2: 154 shapes, 0 closer than 5 um
+    REVISION PASS: 16 bits, 32 tie cells, each bit read back as a signal (0x0104)
+    SPARE CELLS PASS: partition 42 groups, 137.7 um; top 96 groups, 139.1 um
+
+The worst flat setup path, +0.090 ns, runs from input ``s_axis_tdata[42]``
+through two hold delay cells into ``u_ctl_split/u_port_slice``, the path
+that the flow's own timing read at -0.013 ns (Layouts); the sign-off run
+times it with its port budgets.
+
+CI
+--
+
+CI's run of cc865d1 failed after 4,420 s: it ran six benches side by side,
+and the pending rows ``pbl_top_15_140:mutants`` and
+``pbl_stream_15_160:bench`` failed the checks that passed under them. CI now
+runs the lock and design checks alone on the 160 MHz grade (893e350). A
+local run of ``.ci/run`` in a clean clone of 893e350, with an empty HOME, at
+a lower priority beside the second record runs, ended with exit 2 after
+3,350 s, on one item only::
+
+    FAIL  mutants      2 of 3 items passed, 3347 s
+            fail pending/*: nothing fails under the pending row pbl_top_15_140:mutants: remove the row
+
+Every other item of the list passed. The row left ``signoff/pending`` with
+the 140 MHz top's record run; CI was not run again locally after that.
 
 Not run
 -------
 
-* The 160 MHz grade's sign-off: the partition's record run again with
-  ``patience = 6``, then the top's, and ``make signoff-checks-1.5-160``.
-* The release runs of both grades with the release bars, and their hand-off
-  views (``make handoff-1.5-140``, ``make handoff-1.5-160``).
-* A whole ``make signoff`` of both grades in a clean clone.
-* A CI run of the new list.
+* The release runs of both grades with the release bars in a clean clone
+  (``make signoff SIGNOFF_FLAGS=--release``), and their hand-off views
+  (``make handoff-1.5-140``, ``make handoff-1.5-160``).
+* A top-level case that holds every stream's blanked output to 255 owed
+  fillers, which the top's mutant 95 asks for.
+* A second local CI run after the pending rows were taken out.

@@ -10,9 +10,9 @@ runs of both grade configurations on the layouts of c40669a, committed in
 78437db, and those of release 1.3 from the record runs of both its
 configurations on the layouts of c9b4a4a, and those of release 1.4 from the
 record runs of both its configurations in a clean clone of fc61218, and
-those of release 1.5's 140 MHz grade from the record runs of both its
-configurations on the layouts of d3eacbe, which later commits leave as they
-are. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
+those of release 1.5 from the record runs of ``pbl_stream_15_140``,
+``pbl_top_15_140`` and ``pbl_stream_15_160`` on the layouts of d3eacbe,
+which later commits leave as they are. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
 
@@ -68,7 +68,7 @@ release 1.2, flat, func and shift      flat         +0.222    n/a       +0.095  
 1.3 top long nets, drivers sized       sign-off     +0.254    0         +0.110     0         n/a    2.61 x 3.91 mm    21_long_top_nets.rst
 1.3 top clock trunks                   sign-off     +0.268    0         +0.153     0         n/a    2.61 x 3.91 mm    22_clock_trunks.rst
 1.3 spare cells, first layouts         route        +0.185    0         +0.137     0         n/a    2.61 x 3.91 mm    23_spare_cells.rst
-release 1.3, pbl_stream_13            sign-off     +0.352    0         +0.077     0         0      55.7% of          24_release_1_3.rst
+release 1.3, pbl_stream_13             sign-off     +0.352    0         +0.077     0         0      55.7% of          24_release_1_3.rst
                                                                                                     1.66 mm2
 release 1.3, pbl_top_13                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    24_release_1_3.rst
 release 1.3, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               24_release_1_3.rst
@@ -77,12 +77,16 @@ release 1.4, pbl_stream_14             sign-off     +0.352    0         +0.077  
                                                                                                     1.66 mm2
 release 1.4, pbl_top_14                sign-off     +0.449    0         +0.115     0         0      2.61 x 3.91 mm    25_release_1_4.rst
 release 1.4, flat, func and shift      flat         +0.352    n/a       +0.077     n/a       n/a    n/a               25_release_1_4.rst
-release 1.4, release run              sign-off     +0.352    0         +0.077     0         0      55.7% of          25_release_1_4.rst
+release 1.4, release run               sign-off     +0.352    0         +0.077     0         0      55.7% of          25_release_1_4.rst
                                                                                                     1.66 mm2
 1.5 layouts, flow, 140 and 160 MHz     route        -0.013    -0.017    +0.073     0         0      57% / 58% of      26_release_1_5.rst
                                                                                                     1.66 mm2
 release 1.5, pbl_stream_15_140         sign-off     +0.844    0         +0.079     0         0      57.1% of          26_release_1_5.rst
                                                                                                     1.66 mm2
 release 1.5, pbl_stream_15_160         sign-off     +0.544    0         +0.087     0         0      57.7% of          26_release_1_5.rst
-(bench and coverage timed out)                                                                      1.66 mm2
+(first run: bench and coverage                                                                      1.66 mm2
+timed out; second run: PASS)
+release 1.5, pbl_top_15_140            sign-off     +0.459    0         +0.150     0         0      2.61 x 3.91 mm    26_release_1_5.rst
+release 1.5, flat, 140 MHz             flat         +0.565    n/a       +0.079     n/a       n/a    n/a               26_release_1_5.rst
+release 1.5, flat, 160 MHz             flat         +0.090    n/a       +0.087     n/a       n/a    n/a               26_release_1_5.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

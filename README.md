@@ -78,14 +78,17 @@ and whose set never arrives, and `CTL_ERRORS` for a malformed set in flight.
 The 140 MHz grade (1.1's function) and the 160 MHz grade (1.4's) are laid out
 anew as `pbl_stream_15_140`, `pbl_top_15_140`, `pbl_stream_15_160` and
 `pbl_top_15_160`, and `make signoff` now builds and signs off these four.
-The 140 MHz grade's partition gave SIGNOFF PASS in its record run, and its
-top passed 25 of its checks before the run was stopped, together with the
-160 MHz top's, with DRC, LVS, mutants and the levels check unfinished; every own check of the grade
-passed. The 160 MHz grade's partition passed 27 checks and failed bench and
-coverage on the time-out of their model builds, and its top was not run to
-the end. Release 1.5 is therefore not signed off (run record
-`runs/26_release_1_5.rst`, `signoff/pending`). The ECO stages of 1.1 and
-1.4 have left the build and run at their release commits (see *Building*).
+In record runs of the working copy at 893e350, on the layouts of d3eacbe,
+`pbl_stream_15_140` and `pbl_top_15_140` gave SIGNOFF PASS (29 and 30
+checks) and every own check of the 140 MHz grade passed;
+`pbl_stream_15_160` gave SIGNOFF PASS (29 checks) and every own check of the
+160 MHz grade passed on the two runs' netlists and parasitics, but
+`pbl_top_15_160`'s record run was still in gate-level simulation when it was
+stopped at the end of the working session, so the 160 MHz grade is not
+signed off (`signoff/pending`). The release runs with the release bars in a clean
+clone and the hand-off views of 1.5 have not been made (run record
+`runs/26_release_1_5.rst`). The ECO stages of 1.1 and 1.4 have left the
+build and run at their release commits (see *Building*).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -383,8 +386,9 @@ that arrives while a window is in flight. It adds:
   locked limits of their grade, and the own checks of each grade
   (`make signoff-checks-1.5-140`, `make signoff-checks-1.5-160`)
 
-The figures below come from the record runs of the working copy at the layouts of d3eacbe and from
-`make signoff-checks-1.5-140` on them (run record
+The figures below come from the record runs of the working copy at 893e350,
+on the layouts of d3eacbe, and from `make signoff-checks-1.5-140` and
+`make signoff-checks-1.5-160` on them (run record
 `runs/26_release_1_5.rst`).
 
 ![Routed pbl_stream_15_140](doc/images/pbl_stream_15_140_route_small.png)
@@ -393,19 +397,23 @@ The figures below come from the record runs of the working copy at the layouts o
 | Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
 | Mends at the ports | as *Palawan-PBL interfaces* states | the four cases pass in both grades in the simulator and in the sign-off bench; without its mend each fails in both grades | `make rel15-bench-140`, `-160`; 140 MHz record runs, bench and gate-level simulation |
-| Clock, 140 MHz grade | 7.142 ns | partition setup +0.844 ns slow, hold +0.079 ns fast, shift setup +19.727 ns; top setup +0.459 ns, hold +0.150 ns in a timing-only run of the same layout; the record run passed slack, clocks and electrical before it was stopped | 140 MHz record runs |
+| Clock, 140 MHz grade | 7.142 ns | partition setup +0.844 ns slow, hold +0.079 ns fast, shift setup +19.727 ns; top setup +0.459 ns slow, hold +0.150 ns fast, shift setup +0.529 ns | 140 MHz record runs |
 | Flat timing, 140 MHz grade | no negative slack | func: setup +0.565 ns slow, hold +0.079 ns fast; shift: setup +2.004 ns slow; core_clk insertion 3.732 ns slow, 1.660 ns fast, skew 0.371 ns and 0.167 ns over 29,178 sinks | `make signoff-checks-1.5-140` |
 | Idle standard-cell power, 140 MHz grade | at most 15% of full load | 13.96%, bounded 13.96% to 13.96%, with the bench writing every place of the owed-TLAST rings first | same |
 | Clock gates, scan, four-state, lane capture, TopMetal2, 140 MHz grade | as in release 1.1 | clock gates pass with a hang of 40; 4 partition chains of 1,621 and 1,622 flops and 22 top chains flushed; every control output known after reset; every lane inside its window at both corners; 0 of 154 TopMetal2 shapes closer than 5 um | same |
 | Latency and symbol period, 140 MHz grade | 1,200 and 560 cycles | 1,104 and 556 cycles (workload lanes at 12.45 to 12.48 ns; 560.07 at 12.5 ns) | partition record run |
-| Static IR drop, 140 MHz grade | 2% in a partition, 1% at the top | partition 0.046%; the top passed its IR check | 140 MHz record runs |
-| Cells, 140 MHz grade | 34,000 per partition, 20,000 top in synthesis | 33,064 per partition, 15,721 top; 38,605 placed per partition (6,485 flops) | same |
-| Coverage, mutants, 140 MHz grade | the locked bars | partition 97.0% / 92.9%, 90% / 85%; the top passed coverage, bench and gate-level simulation, and its mutants did not finish | same |
-| Power, 140 MHz grade | none | partition 42.0 mW, typical | same |
-| DRC, LVS, 140 MHz grade | clean | partition 0 markers, LVS clean; the top's DRC and LVS did not finish | same |
+| Static IR drop, 140 MHz grade | 2% in a partition, 1% at the top | partition 0.046%, top 0.247% | 140 MHz record runs |
+| Cells, 140 MHz grade | 34,000 per partition, 20,000 top in synthesis | 33,064 per partition, 15,717 top; 38,605 placed per partition (6,485 flops) | same |
+| Coverage, mutants, 140 MHz grade | the locked bars | partition 97.0% / 92.9%, 90% / 85%; top 97.6% / 94.3%, 96.7% / 80% | same |
+| Power, 140 MHz grade | none | partition 42.0 mW, top 202.3 mW, typical | same |
+| DRC, LVS, 140 MHz grade | clean | 0 markers and LVS clean at both levels | same |
+| Sign-off, 140 MHz grade | SIGNOFF PASS at both levels | partition 29 checks, top 30 checks | 140 MHz record runs |
 | Clock, 160 MHz grade | 6.25 ns | partition setup +0.544 ns slow, hold +0.087 ns fast, shift setup +20.054 ns; top +0.132 ns setup and +0.146 ns hold in a timing-only run | partition record run; `--only slack,clocks,electrical` on the top |
-| Partition sign-off, 160 MHz grade | SIGNOFF PASS | 27 checks passed, among them gate-level simulation, mutants (90% / 85%), DRC, LVS, IR (0.055%) and power (44.6 mW); bench and coverage failed when their model builds passed the time-out beside four other sign-off runs | partition record run |
-| Top sign-off and own checks, 160 MHz grade | SIGNOFF PASS, every own check | not run to the end | open |
+| Partition sign-off, 160 MHz grade | SIGNOFF PASS | 29 checks: bench 15 of 15, coverage 97.0% / 93.0%, mutants 90% / 85%, gate-level simulation, DRC, LVS, IR 0.055%, power 44.6 mW | partition record run |
+| Flat timing, 160 MHz grade | no negative slack | func: setup +0.090 ns slow (an input port path through two hold delay cells), hold +0.087 ns fast; shift: setup +0.547 ns slow; core_clk insertion 3.401 ns slow, 1.583 ns fast, skew 0.388 ns and 0.214 ns over 29,439 sinks | `make signoff-checks-1.5-160` |
+| Idle standard-cell power, 160 MHz grade | at most 15% of full load | 14.58%, bounded 14.58% to 14.58% | same |
+| Own checks, 160 MHz grade | as in release 1.3 | clock gates; 4 partition chains of 1,632 flops and 22 top chains flushed; four-state; clock slew at most 0.288 ns against 0.5 ns; lanes inside their windows; 0 of 154 TopMetal2 shapes closer than 5 um; `REVISION` 0x0104 on 32 tie cells; spare cells within 137.7 um and 139.1 um of every row point | same |
+| Top sign-off, 160 MHz grade | SIGNOFF PASS | the record run was stopped before its end; no report | open |
 
 ## Targets and results, release 1.0
 
@@ -583,14 +591,21 @@ Release 1.4 adds these:
 
 Release 1.5 adds these:
 
-- Release 1.5 is not signed off. The 160 MHz partition's bench and coverage
-  failed on model builds that passed the 60-minute time-out beside four other
-  sign-off runs, the 160 MHz top was stopped before its end, and the 140 MHz
-  top's record run was stopped with it, at 6,008 s, before DRC, LVS, mutants
-  and the levels check finished. `signoff/pending` lists each miss. The four
-  configurations now set `patience = 6`, which has not been run yet. The own
-  checks of the 160 MHz grade, the release runs and the hand-off views of
-  both grades were not run.
+- The 160 MHz top has no finished record run: its second run, started at
+  19:06 beside two other sign-off runs, was still in gate-level simulation
+  at 22:10 and was stopped, and the command reports only at a run's end.
+  Its timing-only run gave +0.132 ns setup and +0.146 ns hold, and the grade's
+  own checks passed on the run's netlist and parasitics. `signoff/pending`
+  lists it. The release runs and the hand-off views of both grades were not
+  run.
+- The top's mutant draw leaves survivor 95 in both grades, new in 1.5: the
+  `replace` term of the loss condition `lose` inverted in `u_stream3`'s
+  blanker. Only stream 0 is held long enough to owe 255 fillers (case B and
+  the `backpressure` run's long hold), so no top run reaches the loss
+  condition in stream 3; the partition's draw leaves no survivor in the
+  mended logic. A case that holds every stream's output to 255 owed fillers
+  at the top was not written. The other top survivors are 1.1's (28, 94, and
+  110 and 111, numbered 111 and 112 in the 140 MHz grade).
 - `stale_behind_waiting` in the drops run passes with or without the stale
   mend: under the new rule its head position could not wait across a window
   long enough to make the others stale. The new rule is held by the second
@@ -638,7 +653,7 @@ IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in release 1.0 with coverage and in both grades of release 1.5 with mutants, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0 and both grades of 1.5, the early constraint checks of both levels and of the 1.5 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
+| `make ci` | the test command run by CI (`.ci/run`): function checks of both levels in release 1.0 with coverage and in release 1.5's 140 MHz grade with mutants, the lock and design checks of the 160 MHz grade, 1.4's hang unit testbench, survivor proofs and clock gate cases, the partition's flow through placement with its floorplan check and equivalence for 1.0 and both grades of 1.5, the early constraint checks of both levels and of the 1.5 partitions, the 1.3 reconstruction unit testbench with its read-back cases, the own checks on their bad cases, and the mutant proofs with theirs |
 | `make signoff` | release 1.5 in both grades from a clean checkout to GDS, then the sign-off command on its four configurations and the own checks of each grade; `SIGNOFF_RELEASES` takes a list of `1.5-140`, `1.5-160`, `1.0`, `1.2` and `1.3`, the last three compared byte for byte with their released layouts and constraints, and `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make rel15-flow` | both levels of both grades of release 1.5 into `build/pbl_stream_15_140/`, `build/pbl_top_15_140/`, `build/pbl_stream_15_160/` and `build/pbl_top_15_160/`; `rel15-flow-140` and `rel15-flow-160` build one grade |
 | `make signoff-checks-1.5-140`, `make signoff-checks-1.5-160` | the own checks of each grade on its RTL, bench and sign-off runs |
@@ -678,13 +693,16 @@ Every stage writes its database to `build/`, and reruns only when the content
 of its inputs changes.
 
 CI runs `make ci`: the function checks of both levels in release 1.0 with
-coverage and in both grades of release 1.5, with mutants, 1.4's unit cases
-and proofs, 1.3's
+coverage and in release 1.5's 140 MHz grade with mutants, the lock and design
+checks of 1.5's 160 MHz grade (its bench and mutants are left to `make
+signoff`, as 1.3's were), 1.4's unit cases and proofs, 1.3's
 reconstruction unit cases, the partitions of 1.0 and of both 1.5 grades
 through placement with their floorplan checks, equivalence and early checks,
 the top's early check on 1.0's placement, the own checks on their bad cases
 and the mutant proofs. CI's own run of fae3ae7 passed in 1,524 s and that of
-8dd03f6 in 2,253 s; the present list was not timed as a whole. Releases 1.1
+8dd03f6 in 2,253 s. A local run of the present list in a clean clone of
+893e350 took 3,350 s beside sign-off runs and failed only on a pending row
+that has since left `signoff/pending` (`runs/26_release_1_5.rst`). Releases 1.1
 to 1.4 are no longer run by CI, since both grades of 1.5 hold their RTL with
 the later patches. CI leaves out the layout past global placement, the
 sign-off checks on layouts (timing, power, IR, DRC, LVS and the rest),
