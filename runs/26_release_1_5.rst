@@ -201,7 +201,7 @@ with setup +0.544 ns at slow, hold +0.087 ns at fast, shift setup
 branches, mutants 90% and 85% with the 140 MHz grade's survivors (1, 20, 23,
 90, 97, 99), latency 1,025 cycles and a symbol of 637, utilization 57.7%.
 
-The 160 MHz top's second record run had not ended at 22:25, after 199
+The 160 MHz top's second record run had not ended at 22:21, after 195
 minutes, when it was stopped: it was still building the model of its power
 workload on the routed netlist and running DRC's extra rules. The command
 reports only at a

@@ -84,7 +84,7 @@ checks) and every own check of the 140 MHz grade passed;
 `pbl_stream_15_160` gave SIGNOFF PASS (29 checks) and every own check of the
 160 MHz grade passed on the two runs' netlists and parasitics, but
 `pbl_top_15_160`'s record run was still building its simulation models when
-it was stopped at 22:25, so the 160 MHz grade is not
+it was stopped at 22:21, so the 160 MHz grade is not
 signed off (`signoff/pending`). The release runs with the release bars in a clean
 clone and the hand-off views of 1.5 have not been made (run record
 `runs/26_release_1_5.rst`). The ECO stages of 1.1 and 1.4 have left the
@@ -593,7 +593,7 @@ Release 1.5 adds these:
 
 - The 160 MHz top has no finished record run: its second run, started at
   19:06 beside two other sign-off runs, was still building its
-  simulation models and running DRC at 22:25 and was stopped, and the command reports only at a run's end.
+  simulation models and running DRC at 22:21 and was stopped, and the command reports only at a run's end.
   Its timing-only run gave +0.132 ns setup and +0.146 ns hold, and the grade's
   own checks passed on the run's netlist and parasitics. `signoff/pending`
   lists it. The release runs and the hand-off views of both grades were not
