@@ -44,5 +44,9 @@ if empty:
     sys.stderr.write("cells without layout: " + " ".join(sorted(empty)) + "\n")
     sys.exit(1)
 
-design.write(gds_file)
+# The GDS records' time stamps are written as zero, so that the same DEF always
+# streams to the same bytes and a rebuilt layout keeps its checksum.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+design.write(gds_file, save_options)
 print("gds: %s, top cell %s, %d cells" % (gds_file, top.name, design.cells()))
