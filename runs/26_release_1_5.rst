@@ -34,7 +34,7 @@ too:
 Bench cases
 -----------
 
-The bench patches in ``eco/rel15/tb`` add four cases at the ports of
+The bench patches in ``eco/rel15/tb`` add five cases at the ports of
 ``pbl_top``, in existing runs, so the sign-off command runs each at both
 levels, on RTL and on both netlists:
 
@@ -55,6 +55,10 @@ C      drops         set 21 loaded, positions 32 to 352 and 432 on set 21 and 41
 D      channel       with a window in flight, a header and 10 words, a header inside a set, and
                      a header and 67 words: ``CTL_ERRORS`` rises after each, ``SET_DROPPED`` by
                      exactly 1, 2 and 1, and ``LOADED_SET`` stays valid
+E      backpressure  windows of 416 samples on all four streams, the blanked output held from
+                     sample 80 past their ends (255 fillers owed, 80 to 82 samples lost on each):
+                     ``LOST`` is set, then cleared and read clear 200 cycles later with no sample
+                     coming; every packet ends on its newest filler and ``LOST`` stays clear
 =====  ============  ===========================================================================
 
 The drops run's two cases of positions that wait across windows relied on
@@ -87,10 +91,28 @@ an array of class handles indexed in a loop landed in the wrong elements, a
 fault of Verilator 5.046 reproduced in a small test. Case C now builds each
 burst in a function of its own.
 
-The cases lengthen the backpressure run from 84.6 to 165.7 us of simulated
-time at 140 MHz, the channel run from 114.1 to 157.5 us and the drops run
-from 157 to 285 us (at 160 MHz 80.9 to 158.6, 111.4 to 149.3 and 151 to
-270 us).
+The cases lengthen the backpressure run from 84.6 to 201.8 us of simulated
+time at 140 MHz (165.7 us before case E), the channel run from 114.1 to
+157.5 us and the drops run from 157 to 285 us (at 160 MHz 80.9 to 192.7,
+111.4 to 149.3 and 151 to 270 us).
+
+Case E answers the top's mutant 95 of the second record runs, ``replace``
+inverted in the loss term ``lose`` of ``u_stream3``'s blanker, which the
+other cases leave alive because they hold only stream 0 long enough to owe
+255 fillers. It was seen to fail in both grades with the mutant in
+``u_stream3`` alone (a mutated copy of the blanker instantiated in that
+stream only), and to pass without it (the 140 MHz run)::
+
+    BENCH FAIL backpressure: stream 3: LOST set again while 255 fillers were owed and no sample came (at 157021.4 ns)
+    BENCH FAIL backpressure: stream 3: LOST set after the owed fillers were paid back (at 165177.6 ns)
+
+With the mutant in every stream the same two messages come for each of the
+four. The second message follows from the first, since ``LOST`` is sticky.
+Under the mutant a sample that arrives while 255 fillers are owed is
+dropped without setting ``LOST`` in that cycle, and the TLAST ring's extra
+write after a window's end lands on the newest filler, which already holds
+that TLAST. The case pins neither, and only the cleared ``LOST`` shows the
+mutant.
 
 Layouts
 -------
@@ -207,7 +229,49 @@ workload on the routed netlist and running DRC's extra rules. The command
 reports only at a
 run's end, so none of its checks has a report. Its timing-only run of the
 same layout had given +0.132 ns setup and +0.146 ns hold, and its design check passes in
-CI. ``signoff/pending`` lists it.
+CI.
+
+Third record runs. The partitions' GDS had been streamed again with new
+time stamps when a fresh clone rebuilt the last stages, so the 160 MHz
+partition's checksum no longer matched its second run, which the top's
+``levels`` check compares. The GDS now streams with zero time stamps, and
+case E joined the bench. ``pbl_stream_15_160`` ran again from 23:29 and
+``pbl_top_15_160`` from 00:10, at 8758356, with ``signoff/pending`` empty,
+on the same layouts. A third run of ``pbl_stream_15_140`` was stopped after
+25 minutes to leave the machine to the 160 MHz grade.
+
+The partition gave SIGNOFF PASS with the second run's figures (setup
++0.544 ns, hold +0.087 ns, shift setup +20.054 ns, 44.6 mW, IR 0.055%,
+coverage 97.0% and 93.0%, mutants 90% and 85%, the same survivors)::
+
+    pbl_stream_15_160: PASS  lvs          11 of 11 items passed, 6479 s
+    pbl_stream_15_160: PASS  bench        15 of 15 items passed, 9833 s
+    pbl_stream_15_160: PASS  gatesim      24 of 24 items passed, 10322 s
+    pbl_stream_15_160: PASS  drc          3 of 3 items passed, 10607 s
+    pbl_stream_15_160: PASS  mutants      2 of 2 items passed, 10717 s
+    pbl_stream_15_160: SIGNOFF PASS pbl_stream_15_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's run was stopped at 05:16, after 306 minutes, while DRC's
+extra rule deck ``extra3`` was still running in a single process, past 75
+minutes where the 140 MHz top's took 23. Its deck ``extra0`` had taken 201
+minutes (116 on the 140 MHz top, whose checked GDS is 90 MB against 145 MB
+here). By then 23 checks had been printed as passed, among them bench (20
+of 20, 9,252 s), coverage (12,100 s), macros and power (15,873 s); LVS,
+gate-level simulation, mutants, DRC, IR and ``levels`` had not been
+reported, since the command prints through the make rule's pipe only in
+blocks and writes its report at the end. None of the run is recorded.
+``make signoff-checks-1.5-160`` on the third runs' netlists and parasitics
+passed again with the same figures as below. ``signoff/pending`` lists the
+top.
+
+The 140 MHz grade's bench and mutants were run with case E at 8758356
+(``signoff run ... --only lock,design,bench,mutants``, each level with its
+own output folder, as CI runs them). Both passed, and the top's draw now
+catches mutant 95 (control mutants 85%, from 80%)::
+
+    PASS  bench        20 of 20 items passed, 1618 s
+    PASS  mutants      2 of 2 items passed, 3852 s
+    95,control,caught,test=backpressure,"...pbl_blank.sv:176: u_stream3.u_blank.replace inverted in 'replace && owed == 8'd255' ..."
 
 Own checks
 ----------
@@ -275,14 +339,37 @@ a lower priority beside the second record runs, ended with exit 2 after
             fail pending/*: nothing fails under the pending row pbl_top_15_140:mutants: remove the row
 
 Every other item of the list passed. The row left ``signoff/pending`` with
-the 140 MHz top's record run; CI was not run again locally after that.
+the 140 MHz top's record run, and CI's run of f41b4cd passed in 2,274 s.
+
+Hand-off
+--------
+
+``make handoff-readback-1.5-140`` built the 34 files of
+``build/handoff_1.5_140/`` from the 140 MHz layouts and read back the top's
+slack against the top's second record run. With sign-off's cell Liberty
+(``READBACK_CELL_LIBS`` set to the flow platform's) every figure is within
+0.3 ps of the run's. With the kit's Liberty the slow functional setup is
+161 ps lower and the others up to 18 ps lower, all positive::
+
+    mode  corner check sign-off read-back difference (ns)
+    READBACK func  slow setup +0.4589 +0.4587 -0.0003    (sign-off's Liberty)
+    READBACK func  slow setup +0.4589 +0.2977 -0.1612    (the kit's Liberty)
+    READBACK func  fast hold  +0.1504 +0.1415 -0.0089    (the kit's Liberty)
+    READBACK shift slow hold  +0.4540 +0.4356 -0.0184    (the kit's Liberty)
+
+The GDS now streams with zero time stamps, so the same DEF always gives the
+same bytes, and a rebuilt layout keeps the checksum that its partition's
+sign-off run recorded and that the top's ``levels`` check compares. Two
+builds of the 160 MHz layouts gave the same checksums.
 
 Not run
 -------
 
 * The release runs of both grades with the release bars in a clean clone
-  (``make signoff SIGNOFF_FLAGS=--release``), and their hand-off views
-  (``make handoff-1.5-140``, ``make handoff-1.5-160``).
-* A top-level case that holds every stream's blanked output to 255 owed
-  fillers, which the top's mutant 95 asks for.
-* A second local CI run after the pending rows were taken out.
+  (``make signoff SIGNOFF_FLAGS=--release``).
+* A finished record run of ``pbl_top_15_160``, and with it the read-back of
+  the 160 MHz grade's hand-off views (``make handoff-1.5-160`` built them).
+* The 140 MHz grade's full sign-off with case E and the zero time stamp
+  GDS; its record runs stand from 893e350.
+* A local CI run of the last commit; the bench and mutants of the 140 MHz
+  grade that CI runs were run on their own, as above.

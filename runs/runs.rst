@@ -85,7 +85,7 @@ release 1.5, pbl_stream_15_140         sign-off     +0.844    0         +0.079  
                                                                                                     1.66 mm2
 release 1.5, pbl_stream_15_160         sign-off     +0.544    0         +0.087     0         0      57.7% of          26_release_1_5.rst
 (first run: bench and coverage                                                                      1.66 mm2
-timed out; second run: PASS)
+timed out; second and third: PASS)
 release 1.5, pbl_top_15_140            sign-off     +0.459    0         +0.150     0         0      2.61 x 3.91 mm    26_release_1_5.rst
 release 1.5, flat, 140 MHz             flat         +0.565    n/a       +0.079     n/a       n/a    n/a               26_release_1_5.rst
 release 1.5, flat, 160 MHz             flat         +0.090    n/a       +0.087     n/a       n/a    n/a               26_release_1_5.rst

@@ -80,14 +80,17 @@ anew as `pbl_stream_15_140`, `pbl_top_15_140`, `pbl_stream_15_160` and
 `pbl_top_15_160`, and `make signoff` now builds and signs off these four.
 In record runs of the working copy at 893e350, on the layouts of d3eacbe,
 `pbl_stream_15_140` and `pbl_top_15_140` gave SIGNOFF PASS (29 and 30
-checks) and every own check of the 140 MHz grade passed;
-`pbl_stream_15_160` gave SIGNOFF PASS (29 checks) and every own check of the
-160 MHz grade passed on the two runs' netlists and parasitics, but
-`pbl_top_15_160`'s record run was still building its simulation models when
-it was stopped at 22:21, so the 160 MHz grade is not
-signed off (`signoff/pending`). The release runs with the release bars in a clean
-clone and the hand-off views of 1.5 have not been made (run record
-`runs/26_release_1_5.rst`). The ECO stages of 1.1 and 1.4 have left the
+checks) and every own check of the 140 MHz grade passed. At 8758356, on the
+same layouts, `pbl_stream_15_160` gave SIGNOFF PASS (29 checks) and every
+own check of the 160 MHz grade passed on the runs' netlists and parasitics,
+but `pbl_top_15_160`'s record run was still running DRC's extra rules when
+it was stopped at 05:16, so the 160 MHz grade is not signed off
+(`signoff/pending`). At 8758356 the GDS streams with zero time stamps, and
+the bench's case E holds every stream at 255 owed fillers, which catches
+the top's mutant 95. The hand-off views of the 140 MHz grade read back
+within 0.3 ps of its top's record run with sign-off's cell Liberty. The
+release runs with the release bars in a clean clone have not been made (run
+record `runs/26_release_1_5.rst`). The ECO stages of 1.1 and 1.4 have left the
 build and run at their release commits (see *Building*).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
@@ -374,8 +377,10 @@ that arrives while a window is in flight. It adds:
 
 - the RTL and bench patches in `eco/rel15/`, applied by `eco/rel15/rel15.mk`
   to a copy of 1.1's sources (`build/src_15_140/`) and of 1.4's
-  (`build/src_15_160/`); the four bench cases are parts of the `backpressure`,
-  `drops` and `channel` runs, and each fails in both grades without its mend
+  (`build/src_15_160/`); the five bench cases are parts of the `backpressure`,
+  `drops` and `channel` runs, and each of the first four fails in both
+  grades without its mend; the fifth holds every stream at 255 owed fillers
+  past its window's end and fails on the top's mutant 95
 - both levels of both grades laid out anew (`make rel15-flow`), the 140 MHz
   grade with release 1.0's settings and the 160 MHz grade with 1.3's, into
   `build/pbl_stream_15_140/`, `build/pbl_top_15_140/`,
@@ -591,21 +596,26 @@ Release 1.4 adds these:
 
 Release 1.5 adds these:
 
-- The 160 MHz top has no finished record run: its second run, started at
-  19:06 beside two other sign-off runs, was still building its
-  simulation models and running DRC at 22:21 and was stopped, and the command reports only at a run's end.
-  Its timing-only run gave +0.132 ns setup and +0.146 ns hold, and the grade's
-  own checks passed on the run's netlist and parasitics. `signoff/pending`
-  lists it. The release runs and the hand-off views of both grades were not
-  run.
-- The top's mutant draw leaves survivor 95 in both grades, new in 1.5: the
+- The 160 MHz top has no finished record run. Its third run, started at
+  00:10 at 8758356, was still running one of DRC's extra rule decks (past
+  75 minutes, where the 140 MHz top's took 23; another had taken 201) when
+  it was stopped at 05:16, after 306 minutes, with 23 checks printed as
+  passed (bench 20 of 20 among them); the command writes its report only
+  at a run's end. Its timing-only run gave +0.132 ns setup and +0.146 ns
+  hold, and the grade's own checks passed on the run's netlist and
+  parasitics. `signoff/pending` lists it. The 140 MHz grade's record runs
+  are of 893e350; its bench and mutants passed with case E at 8758356, not
+  its full sign-off. The release runs of both grades and the 160 MHz
+  grade's hand-off read-back were not run.
+- The second record runs' top draw left survivor 95 in both grades: the
   `replace` term of the loss condition `lose` inverted in `u_stream3`'s
-  blanker. Only stream 0 is held long enough to owe 255 fillers (case B and
-  the `backpressure` run's long hold), so no top run reaches the loss
-  condition in stream 3; the partition's draw leaves no survivor in the
-  mended logic. A case that holds every stream's output to 255 owed fillers
-  at the top was not written. The other top survivors are 1.1's (28, 94, and
-  110 and 111, numbered 111 and 112 in the 140 MHz grade).
+  blanker, since only stream 0 was held long enough to owe 255 fillers.
+  Case E now holds all four streams there and catches it. The 140 MHz
+  top's record run of 893e350 predates case E; its bench and mutants were
+  run again at 8758356 (`--only lock,design,bench,mutants`), not its full
+  sign-off. The case pins `LOST` after a window's end, not the cycle of a
+  sample dropped at 255 owed fillers. The other top survivors are 1.1's (28,
+  94, and 110 and 111, numbered 111 and 112 in the 140 MHz grade).
 - `stale_behind_waiting` in the drops run passes with or without the stale
   mend: under the new rule its head position could not wait across a window
   long enough to make the others stale. The new rule is held by the second
