@@ -261,8 +261,36 @@ gate-level simulation, mutants, DRC, IR and ``levels`` had not been
 reported, since the command prints through the make rule's pipe only in
 blocks and writes its report at the end. None of the run is recorded.
 ``make signoff-checks-1.5-160`` on the third runs' netlists and parasitics
-passed again with the same figures as below. ``signoff/pending`` lists the
-top.
+passed again with the same figures as below, and ``signoff/pending``
+listed the top until its next run.
+
+Fourth record run. ``pbl_top_15_160`` ran again at cb423e6 (the third run's
+sources, ``signoff/pending`` empty) from 06:06, with ``-j 13``, beside a run
+of ``pbl_stream_15_140`` on four cores. The partition's GDS was streamed
+again by make, gave the checksum of its PASS run (``e816568b...``) and
+passed ``levels``. The run gave SIGNOFF PASS in 6,951 s; DRC's six extra
+rule decks ran side by side and reported at 6,208 s::
+
+    pbl_top_15_160: PASS  bench        20 of 20 items passed, 3728 s
+    pbl_top_15_160: PASS  coverage     3 of 3 items passed, 4058 s
+    pbl_top_15_160: PASS  lvs          10 of 10 items passed, 4262 s
+    pbl_top_15_160: PASS  gatesim      24 of 24 items passed, 4282 s
+    pbl_top_15_160: PASS  drc          3 of 3 items passed, 6208 s
+    pbl_top_15_160: PASS  power        7 of 7 items passed, 6255 s
+    pbl_top_15_160: PASS  ir           2 of 2 items passed, 6331 s
+    pbl_top_15_160: PASS  mutants      2 of 2 items passed, 6951 s
+    pbl_top_15_160: PASS  levels       1 of 1 items passed, 0 s
+    pbl_top_15_160: SIGNOFF PASS pbl_top_15_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.132 ns at slow and hold +0.146 ns at fast in the functional
+mode (shift setup +0.607 ns), 215.4 mW with each partition at its own run's
+44.6 mW, IR 0.184% of VSS and 0.146% of VDD, coverage 97.6% of lines and
+94.4% of branches, mutants 96.7% and 85% (mutant 95 caught by the
+backpressure run; survivors 28, 94, 110 and 111), DRC 0 markers over 862
+rules, LVS clean with the partition black-boxed on its PASS run, 15,729
+cells in synthesis and 27,661 placed at the top, 142,792 over both levels.
+Its 19 figures are the first rows of ``pbl_top_15_160`` in
+``runs/signoff.csv``.
 
 The 140 MHz grade's bench and mutants were run with case E at 8758356
 (``signoff run ... --only lock,design,bench,mutants``, each level with its
@@ -319,6 +347,9 @@ and passed every own check of the grade (exit 0)::
     REVISION PASS: 16 bits, 32 tie cells, each bit read back as a signal (0x0104)
     SPARE CELLS PASS: partition 42 groups, 137.7 um; top 96 groups, 139.1 um
 
+It ran again on the partition's third and the top's fourth record runs,
+from 08:21 to 08:36, and passed with the same figures (exit 0).
+
 The worst flat setup path, +0.090 ns, runs from input ``s_axis_tdata[42]``
 through two hold delay cells into ``u_ctl_split/u_port_slice``, the path
 that the flow's own timing read at -0.013 ns (Layouts); the sign-off run
@@ -339,7 +370,7 @@ a lower priority beside the second record runs, ended with exit 2 after
             fail pending/*: nothing fails under the pending row pbl_top_15_140:mutants: remove the row
 
 Every other item of the list passed. The row left ``signoff/pending`` with
-the 140 MHz top's record run, and CI's run of f41b4cd passed in 2,274 s.
+the 140 MHz top's record run, and CI's runs of f41b4cd and b5218f1 passed in 2,274 s and 2,393 s.
 
 Hand-off
 --------
@@ -357,6 +388,20 @@ slack against the top's second record run. With sign-off's cell Liberty
     READBACK func  fast hold  +0.1504 +0.1415 -0.0089    (the kit's Liberty)
     READBACK shift slow hold  +0.4540 +0.4356 -0.0184    (the kit's Liberty)
 
+``make handoff-readback-1.5-160`` built the 34 files of
+``build/handoff_1.5_160/`` and read them back against the top's fourth
+record run. With sign-off's cell Liberty every figure is within 0.05 ps of
+the run's; with the kit's Liberty the slow functional setup is 71 ps lower
+and the others up to 25 ps lower, all positive::
+
+    mode  corner check sign-off read-back difference (ns)
+    READBACK func  slow setup +0.1319 +0.1319 -0.0000    (sign-off's Liberty)
+    READBACK func  fast hold  +0.1461 +0.1461 +0.0000    (sign-off's Liberty)
+    READBACK func  slow setup +0.1319 +0.0607 -0.0712    (the kit's Liberty)
+    READBACK shift slow setup +0.6069 +0.5823 -0.0247    (the kit's Liberty)
+    READBACK func  slow hold  +0.4279 +0.4119 -0.0160    (the kit's Liberty)
+    READBACK func  fast hold  +0.1461 +0.1375 -0.0086    (the kit's Liberty)
+
 The GDS now streams with zero time stamps, so the same DEF always gives the
 same bytes, and a rebuilt layout keeps the checksum that its partition's
 sign-off run recorded and that the top's ``levels`` check compares. Two
@@ -367,8 +412,6 @@ Not run
 
 * The release runs of both grades with the release bars in a clean clone
   (``make signoff SIGNOFF_FLAGS=--release``).
-* A finished record run of ``pbl_top_15_160``, and with it the read-back of
-  the 160 MHz grade's hand-off views (``make handoff-1.5-160`` built them).
 * The 140 MHz grade's full sign-off with case E and the zero time stamp
   GDS; its record runs stand from 893e350.
 * A local CI run of the last commit; the bench and mutants of the 140 MHz

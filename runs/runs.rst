@@ -11,7 +11,8 @@ runs of both grade configurations on the layouts of c40669a, committed in
 configurations on the layouts of c9b4a4a, and those of release 1.4 from the
 record runs of both its configurations in a clean clone of fc61218, and
 those of release 1.5 from the record runs of ``pbl_stream_15_140``,
-``pbl_top_15_140`` and ``pbl_stream_15_160`` on the layouts of d3eacbe,
+``pbl_top_15_140``, ``pbl_stream_15_160`` and ``pbl_top_15_160`` on the
+layouts of d3eacbe,
 which later commits leave as they are. Timing is at the slow corner with 5% OCV and 3% setup uncertainty,
 hold at the fast corner. Placement figures use ideal clocks and estimated
 wires; routed figures use extracted parasitics where sign-off ran.
@@ -87,6 +88,8 @@ release 1.5, pbl_stream_15_160         sign-off     +0.544    0         +0.087  
 (first run: bench and coverage                                                                      1.66 mm2
 timed out; second and third: PASS)
 release 1.5, pbl_top_15_140            sign-off     +0.459    0         +0.150     0         0      2.61 x 3.91 mm    26_release_1_5.rst
+release 1.5, pbl_top_15_160            sign-off     +0.132    0         +0.146     0         0      2.61 x 3.91 mm    26_release_1_5.rst
+(fourth run: PASS)
 release 1.5, flat, 140 MHz             flat         +0.565    n/a       +0.079     n/a       n/a    n/a               26_release_1_5.rst
 release 1.5, flat, 160 MHz             flat         +0.090    n/a       +0.087     n/a       n/a    n/a               26_release_1_5.rst
 =====================================  ===========  ========  ========  =========  ========  =====  ================  ==========================

@@ -201,6 +201,25 @@ pbl_top_15_140,setup_slack_ns,0.458934
 pbl_top_15_140,synth_cells,15717
 pbl_top_15_140,timed_endpoints,23149
 pbl_top_15_140,wire_length_um,3.486e+06
+pbl_top_15_160,bench_idle_end_ns,154235
+pbl_top_15_160,bench_idle_start_ns,137760
+pbl_top_15_160,bench_latency_cycles,1025
+pbl_top_15_160,bench_load_end_ns,129385
+pbl_top_15_160,bench_load_start_ns,109423
+pbl_top_15_160,bench_symbol_cycles,637
+pbl_top_15_160,cell_area_um2,517862
+pbl_top_15_160,core_area_um2,9.90947e+06
+pbl_top_15_160,die_area_um2,1.01834e+07
+pbl_top_15_160,excepted_endpoints,1404
+pbl_top_15_160,exceptions,26
+pbl_top_15_160,hold_slack_ns,0.146106
+pbl_top_15_160,max_delays_ns,14.375
+pbl_top_15_160,period_ns,6.25
+pbl_top_15_160,power_mw,215.43
+pbl_top_15_160,setup_slack_ns,0.131902
+pbl_top_15_160,synth_cells,15729
+pbl_top_15_160,timed_endpoints,23341
+pbl_top_15_160,wire_length_um,3.52351e+06
 pbl_top_160,bench_idle_end_ns,154235
 pbl_top_160,bench_idle_start_ns,138510
 pbl_top_160,bench_latency_cycles,1192

@@ -80,18 +80,19 @@ anew as `pbl_stream_15_140`, `pbl_top_15_140`, `pbl_stream_15_160` and
 `pbl_top_15_160`, and `make signoff` now builds and signs off these four.
 In record runs of the working copy at 893e350, on the layouts of d3eacbe,
 `pbl_stream_15_140` and `pbl_top_15_140` gave SIGNOFF PASS (29 and 30
-checks) and every own check of the 140 MHz grade passed. At 8758356, on the
-same layouts, `pbl_stream_15_160` gave SIGNOFF PASS (29 checks) and every
-own check of the 160 MHz grade passed on the runs' netlists and parasitics,
-but `pbl_top_15_160`'s record run was still running DRC's extra rules when
-it was stopped at 05:16, so the 160 MHz grade is not signed off
-(`signoff/pending`). At 8758356 the GDS streams with zero time stamps, and
-the bench's case E holds every stream at 255 owed fillers, which catches
-the top's mutant 95. The hand-off views of the 140 MHz grade read back
-within 0.3 ps of its top's record run with sign-off's cell Liberty. The
-release runs with the release bars in a clean clone have not been made (run
-record `runs/26_release_1_5.rst`). The ECO stages of 1.1 and 1.4 have left the
-build and run at their release commits (see *Building*).
+checks) and every own check of the 140 MHz grade passed. On the same
+layouts, with the GDS streamed with zero time stamps and the bench's case E
+holding every stream at 255 owed fillers, `pbl_stream_15_160` gave SIGNOFF
+PASS (29 checks) at 8758356 and `pbl_top_15_160` gave SIGNOFF PASS (30
+checks) at cb423e6, and every own check of the 160 MHz grade passed on
+these runs' netlists and parasitics: both grades are signed off. Case E
+catches the top's mutant 95; the 140 MHz grade's bench and mutants passed
+with it at 8758356, and its full sign-off stands from 893e350. The hand-off
+views of both grades read back within 0.3 ps of their tops' record runs
+with sign-off's cell Liberty. The release runs with the release bars in a
+clean clone have not been made (run record `runs/26_release_1_5.rst`). The
+ECO stages of 1.1 and 1.4 have left the build and run at their release
+commits (see *Building*).
 
 ![Routed top level](doc/images/pbl_top_route_small.png)
 
@@ -391,13 +392,16 @@ that arrives while a window is in flight. It adds:
   locked limits of their grade, and the own checks of each grade
   (`make signoff-checks-1.5-140`, `make signoff-checks-1.5-160`)
 
-The figures below come from the record runs of the working copy at 893e350,
-on the layouts of d3eacbe, and from `make signoff-checks-1.5-140` and
-`make signoff-checks-1.5-160` on them (run record
-`runs/26_release_1_5.rst`).
+The figures below come from record runs on the layouts of d3eacbe: the
+140 MHz grade's of the working copy at 893e350, `pbl_stream_15_160`'s at
+8758356 and `pbl_top_15_160`'s at cb423e6; and from
+`make signoff-checks-1.5-140` and `make signoff-checks-1.5-160` on them
+(run record `runs/26_release_1_5.rst`).
 
 ![Routed pbl_stream_15_140](doc/images/pbl_stream_15_140_route_small.png)
 ![Routed pbl_top_15_140](doc/images/pbl_top_15_140_route_small.png)
+![Routed pbl_stream_15_160](doc/images/pbl_stream_15_160_route_small.png)
+![Routed pbl_top_15_160](doc/images/pbl_top_15_160_route_small.png)
 
 | Target | Limit | Release 1.5 | Run |
 |---|---|---|---|
@@ -413,12 +417,14 @@ on the layouts of d3eacbe, and from `make signoff-checks-1.5-140` and
 | Power, 140 MHz grade | none | partition 42.0 mW, top 202.3 mW, typical | same |
 | DRC, LVS, 140 MHz grade | clean | 0 markers and LVS clean at both levels | same |
 | Sign-off, 140 MHz grade | SIGNOFF PASS at both levels | partition 29 checks, top 30 checks | 140 MHz record runs |
-| Clock, 160 MHz grade | 6.25 ns | partition setup +0.544 ns slow, hold +0.087 ns fast, shift setup +20.054 ns; top +0.132 ns setup and +0.146 ns hold in a timing-only run | partition record run; `--only slack,clocks,electrical` on the top |
+| Clock, 160 MHz grade | 6.25 ns | partition setup +0.544 ns slow, hold +0.087 ns fast, shift setup +20.054 ns; top setup +0.132 ns slow, hold +0.146 ns fast, shift setup +0.607 ns | 160 MHz record runs |
 | Partition sign-off, 160 MHz grade | SIGNOFF PASS | 29 checks: bench 15 of 15, coverage 97.0% / 93.0%, mutants 90% / 85%, gate-level simulation, DRC, LVS, IR 0.055%, power 44.6 mW | partition record run |
 | Flat timing, 160 MHz grade | no negative slack | func: setup +0.090 ns slow (an input port path through two hold delay cells), hold +0.087 ns fast; shift: setup +0.547 ns slow; core_clk insertion 3.401 ns slow, 1.583 ns fast, skew 0.388 ns and 0.214 ns over 29,439 sinks | `make signoff-checks-1.5-160` |
 | Idle standard-cell power, 160 MHz grade | at most 15% of full load | 14.58%, bounded 14.58% to 14.58% | same |
 | Own checks, 160 MHz grade | as in release 1.3 | clock gates; 4 partition chains of 1,632 flops and 22 top chains flushed; four-state; clock slew at most 0.288 ns against 0.5 ns; lanes inside their windows; 0 of 154 TopMetal2 shapes closer than 5 um; `REVISION` 0x0104 on 32 tie cells; spare cells within 137.7 um and 139.1 um of every row point | same |
-| Top sign-off, 160 MHz grade | SIGNOFF PASS | the record run was stopped before its end; no report | open |
+| Top sign-off, 160 MHz grade | SIGNOFF PASS | 30 checks: bench 20 of 20, coverage 97.6% / 94.4%, mutants 96.7% / 85% (survivors 28, 94, 110, 111), gate-level simulation, DRC 0 markers over 862 rules, LVS clean with the partition black-boxed on its PASS run, IR 0.184%, power 215.4 mW | top record run |
+| Latency, symbol period, cells, 160 MHz grade | 1,200 and 640 cycles; 34,000 per partition, 20,000 top in synthesis | 1,025 and 637 cycles; 33,186 per partition, 15,729 top; 39,745 placed per partition, 27,661 in the top, 142,792 over both levels | 160 MHz record runs |
+| Hand-off read-back | sign-off's slack | both grades within 0.3 ps in both modes at both corners with sign-off's cell Liberty; with the kit's, 140 MHz up to 161 ps and 160 MHz up to 71 ps less setup, up to 18 ps less hold, all positive | `make handoff-readback-1.5-140`, `-1.5-160` |
 
 ## Targets and results, release 1.0
 
@@ -596,24 +602,16 @@ Release 1.4 adds these:
 
 Release 1.5 adds these:
 
-- The 160 MHz top has no finished record run. Its third run, started at
-  00:10 at 8758356, was still running one of DRC's extra rule decks (past
-  75 minutes, where the 140 MHz top's took 23; another had taken 201) when
-  it was stopped at 05:16, after 306 minutes, with 23 checks printed as
-  passed (bench 20 of 20 among them); the command writes its report only
-  at a run's end. Its timing-only run gave +0.132 ns setup and +0.146 ns
-  hold, and the grade's own checks passed on the run's netlist and
-  parasitics. `signoff/pending` lists it. The 140 MHz grade's record runs
-  are of 893e350; its bench and mutants passed with case E at 8758356, not
-  its full sign-off. The release runs of both grades and the 160 MHz
-  grade's hand-off read-back were not run.
+- The 140 MHz grade's record runs are of 893e350, before case E and the
+  GDS with zero time stamps, on the same layouts and RTL; its bench and
+  mutants passed with case E at 8758356 (`--only lock,design,bench,mutants`),
+  not its full sign-off. The release runs of both grades with the release
+  bars were not made.
 - The second record runs' top draw left survivor 95 in both grades: the
   `replace` term of the loss condition `lose` inverted in `u_stream3`'s
   blanker, since only stream 0 was held long enough to owe 255 fillers.
-  Case E now holds all four streams there and catches it. The 140 MHz
-  top's record run of 893e350 predates case E; its bench and mutants were
-  run again at 8758356 (`--only lock,design,bench,mutants`), not its full
-  sign-off. The case pins `LOST` after a window's end, not the cycle of a
+  Case E now holds all four streams there and catches it in both grades.
+  The case pins `LOST` after a window's end, not the cycle of a
   sample dropped at 255 owed fillers. The other top survivors are 1.1's (28,
   94, and 110 and 111, numbered 111 and 112 in the 140 MHz grade).
 - `stale_behind_waiting` in the drops run passes with or without the stale
